@@ -1,0 +1,224 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Every finding below was fixed in
+the plan, and the specification (Sweetgrass-SMU specification and
+Sweetgrass-SMU interface) carries each fix. The last column names the test or
+run that shows the case is covered. Bench tests are selected with
+``+test=NAME``, and the directed cases run under ``+test=directed``.
+
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Every path holds the root. If each slot waited on the other's pending
+       mask, both root writes would wait forever and no result would leave.
+     - serious
+     - Age order. Each commit sets its own slot's mask, only the younger
+       slot waits on the older one, and the older never waits.
+     - Murphi models (messages and pipeline), deadlock check. Directed case
+       ``dr1``, back-to-back updates with a shared prefix.
+   * - DR2
+     - A flagged sibling was reread from the SRAM after the older slot had
+       moved on. U1 (left, depth 14), then U2 (right, depth 16, flags X),
+       then U3 in U1's old slot, which marks X again. U2 then waits for U3 and
+       hashes U3's X. A later writer can also overwrite X before U2 reads
+       it. About one update in five gets a wrong root.
+     - serious
+     - A flagged digest is captured from the older slot's write as it
+       happens, into a forward buffer keyed by node index, and never reread.
+     - Directed case ``dr2`` with unequal depths. Murphi pipeline model with
+       three updates.
+   * - DR3
+     - Only siblings were looked up. An insert that splits an extension
+       over a branch, while the older update changes a leaf under that
+       branch, hashed the branch's old digest. The same held for the leaf at
+       the end of an insert's walk and for the child of a fused extension.
+     - serious
+     - Every digest that the younger update reads during its walk or commit
+       is looked up in the older slot's mask and forwarded.
+     - Directed cases ``dr3_split``, ``dr3_fuse`` and ``dr3_leaf``. Murphi
+       pipeline model.
+   * - DR4
+     - The older sequencer reread a structure record that the younger commit
+       had rewritten. A changes a leaf under a 10-bit extension, B splits
+       the extension to 4 bits, and A then hashes it with 4 bits.
+     - serious
+     - The walker copies every path record it needs (sibling digest and
+       side, or extension bits and length) into the path stack, and the
+       sequencer never reads the structure SRAM.
+     - Directed case ``dr4``. Murphi pipeline model.
+   * - DR5
+     - A delete beside a stub could not be fused, because the result depends
+       on whether the stub hides a leaf, a branch or an extension. The
+       workload puts stubs at every level.
+     - serious
+     - Fill contract. A stub always stands for a branch-topped subtree, and
+       leaf and extension siblings are filled as real nodes. The interface
+       states it and the generated working sets follow it.
+     - Directed case ``dr5`` (beside a stub, a leaf sibling, an extension
+       sibling over a stub). ``+test=workload`` and ``+test=random``.
+   * - DR6
+     - A synchronous reset does not reach flops behind a closed clock gate.
+       IRQ_ENABLE kept its value through a cfg reset and started unknown at
+       power-up.
+     - serious
+     - Every clock gate ORs its domain's reset into its enable. The minimum
+       reset length covers the synchronizer, the gate's latch and one edge.
+     - ``+test=core_reset``, ``+test=cfg_reset`` and ``+test=both_resets``
+       at the minimum length, with gated units idle. The four-state reset
+       simulation, with no unknown control output after reset.
+   * - DR7
+     - One-cycle events between the clocks were lost or doubled. A core
+       pulse at an odd core edge was never sampled by ``cfg_clk``, a cfg
+       write strobe acted twice in the core, and a cfg reset alone returned
+       the root index to its reset value.
+     - serious
+     - A cfg phase bit in the core. Core events are held until a cfg edge
+       takes them, cfg strobes act once, and the root index lives in the
+       core.
+     - ``+test=regs``, every crossing event on both phases of ``cfg_clk``.
+       ``+test=cfg_reset`` in mid-traffic.
+   * - DR8
+     - With one arbiter a bank, a sequencer's write could delay the walker's
+       read, so about one walk step in 500 took 5 cycles and the largest
+       step missed the limit of 4.
+     - serious
+     - One arbiter a macro, in which the walker's structure read always
+       wins. Digest writes go through a one-entry write buffer for each slot.
+     - The workload's ``walk_step_cycles`` figure (largest seen) against the
+       goal of 4.
+   * - DR9
+     - A partial round waited behind the other context's full-round issue.
+       Lane 0 ready one cycle after the other context starts its 8-cycle
+       issue gives 9 + 7 = 16 cycles against the limit of 11, in every
+       compression.
+     - serious
+     - A partial round's lane 0 has priority at S-box issue, and a full
+       round's issue may be split.
+     - The workload's ``partial_round_cycles`` figure (largest seen)
+       against the goal of 11.
+   * - DR10
+     - With the path stacks one above the other the west strip was too
+       short. A column of 84 + 46.8 + 46.8 + 84 = 261.6 of 267 um left halos
+       under 2 um, and less if the cells come out smaller.
+     - serious
+     - The stacks stand side by side between the banks across one shared
+       channel. The column is 214.8 um plus halos, and the strip about 77 um
+       wide.
+     - The floorplan check in CI (macro fit, halos, orientation) and the
+       first placement run.
+   * - DR11
+     - With one S-box unit both contexts' full rounds cannot share it, so a
+       compression takes about 190 cycles, not the 165 that halving one
+       context's time suggests.
+     - minor
+     - The specification gives about 190 for N = 1, and the sizing decision
+       uses it.
+     - The cycles per compression of the trial run.
+   * - DR12
+     - The plan said the platform had no view of the 64x256 macro, but its
+       LEF and Liberty exist and only its simulation model is an empty stub.
+       The Liberty also shows that an SRAM input needs one or two hold
+       buffers at the fast corner, not five.
+     - minor
+     - Both macros use the platform's LEF and Liberty with the 10% derate,
+       and the project writes only their simulation models.
+     - The sign-off macro check (LEF, Liberty and model agree).
+
+
+Second review
+-------------
+
+A second review worked further cases through the plan and the requirements
+without running anything. Each case below held for the plan, and each is
+fixed in the specification. They are numbered SR1 to SR5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - A batch ends with nodes 10 and 300 dirty. The block sends node 10 and
+       then drops ``drain_valid`` while it searches the dirty mask. With no
+       end signal the DMA can read the gap as the end and start the next
+       fill, which the plan allowed because no update was in flight. Node
+       300 is overwritten before it is drained, and its change is lost. The
+       plan also left open what starts a drain and whether an update is
+       accepted during a fill.
+     - serious
+     - Explicit batch phases LOAD, RUN and DRAIN, moved by CTRL.START_RUN
+       and CTRL.START_DRAIN. ``fill_ready`` is high only in LOAD,
+       ``upd_ready`` only in RUN, and the ``drain_done`` output marks the
+       end of the drain.
+     - ``+test=fill_drain`` (gaps and back-pressure in the drain, a fill
+       offered during the drain, an update offered during the fill).
+   * - SR2
+     - The DMA has sent beat 0 of node 20 and offers beat 1 when the core
+       alone is reset. The block then expects beat 0, stores beat 1 as
+       digest lanes 0 to 3, and every later record is shifted by one beat.
+       The drain has the same fault in reverse, and neither port could
+       recover without a beat number.
+     - serious
+     - ``fill_beat`` and ``drain_beat`` (4 pins, 871 on the east edge).
+       After a reset the block drops fill beats until a beat 0, a beat out
+       of sequence discards the partial record, and the DMA drops a partial
+       drain record.
+     - ``+test=core_reset`` with the reset between the beats of a fill
+       record and of a drain record. ``+test=errors`` (beats out of
+       sequence, ``fill_addr`` 0).
+   * - SR3
+     - With the core in reset and the cfg domain running, software writes
+       ROOT_INDEX or CTRL. The register block answers OKAY, its two-cycle
+       strobe falls inside the core reset, and the write is lost, so the
+       next batch runs from the reset value. A write just before a short
+       core reset is lost the same way.
+     - serious
+     - A write to CTRL or ROOT_INDEX is held until the core takes it, and its
+       response is sent only then. A cfg reset drops a write that the core
+       has not taken.
+     - ``+test=core_reset`` with a register write during the reset,
+       ``+test=both_resets`` and ``+test=regs``.
+   * - SR4
+     - ``cfg_rst_n`` falls just before the ``cfg_clk`` edge that registers
+       a ROOT_INDEX write. With asynchronous assertion the reset reaches
+       different flops at different times, so the data flops clear while
+       the strobe flop still captures 1, and the running core loads root
+       index 0.
+     - serious
+     - Both assertion and release pass through two plain flops in the pin's
+       domain, so every flop sees the reset on the same edge. The minimum
+       length of 4 edges includes these cycles.
+     - ``+test=cfg_reset`` with the reset asserted in each cycle of a
+       register write crossing, and ``+test=both_resets``, at the minimum
+       length and from a random start state.
+   * - SR5
+     - Both clocks are created at their pins with the same origin and a hold
+       uncertainty of 8 ps. On the chip ``cfg_clk`` comes from a divider on
+       its own branch. Arriving 30 ps after ``core_clk``, it makes a
+       core-to-cfg path with zero hold slack fail by 22 ps, and the phase bit
+       and event transfers capture the wrong cycle. The chip's timing run
+       reads the Liberty views, which hold none of these paths.
+     - serious
+     - A limit of 30 ps on the skew between the two clock pins, stated in
+       the integration notes for the chip to check, and added to the setup
+       and hold uncertainty of every path between the clocks in the
+       functional constraints.
+     - Setup and hold between the clocks in the timing sign-off at both
+       corners (not run yet), and the early constraint check in CI.

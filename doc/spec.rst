@@ -1,0 +1,457 @@
+Sweetgrass-SMU specification
+============================
+
+The SMU is one slice of the prover's state engine. The chip carries eight of
+them, and each owns one key-range shard of the rollup state tree. A slice
+keeps a batch's working set of trie nodes in eight SRAM macros, applies a
+stream of key and value updates to it strictly in arrival order, and returns
+the new root digest after every update. The DMA engine that abuts the east
+edge fills the working set before a batch and drains the changed nodes after
+it. The trie stores leaves and branches only and collapses single-child runs
+into extension records. An insert splits a record, and a delete (all-zero
+value) fuses one.
+
+The block is hardened flat in ASAP7 and closed at ``core_clk`` = 889 ps
+(1.125 GHz) at SS, 0.63 V, 100 C. We plan for about 50,000 placed cells plus
+the eight macros. The ports, registers, update outcomes and reset behaviour
+are specified in `Sweetgrass-SMU interface <interface.rst>`_. Chip-level
+requirements are in `Integration notes <integration.rst>`_.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 44
+
+   * - Unit
+     - Module
+     - Instance
+     - Work
+   * - Update intake
+     - ``smu_intake``
+     - ``u_intake``
+     - East input registers, a two-entry skid buffer, hands updates to the
+       two slots in arrival order, checks value lanes for 0x7fffffff
+   * - Trie walker
+     - ``smu_walker``
+     - ``u_walker``
+     - One walker for both slots, walking in arrival order. Four cycles a
+       node: structure read, capture and hazard lookup, prefix compare, next
+       index. Pushes one path stack entry for every node it passes, keeps the
+       path's node indices in flops (65 x 9 bits a slot) and ends each walk
+       with the structural commit (allocations, pointer changes, frees)
+   * - Hazard scoreboard
+     - ``smu_hazard``
+     - ``u_hazard``
+     - Pending mask of 512 bits for each slot, an age bit, and a small
+       forward buffer for each slot
+   * - Permutation core
+     - ``smu_perm``, ``smu_sbox``, ``smu_mulmod``, ``smu_lanes``,
+       ``smu_rc_rom``
+     - ``u_perm``
+     - Two contexts of 16 x 31-bit state, the issue arbiter, ``SBOX_UNITS``
+       x^5 units, the shared lane network and the round-constant ROM
+   * - Rehash and write-back sequencer
+     - ``smu_seq``
+     - ``u_seq0``, ``u_seq1``
+     - One for each slot. Pops the path stack bottom-up, forms each 16-lane
+       input, runs it on its slot's context, writes the digest back, and
+       hands the root to the result stream in order
+   * - Node port
+     - ``smu_nodeport``
+     - ``u_nodeport``
+     - Fill and drain streams, batch phase, valid and dirty masks (512 bits
+       each), free-node allocator
+   * - Registers
+     - ``smu_regs``, ``smu_cfg_bridge``
+     - ``u_regs``, ``u_bridge``
+     - AXI4-Lite register block on ``cfg_clk`` and its core-side bridge
+   * - Wrappers
+     - ``smu_sram_256x128``, ``smu_sram_64x256``, ``smu_clock_gate``,
+       ``smu_rst_sync``
+     - one for each macro, gate and synchronizer
+     - Every macro, clock gate and reset synchronizer stands behind one
+
+An update goes through the block like this. The intake takes it from the east
+port and gives it to a free slot. The walker reads the structure SRAM from the
+root down, pushing each branch's sibling digest and side, or each
+extension's bits and length, onto the slot's path stack. At the end of the
+walk it commits the structural change and marks the nodes to be rehashed as
+pending. The slot's sequencer then pops the stack, runs one permutation for
+every node to be rehashed, writes each digest back, and passes the final root
+digest to the result port. Two updates are in flight at once, one in each
+slot, and their permutations interleave on the two contexts.
+
+
+Data and hashing
+----------------
+
+A node record is 384 bits and moves on the east ports as three 128-bit beats:
+digest lanes 0 to 3, digest lanes 4 to 7, and a structure word with type,
+path length, path bits or key, and two child indices. The exact layout, the
+key bit order and the 16 input lanes of each node type are in the interface
+(sections Node records and beats, Keys and path bits, Hash inputs).
+
+Hashing is Poseidon2 (Grassi, Khovratovich and Schofnegger, "Poseidon2: A
+Faster Version of the Poseidon Hash Function") over the Mersenne-31 field.
+
+=========================  ==========================================================
+Parameter                  Value
+=========================  ==========================================================
+Field                      p = 2^31 - 1, canonical values 0 to p - 1 at every port
+                           and in storage
+Width                      16 lanes
+S-box                      x^5
+Rounds                     4 external, 14 internal, 4 external
+External matrix M_E        circ(2 M4, M4, M4, M4) with
+                           M4 = [[5,7,1,3],[4,6,1,1],[1,3,5,7],[1,1,4,6]]
+                           as in the Poseidon2 paper
+Internal matrix M_I        1 + diag(mu), so y_i = (sum of all x_j) + mu_i x_i
+Digest                     Output lanes 0 to 7, no feed-forward
+=========================  ==========================================================
+
+The permutation applies M_E to the input, then 4 full rounds (round constant
+added to every lane, x^5 on every lane, M_E), then 14 partial rounds (round
+constant added to lane 0, x^5 on lane 0, M_I), then 4 more full rounds.
+
+The round constants (``RC_FULL``, 8 x 16, and ``RC_PART``, 14) and the
+diagonal ``mu`` come from the reference model. ``model/constants.py`` draws
+them from SHAKE-128 over a fixed seed string and documents the procedure and
+the checks. Every ``mu_i`` is +2^k or -2^k with k in 0 to 30, chosen so that
+M_I is invertible and meets Poseidon2's conditions on the internal matrix.
+This makes the internal layer rotations and additions. A multiplication by
+2^k mod p is a 31-bit rotation, and a negation is a bitwise NOT, with 0
+kept as 0 because NOT 0 is p, which is not canonical. ``model/write_consts.py``
+writes the package ``rtl/smu_consts_pkg.sv`` (``P``, ``RC_FULL``,
+``RC_PART``, ``MU_SHIFT``, ``MU_NEG``), which is committed with its generator
+and never edited by hand.
+
+A leaf hashes its full key, so its digest does not depend on its depth, and
+a leaf moves up or down on an insert or delete without being rehashed. This
+is also why extensions only ever sit above branches.
+
+
+Update ordering and hazards
+---------------------------
+
+Two updates are in flight, and the younger one may read digests that the
+older one has not written yet. The rules that keep every root bit-exact with
+applying the updates one at a time form part of this specification and are
+given in `Update ordering and hazards <ordering.rst>`__. In short, walks are
+serial, so the younger update always walks the structure that the older one
+has committed, and only the younger one ever waits. Every digest it reads
+during its walk or commit is looked up in the older slot's pending mask, and
+a pending one is taken from the older slot's write as it happens, never
+reread from the SRAM. The sequencer never reads the structure SRAM, because
+its path stack holds a copy of every record it needs. Roots leave in arrival
+order. The Murphi models in ``model/murphi`` check these rules.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 16 36
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_dig_lo0``, ``u_dig_lo1``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Node digest lanes 0 to 3, banks 0 and 1
+   * - ``u_dig_hi0``, ``u_dig_hi1``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Node digest lanes 4 to 7, banks 0 and 1
+   * - ``u_str0``, ``u_str1``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Node structure words, banks 0 and 1
+   * - ``u_stack0``, ``u_stack1``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - Path stack of slot 0 and slot 1
+
+The bank is node index bit 0 and the address inside a bank is index
+[8:1], so the two slots' paths spread over both banks. A path stack entry is
+a sibling digest and its side (249 bits) or an extension's bits and length
+(71 bits). Every branch or extension on a path uses at least one of the 64
+key bits, so a path has at most 64 entries and fits the 64-word stack.
+
+Each macro is single-ported and has its own arbiter. During updates the
+walker's structure read always wins, so a walk step never stretches. Each
+sequencer writes its digests through a one-entry write buffer, which has a
+whole compression of slack. Fill and drain use the macros only in LOAD and
+DRAIN, when no update is in flight. A full working set is 1,533 beats, so a
+fill or drain takes at least 1.4 us.
+
+The platform ships LEF and Liberty views for both macros. The Liberty views
+are typical only (0.7 V, 25 C, clock to output 218 ps, setup and hold
+50 ps), so timing applies a 10% derate to the macros, and every power or IR
+figure that rests on them is an estimate. For IR analysis each
+``fakeram_256x128`` is taken as 4 mW and each ``fakeram7_64x256`` as 3 mW,
+30 mW in all. The platform's simulation model of ``fakeram7_64x256`` is an
+empty stub and that of ``fakeram_256x128`` ORs writes into the array, so
+``rtl/models`` holds our own models of both. Every macro is instantiated as
+``u_macro`` inside its wrapper.
+
+
+Throughput and latency
+----------------------
+
+With N S-box units a full round takes ceil(16/N) issue cycles, 6 cycles in the
+S-box (three chained two-stage multipliers) and 2 in the external layer. At
+N = 2 that is 8 + 6 + 2 = 16 cycles, and the two contexts interleave exactly,
+one issuing while the other's lanes are in flight. A partial round is bound by
+lane 0 alone, which takes 1 cycle for the constant, 6 in the S-box and 2 in
+the internal layer, 9 cycles in all, while the sum of lanes 1 to 15 is formed
+during lane 0's S-box. One compression therefore takes
+
+   2 (load) + 2 (initial M_E) + 8 x 16 + 14 x 9 + 2 (output) = 260 cycles,
+
+and with both contexts busy the block completes one every 130 cycles.
+
+A partial round's lane 0 has priority at S-box issue, and a full round's
+issue may be split around it. Without that, lane 0 of one context could wait
+up to 7 cycles behind the other context's 8-cycle issue, and the partial
+round would take 16 cycles against its limit of 11.
+
+A walk of D levels costs 4D cycles plus the commit, during which its slot's
+context idles. At D = 16 an update runs 17 compressions, 4,420 context
+cycles, so the walk costs about 2% and the rate becomes about 133 cycles. The
+other context's full round can also stretch by a cycle when a lane 0 cuts
+into its issue, and updates wait near the root, where their paths meet. We
+expect 133 to 137 cycles a compression against the goal of 140. At D = 16
+that is about 2,300 cycles (2 us) between results in steady state, and the
+latency of one update without waits is about 4,500 cycles (4 us).
+
+=====  ============  ==================  ========================================
+N      Full round    Compression alone   Per compression, two contexts
+=====  ============  ==================  ========================================
+1      24            324                 about 190 (172 to 194)
+2      16            260                 about 133 (130 before walk overhead)
+3      14            244                 about 125 (122 before walk overhead)
+=====  ============  ==================  ========================================
+
+N = 1 does not halve to 162, because one unit cannot serve both contexts'
+full rounds at once. While both contexts are in full rounds, each round takes
+32 cycles instead of 24. If the contexts stay half a compression apart, each
+one's partial rounds hide inside the other's full rounds and a compression
+pair takes 344 cycles (172 each). In step, every full round is shared and the
+pair takes 388 (194 each). Nothing holds the contexts apart, so we plan with
+about 190.
+
+The workload that measures the rate uses working sets of realistic depth
+(paths of at least 14 levels, stubs as siblings), a mix of changes, inserts
+and deletes, and no back-pressure from the east. The figure is the cycles
+from the first accepted update to the last result, divided by the
+compressions run.
+
+
+Clocks, resets and scan
+-----------------------
+
+``core_clk`` (889 ps) and ``cfg_clk`` (1778 ps) enter at the centre of the
+north edge. ``cfg_clk`` is ``core_clk`` divided by 2 outside the block, with
+rising edges aligned. Both are created at their ports with the same origin,
+so paths between them are timed as ordinary single-cycle paths at the
+``core_clk`` period, and the two trees are built to the same insertion delay.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps. The SRAM clock pins
+hang on the core register tree, not on a separate macro tree. The modes are
+functional and scan shift, in which both clock pins run at 200 MHz (5.0 ns).
+
+Timing alone does not make a transfer between the clocks safe. The core keeps
+a cfg phase bit, sampled from a toggle flop in the cfg domain, so that it
+holds an event (drain done, error) until a ``cfg_clk`` edge
+has taken it, and acts once on a cfg strobe, which lasts two core cycles.
+The core-side bridge (``u_bridge``) turns every AXI write to CTRL or
+ROOT_INDEX into exactly one pulse in the core and tells the register block
+when the core has taken it. The root index lives in the core, and the
+register block only reads it, so a cfg reset cannot change it.
+
+Each reset pin goes through ``smu_rst_sync``, two plain flops without
+asynchronous clear, in its own domain (``u_core_rst_sync``,
+``u_cfg_rst_sync``). Assertion and release are both synchronous, so an
+assertion at any time reaches every flop of the domain on the same edge. All
+other logic resets synchronously from the active-high output, so every
+functional flop maps to a scan flop (no ASAP7 scan flop has an asynchronous
+reset). Every ready and valid output is forced low while its domain's reset is
+high. Every clock gate ORs its domain's reset into its enable, so that the
+reset reaches flops behind a closed gate. The minimum reset length of 4 rising
+edges of the pin's own clock covers the two synchronizer stages, the gate's
+latch opening in the low phase, and one clocked edge with reset high behind
+every gate. The behaviour at the ports is in the interface (section Resets).
+
+Clock gates are ``smu_clock_gate`` around ``ICGx1_ASAP7_75t_R``, with the
+test enable on ``scan_en``. They cover each context's state, each sequencer,
+the walker, each S-box unit and the register block.
+
+The design is full scan with 16 chains, declared in the RTL with
+``scan_out`` tied low until stitching. Each chain stays inside one clock
+domain, with the core flops on chains 0 to 14 and the cfg flops on chain 15.
+The reset synchronizer flops are off the chains, and the tester holds both
+reset pins inactive in shift mode. Flops are swapped to scan flops after the
+floorplan and stitched by location after global placement, and ``scan_en``
+gets its own buffer tree. ASAP7's scan flop has only a QN output, so every
+chain inverts its data at each flop, and the test patterns must account for
+it.
+
+
+Floorplan
+---------
+
+At 50,000 cells with a quarter of them flops, 12,500 scan flops at
+0.36 um^2 take about 4,600 um^2, and 37,500 other cells at an average of
+about 0.12 um^2 take about 4,500 um^2, so cells need about 9,000 um^2. The
+macros add 6 x 16.72 x 84.0 + 2 x 33.25 x 46.8 = 11,539 um^2. At the starting
+utilization of 46% (cells and macros over the core) the core is
+20,539 / 0.46 = 44,650 um^2, which at 1.6:1 with the long edge east is about
+167 um wide and 267 um tall. Trial synthesis gives the real cell area (see
+Sizing), and the outline is fixed at RTL freeze.
+
+::
+
+               north edge, M5: clocks, resets, s_axi_, irq, scan_
+   +---------------------+--------------------------+---------------+
+   | bank 0              | walker, hazard           | intake        |  upd_
+   | dig_lo0 dig_hi0     |                          |               |
+   | str0                |                          |               |  res_
+   +----------+----------+  lane network region     | result buffer |
+   | stack0   | stack1   |  (S-box units, lanes)    |               |
+   +----------+----------+                          | node port     |  fill_
+   | bank 1              |  contexts, sequencers    |               |
+   | dig_lo1 dig_hi1     |                          |               |  drain_
+   | str1                |                          |               |
+   +---------------------+--------------------------+---------------+
+        about 77 um              about 90 um for centre and east column
+
+All eight macros stand in a strip along the west edge, flush with the core
+edge, which leaves the centre to the lane network. Bank 0 is at the north end
+of the strip, bank 1 at the south end, and the two path stacks stand side by
+side between them. The column is then 84 + 46.8 + 84 = 214.8 um of the 267 um
+height, and the remaining 52 um are the halos between the macros and at the
+ends. With the stacks one above the other the column would be 261.6 um and
+leave under 2 um a halo. The strip is about 77 um wide, for the two stacks
+at 33.25 um each and a channel of about 10 um between them. A bank's three
+macros are 50.2 um wide side by side and fit the same width with their own
+channel.
+
+Every macro pin lies on the macro's west edge, on M4, so each macro is either
+unflipped or mirrored about the vertical axis, never rotated. A macro faces
+its pins toward the logic or toward a channel it shares with a facing macro,
+with room beside its pins for the one or two hold buffers that an input
+needs at the fast corner. The two stacks face each other across their
+channel, which leads at its north and south ends to the sequencers in the
+centre.
+
+The lane network and S-box units get a placement region of their own in the
+centre, because every linear-layer output depends on all 16 lanes and two
+496-bit state buses cross the region every round. Its peak placement density
+is held to 75%, with no global-routing overflow. The walker and scoreboard
+sit at the north of the centre. The east
+column holds the intake, the result buffer and the node port, and every east
+port register sits within a few microns of its pin.
+
+The 871 east pins (update, result, fill and drain streams) are placed on M4
+and M6 in the DMA neighbour's port order, from north to south in the order of
+the interface's port table, from a written pin list. Split over the two
+layers that is one pin every 0.61 um on each layer, far coarser than the
+0.048 um (M4) and 0.064 um (M6) track pitches. The 150 north pins (AXI4-Lite,
+interrupt, scan, clocks and resets) are on M5, about one every 1.1 um, with
+the clocks and resets at the centre.
+
+The power grid has rails on M1 and M2 and straps on M5 to M9, joined by via
+arrays whose cut pitches pass the design rules. The macros are strapped over
+on M5, which reaches their M4 supply shapes. The VDD and VSS pins are on M9.
+Static IR drop is computed with feed points on M9 at the chip's bump pitch,
+not along every strap, because that is where the chip's grid delivers
+current. The chip integration sets that pitch, and until it does, the pitch
+in the flow's power-grid settings is an assumption that each IR result
+states. Signals route on M2 to M7, and M8 and M9 carry only power.
+
+
+Budgets
+-------
+
+The column on the right is filled from the runs and the workload, and no
+figure has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 36 20
+
+   * - Item
+     - Target
+     - Plan
+     - Measured
+   * - ``core_clk`` at SS, 0.63 V, 100 C
+     - 889 ps
+     - Pipelined for it throughout
+     - to be measured
+   * - East ports, input and output delay
+     - 360 ps
+     - 889 - 360 - 27 leaves about 500 ps inside, so every east port is
+       registered at the edge
+     - to be measured
+   * - AXI4-Lite and ``irq``, input and output delay on ``cfg_clk``
+     - 890 ps
+     - 1778 - 890 - 27 leaves about 860 ps inside
+     - to be measured
+   * - Cycles per compression, sustained workload
+     - at most 140
+     - 133 to 137
+     - to be measured
+   * - Walk step, node index to next node index
+     - at most 4 cycles
+     - 4
+     - to be measured
+   * - Partial round, lane 0 to lane 0
+     - at most 11 cycles
+     - 9
+     - to be measured
+   * - SLVT cells
+     - at most 28%
+     - Flops and clock tree on RVT
+     - to be measured
+   * - Lane network region
+     - Peak density 75%, no global-routing overflow
+     - Own placement region in the centre
+     - to be measured
+   * - Static IR drop
+     - 3% of the supply on each rail
+     - Straps M5 to M9, feeds at the chip's bump pitch
+     - to be measured
+   * - East pin order
+     - Routed order matches the written list
+     - Pins placed from the list
+     - to be measured
+
+The workload run reports the cycles per compression, the largest walk step
+(``walk_step_cycles``) and the largest partial round
+(``partial_round_cycles``). The same maxima can be read from MAX_WALK_STEP
+and MAX_PARTIAL_ROUND.
+
+
+Sizing
+------
+
+``SBOX_UNITS`` is set from trial synthesis at the planned value of 2, whose
+cell count and area are to be measured. We keep 2 if the cells fit the
+floorplan above at 46% utilization, because it meets 140 with a few percent
+of margin. A third unit buys about 6% more throughput for one more S-box (three
+multipliers) and more wiring in the lane network region, so we take it only
+if the measured rate at 2 misses the goal. One unit gives about 190 cycles a
+compression and cannot meet the goal.
+
+
+Status
+------
+
+RTL freeze has not been declared. Until it is, the outline and the figures in
+Floorplan are planning values, and the sign-off limits do not yet include
+the outline.
