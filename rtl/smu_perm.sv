@@ -1,0 +1,379 @@
+// Poseidon2 permutation with two contexts that share the x^5 units and the linear layers.
+// Lane i always goes to unit i mod SBOX_UNITS, so a full round issues in ceil(16/N) cycles,
+// its results land in the context lane by lane, and the external layer starts as the last
+// lanes leave the units. A partial round sends lane 0 alone through unit 0 into the internal
+// layer, and takes unit 0 ahead of the other context's full round, which then issues that
+// lane a cycle later. This keeps the partial round at 9 cycles, lane 0 to lane 0.
+
+module smu_perm
+  import smu_perm_pkg::*;
+#(
+  parameter int SBOX_UNITS = 2
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic [1:0]        start,
+  input  logic [1:0][495:0] state_in,
+  output logic [1:0]        busy,
+  output logic [1:0]        done,
+  output logic [1:0][247:0] digest,
+  input  logic              stats_clear,
+  output logic [7:0]        max_partial_round
+);
+
+  localparam int UNITS = SBOX_UNITS;
+  localparam logic [4:0] FIRST_PARTIAL = 5'd4;
+  localparam logic [4:0] LAST_PARTIAL = 5'd17;
+  localparam logic [4:0] LAST_ROUND = 5'd21;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOADED,
+    WAIT,
+    FULL,
+    PARTIAL
+  } phase_t;
+
+  function automatic int unit_slots(input int unit);
+    return (16 - unit + UNITS - 1) / UNITS;
+  endfunction
+
+  phase_t [1:0] phase;
+  logic [1:0][4:0] round;
+  logic [1:0] initial_layer;
+  logic [1:0][UNITS-1:0][4:0] next_slot;
+  logic last_full_context;
+  logic [1:0][7:0] gap;
+
+  logic [1:0][495:0] state;
+  logic [1:0][15:0][30:0] lanes;
+
+  logic [1:0] partial_request;
+  logic [1:0] partial_first;
+  logic partial_grant;
+  logic partial_context;
+  logic [1:0] full_request;
+  logic [1:0] full_started;
+  logic full_grant;
+  logic full_context;
+  logic full_last;
+
+  logic [UNITS-1:0][4:0] slot;
+  logic [UNITS-1:0] full_issue;
+  logic [UNITS-1:0] slots_left;
+  logic [UNITS-1:0] issue_valid;
+  logic [UNITS-1:0] issue_context;
+  logic [UNITS-1:0][3:0] issue_lane;
+  logic [UNITS-1:0][6:0] issue_tag;
+  logic [UNITS-1:0][30:0] issue_x;
+  logic [UNITS-1:0][30:0] issue_rc;
+  logic [1:0][UNITS-1:0][3:0] context_lane;
+  logic [1:0][UNITS-1:0][30:0] context_x;
+  logic [1:0][UNITS-1:0][30:0] context_rc;
+
+  logic [UNITS-1:0] early_valid;
+  logic [UNITS-1:0][6:0] early_tag;
+  logic [UNITS-1:0] out_valid;
+  logic [UNITS-1:0][6:0] out_tag;
+  logic [UNITS-1:0][30:0] out_x5;
+  logic [UNITS-1:0] early_last;
+  logic [UNITS-1:0] early_full;
+  logic [UNITS-1:0] early_context;
+  logic [UNITS-1:0] out_full;
+  logic [UNITS-1:0] out_context;
+  logic [UNITS-1:0][3:0] out_lane;
+
+  logic round_end;
+  logic round_end_context;
+  logic ext_valid;
+  logic ext_context;
+  logic [1:0] ext_initial;
+  logic [15:0][30:0] ext_lanes;
+  logic ext_done;
+  logic ext_done_context;
+  logic [495:0] ext_result;
+  logic int_done;
+  logic int_done_context;
+  logic [495:0] int_result;
+
+  logic [1:0] load;
+  logic [1:0] ext_write;
+  logic [1:0] int_write;
+  logic [1:0][15:0] lane_write;
+  logic [15:0][30:0] lane_data;
+
+  assign lanes = state;
+
+  // Requests
+  for (genvar c = 0; c < 2; c++) begin : g_request
+    assign partial_request[c] = phase[c] == PARTIAL;
+    assign partial_first[c] = round[c] == FIRST_PARTIAL;
+    assign full_request[c] = phase[c] == FULL;
+    assign full_started[c] = |next_slot[c];
+  end
+
+  assign partial_grant = |partial_request;
+  assign partial_context = partial_request[1];
+
+  // Only the owner issues full lanes and unit 0 takes part in the last issue of every
+  // full round, so the two contexts never ask for a partial round in the same cycle.
+  assert property (@(posedge clk) disable iff (rst) partial_request != 2'b11);
+
+  // A context that has begun issuing a full round keeps the units until its last lane.
+  assign full_grant = |full_request;
+
+  always_comb begin
+    if (full_request[0] & full_started[0]) begin
+      full_context = 1'b0;
+    end else if (full_request[1] & full_started[1]) begin
+      full_context = 1'b1;
+    end else if (&full_request) begin
+      full_context = ~last_full_context;
+    end else begin
+      full_context = full_request[1];
+    end
+  end
+
+  // Issue
+  for (genvar u = 0; u < UNITS; u++) begin : g_issue
+    logic unit_partial;
+
+    assign unit_partial = (u == 0) & partial_grant;
+    assign slot[u] = next_slot[full_context][u];
+    assign full_issue[u] = full_grant & (slot[u] < 5'(unit_slots(u))) & ~unit_partial;
+    assign slots_left[u] = (slot[u] + 5'(full_issue[u])) < 5'(unit_slots(u));
+    assign issue_valid[u] = full_issue[u] | unit_partial;
+    assign issue_context[u] = unit_partial ? partial_context : full_context;
+    assign issue_lane[u] = context_lane[issue_context[u]][u];
+    assign issue_tag[u] = {full_last, ~unit_partial, issue_context[u], issue_lane[u]};
+    assign issue_x[u] = context_x[issue_context[u]][u];
+    assign issue_rc[u] = context_rc[issue_context[u]][u];
+
+    // Each context offers its next lane and constant from its own flops, and the
+    // arbiter only picks between the two at the end. Outside its full rounds a context
+    // holds its pointers at zero, so this also serves lane 0 of a partial round.
+    for (genvar c = 0; c < 2; c++) begin : g_offer
+      assign context_lane[c][u] = 4'(u + UNITS * next_slot[c][u]);
+
+      always_comb begin
+        context_x[c][u] = '0;
+        for (int s = 0; s < unit_slots(u); s++) begin
+          if (next_slot[c][u] == 5'(s)) begin
+            context_x[c][u] = lanes[c][u + UNITS * s];
+          end
+        end
+      end
+
+      smu_rc_rom u_rc_rom (
+        .round (round[c]),
+        .lane  (context_lane[c][u]),
+        .rc    (context_rc[c][u])
+      );
+    end
+
+    smu_sbox u_sbox (
+      .clk         (clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .in_valid    (issue_valid[u]),
+      .in_tag      (issue_tag[u]),
+      .in_x        (issue_x[u]),
+      .in_rc       (issue_rc[u]),
+      .early_valid (early_valid[u]),
+      .early_tag   (early_tag[u]),
+      .out_valid   (out_valid[u]),
+      .out_tag     (out_tag[u]),
+      .out_x5      (out_x5[u])
+    );
+
+    assign early_last[u] = early_tag[u][6];
+    assign early_full[u] = early_tag[u][5];
+    assign early_context[u] = early_tag[u][4];
+    assign out_full[u] = out_tag[u][5];
+    assign out_context[u] = out_tag[u][4];
+    assign out_lane[u] = out_tag[u][3:0];
+  end
+
+  assign full_last = (|full_issue) & ~(|slots_left);
+
+  // Round end
+  // It is taken a cycle early from the units so that the layer input select comes from flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_end <= 1'b0;
+    end else begin
+      round_end <= |(early_valid & early_last & early_full);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_end_context <= |(early_valid & early_last & early_context);
+  end
+
+  assign ext_initial[0] = ~round_end & (phase[0] == LOADED);
+  assign ext_initial[1] = ~round_end & (phase[1] == LOADED) & (phase[0] != LOADED);
+  assign ext_valid = round_end | (|ext_initial);
+  assign ext_context = round_end ? round_end_context : ext_initial[1];
+
+  // The last lane of every unit is still in its output register when the layer
+  // starts, so it is taken from there.
+  always_comb begin
+    ext_lanes = lanes[ext_context];
+    for (int i = 16 - UNITS; i < 16; i++) begin
+      if (round_end & out_valid[i % UNITS] & out_full[i % UNITS] & (out_lane[i % UNITS] == 4'(i))) begin
+        ext_lanes[i] = out_x5[i % UNITS];
+      end
+    end
+  end
+
+  smu_lanes u_lanes (
+    .clk               (clk),
+    .rst               (rst),
+    .state             (state),
+    .ext_valid         (ext_valid),
+    .ext_context       (ext_context),
+    .ext_state         (ext_lanes),
+    .int_valid         (out_valid[0] & ~out_full[0]),
+    .int_early_context (early_context[0]),
+    .int_context       (out_context[0]),
+    .int_lane0         (out_x5[0]),
+    .ext_done          (ext_done),
+    .ext_done_context  (ext_done_context),
+    .ext_result        (ext_result),
+    .int_done          (int_done),
+    .int_done_context  (int_done_context),
+    .int_result        (int_result)
+  );
+
+  // Context state
+  for (genvar i = 0; i < 16; i++) begin : g_lane_data
+    assign lane_data[i] = out_x5[i % UNITS];
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    assign load[c] = start[c] & (phase[c] == IDLE);
+    assign ext_write[c] = ext_done & (ext_done_context == c);
+    assign int_write[c] = int_done & (int_done_context == c);
+
+    for (genvar i = 0; i < 16; i++) begin : g_lane
+      assign lane_write[c][i] = out_valid[i % UNITS] & out_full[i % UNITS]
+                                & (out_context[i % UNITS] == c) & (out_lane[i % UNITS] == 4'(i));
+    end
+
+    smu_perm_context u_context (
+      .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .load       (load[c]),
+      .load_state (state_in[c]),
+      .ext_write  (ext_write[c]),
+      .ext_state  (ext_result),
+      .int_write  (int_write[c]),
+      .int_state  (int_result),
+      .lane_write (lane_write[c]),
+      .lane_data  (lane_data),
+      .state      (state[c])
+    );
+
+    assign busy[c] = phase[c] != IDLE;
+    assign digest[c] = state[c][247:0];
+  end
+
+  // Context sequencing
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase[0] <= IDLE;
+      phase[1] <= IDLE;
+      round <= '0;
+      initial_layer <= '0;
+      done <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        done[c] <= 1'b0;
+        case (phase[c])
+          IDLE: begin
+            if (start[c]) begin
+              phase[c] <= LOADED;
+              round[c] <= '0;
+              initial_layer[c] <= 1'b1;
+            end
+          end
+          LOADED: begin
+            if (ext_initial[c]) begin
+              phase[c] <= WAIT;
+            end
+          end
+          FULL: begin
+            if (full_last & (full_context == 1'(c))) begin
+              phase[c] <= WAIT;
+            end
+          end
+          PARTIAL: begin
+            if (partial_grant & (partial_context == 1'(c))) begin
+              phase[c] <= WAIT;
+            end
+          end
+          default: begin
+            if (ext_write[c] | int_write[c]) begin
+              if (initial_layer[c]) begin
+                initial_layer[c] <= 1'b0;
+                phase[c] <= FULL;
+              end else if (round[c] == LAST_ROUND) begin
+                phase[c] <= IDLE;
+                done[c] <= 1'b1;
+              end else begin
+                round[c] <= round[c] + 5'd1;
+                if (round[c] + 5'd1 >= FIRST_PARTIAL && round[c] + 5'd1 <= LAST_PARTIAL) begin
+                  phase[c] <= PARTIAL;
+                end else begin
+                  phase[c] <= FULL;
+                end
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Issue pointers of the full round in progress
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_slot <= '0;
+      last_full_context <= 1'b0;
+    end else if (full_last) begin
+      next_slot[full_context] <= '0;
+      last_full_context <= full_context;
+    end else begin
+      for (int u = 0; u < UNITS; u++) begin
+        next_slot[full_context][u] <= next_slot[full_context][u] + 5'(full_issue[u]);
+      end
+    end
+  end
+
+  // Partial round recurrence, lane 0 issue to lane 0 issue of the next partial round
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (partial_grant & (partial_context == 1'(c))) begin
+          gap[c] <= 8'd1;
+        end else if (gap[c] != 8'd0 && gap[c] != 8'd255) begin
+          gap[c] <= gap[c] + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | stats_clear) begin
+      max_partial_round <= '0;
+    end else if (partial_grant & ~partial_first[partial_context]
+                 & (gap[partial_context] > max_partial_round)) begin
+      max_partial_round <= gap[partial_context];
+    end
+  end
+
+endmodule

@@ -1,0 +1,110 @@
+// Mersenne-31 arithmetic for the permutation core
+package smu_perm_pkg;
+
+  typedef logic [30:0] residue_t;
+  typedef logic [15:0][30:0] rows_t;
+
+  // Residues are 31-bit words taken mod 2^31 - 1, so all ones stands for zero
+  // and a carry out of bit 30 wraps round to bit 0.
+  function automatic residue_t rotate(input residue_t x, input int amount);
+    logic [61:0] doubled;
+    doubled = {x, x};
+    return doubled[61 - amount -: 31];
+  endfunction
+
+  // Canonical sum of two residues. The both-all-ones case is the only one
+  // that would leave 2^31 - 1 behind, so it is caught on the inputs.
+  function automatic residue_t add_mod(input residue_t a, input residue_t b);
+    logic [31:0] sum;
+    logic [31:0] sum_plus_one;
+    residue_t result;
+    logic both_ones;
+    sum = {1'b0, a} + {1'b0, b};
+    sum_plus_one = {1'b0, a} + {1'b0, b} + 32'd1;
+    result = sum_plus_one[31] ? sum_plus_one[30:0] : sum[30:0];
+    both_ones = (&a) & (&b);
+    return both_ones ? '0 : result;
+  endfunction
+
+  // Carry-save sum of three residues
+  function automatic logic [1:0][30:0] add3(input residue_t a, input residue_t b, input residue_t c);
+    logic [1:0][30:0] pair;
+    pair[0] = a ^ b ^ c;
+    pair[1] = rotate((a & b) | (a & c) | (b & c), 1);
+    return pair;
+  endfunction
+
+  // One carry-save level over the first count rows
+  function automatic rows_t compress(input rows_t rows, input int count);
+    rows_t next;
+    int groups;
+    groups = count / 3;
+    next = '0;
+    for (int g = 0; g < 5; g++) begin
+      if (g < groups) begin
+        next[2 * g +: 2] = add3(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+      end
+    end
+    for (int r = 0; r < 16; r++) begin
+      if (r >= 3 * groups && r < count) begin
+        next[r - groups] = rows[r];
+      end
+    end
+    return next;
+  endfunction
+
+  // Carry-save tree from count rows down to at most keep rows; both must be constants
+  function automatic rows_t reduce(input rows_t rows, input int count, input int keep);
+    rows_t current;
+    int left;
+    current = rows;
+    left = count;
+    for (int level = 0; level < 6; level++) begin
+      if (left > keep) begin
+        current = compress(current, left);
+        left = left - left / 3;
+      end
+    end
+    return current;
+  endfunction
+
+  function automatic residue_t sum_mod(input rows_t rows, input int count);
+    rows_t pair;
+    pair = reduce(rows, count, 2);
+    return add_mod(pair[0], pair[1]);
+  endfunction
+
+  // Multiplication by +-2^shift
+  function automatic residue_t scale(input residue_t x, input int shift, input logic negate);
+    residue_t rotated;
+    rotated = rotate(x, shift);
+    return negate ? ~rotated : rotated;
+  endfunction
+
+  // Carry-save sum of two carry-save pairs
+  function automatic logic [1:0][30:0] add4(input logic [1:0][30:0] a, input logic [1:0][30:0] b);
+    logic [1:0][30:0] first;
+    first = add3(a[0], a[1], b[0]);
+    return add3(first[0], first[1], b[1]);
+  endfunction
+
+  // M4 = [[5,7,1,3],[4,6,1,1],[1,3,5,7],[1,1,4,6]] in carry-save form, with the
+  // shared partial sums of the Poseidon2 paper's addition chain
+  function automatic logic [3:0][1:0][30:0] m4(input logic [3:0][30:0] x);
+    logic [1:0][30:0] t2;
+    logic [1:0][30:0] t3;
+    logic [1:0][30:0] t4;
+    logic [1:0][30:0] t5;
+    logic [3:0][1:0][30:0] y;
+    t2 = add3(rotate(x[1], 1), x[2], x[3]);
+    t3 = add3(rotate(x[3], 1), x[0], x[1]);
+    t4 = add4({rotate(x[3], 2), rotate(x[2], 2)}, t3);
+    t5 = add4({rotate(x[1], 2), rotate(x[0], 2)}, t2);
+    y[0] = add4(t3, t5);
+    y[1] = t5;
+    y[2] = add4(t2, t4);
+    y[3] = t4;
+    return y;
+  endfunction
+
+endpackage
