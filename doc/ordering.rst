@@ -344,17 +344,19 @@ Bench cases
 
 Every counterexample above is a directed case. A key is written as its
 64-bit value, whose top three bits are the model's key and whose other bits
-are zero. A value v stands for a value digest with lane 0 equal to v and the
-other lanes zero, and 0 is a delete.
+are zero. A value of 0 is a delete. Any other value is the model's value
+number, and the case writes a random canonical value digest in its place,
+drawn from the generator's fixed seed and different for every write.
 
 The pipeline cases start from working set W1. Node 1 is a branch (left 2,
 right 3), node 2 a one-bit extension at depth 1 (path bits zero) over node 4,
 node 3 the leaf 0x8000000000000000, node 4 a branch (left 5, right 6), node 5
-the leaf 0x0000000000000000 and node 6 the leaf 0x2000000000000000. Every leaf
-has value 1 and the root index is 1. The message cases start from W2: node 1
-a branch over branches 2 and 3, node 2 over the leaves 0x0000000000000000 and
-0x4000000000000000 (nodes 4 and 5), node 3 over 0x8000000000000000 and
-0xC000000000000000 (nodes 6 and 7), every value 1.
+the leaf 0x0000000000000000 and node 6 the leaf 0x2000000000000000. Every
+leaf holds a random value and the root index is 1. The message cases start
+from W2: node 1 a branch over branches 2 and 3, node 2 over the leaves
+0x0000000000000000 and 0x4000000000000000 (nodes 4 and 5), node 3 over
+0x8000000000000000 and 0xC000000000000000 (nodes 6 and 7), every leaf with a
+random value.
 
 The updates are sent back to back, and the bench checks every result and the
 drain against the reference model. Sent this way, each case opens its hazard

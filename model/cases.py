@@ -59,12 +59,14 @@ class Builder:
         self.next_index = 1
         self.leaf_keys = []
 
-    def place(self, node):
-        while self.holes and self.rng.random() < self.holes:
+    def place(self, node, index=None):
+        if index is None:
+            while self.holes and self.rng.random() < self.holes:
+                self.next_index += 1
+            index = self.next_index
+            assert index < 512, "working set does not fit"
             self.next_index += 1
-        index = self.next_index
-        assert index < 512, "working set does not fit"
-        self.next_index += 1
+        assert index not in self.records
         self.records[index] = node
         return index
 
@@ -74,19 +76,19 @@ class Builder:
     def stub(self):
         return self.place(stub(random_value(self.rng)))
 
-    def leaf(self, key, value=None):
+    def leaf(self, key, value=None, index=None):
         value = value or random_value(self.rng)
         self.leaf_keys.append(key)
-        return self.place(Node(TYPE_LEAF, 64, key, 0, 0, leaf_digest(value, key)))
+        return self.place(Node(TYPE_LEAF, 64, key, 0, 0, leaf_digest(value, key)), index)
 
-    def branch(self, left, right):
+    def branch(self, left, right, index=None):
         digest = branch_digest(self.digest(left), self.digest(right))
-        return self.place(Node(TYPE_BRANCH, 0, 0, left, right, digest))
+        return self.place(Node(TYPE_BRANCH, 0, 0, left, right, digest), index)
 
-    def extension(self, depth, length, key, child):
+    def extension(self, depth, length, key, child, index=None):
         bits = key & span_mask(depth, length)
         digest = extension_digest(self.digest(child), bits, length)
-        return self.place(Node(TYPE_EXTENSION, length, bits, child, 0, digest))
+        return self.place(Node(TYPE_EXTENSION, length, bits, child, 0, digest), index)
 
     def side(self, key, depth, here, other):
         return self.branch(other, here) if key_bit(key, depth) else self.branch(here, other)
@@ -610,6 +612,46 @@ def case_fill_drain(rng):
     return builder.records, root, updates
 
 
+# ordering cases from the Murphi counterexamples
+
+def model_key(bits):
+    return bits << (KEY_BITS - 3)
+
+
+def working_set_w1(builder):
+    builder.leaf(model_key(0b000), index=5)
+    builder.leaf(model_key(0b001), index=6)
+    builder.branch(5, 6, index=4)
+    builder.extension(1, 1, model_key(0b000), 4, index=2)
+    builder.leaf(model_key(0b100), index=3)
+    return builder.branch(2, 3, index=1)
+
+
+def working_set_w2(builder):
+    for index, bits in zip((4, 5, 6, 7), (0b000, 0b010, 0b100, 0b110)):
+        builder.leaf(model_key(bits), index=index)
+    builder.branch(4, 5, index=2)
+    builder.branch(6, 7, index=3)
+    return builder.branch(2, 3, index=1)
+
+
+def ordering_case(working_set, sequence, statuses):
+    """Case from a working set and a model update sequence, each non-zero value number drawn at random."""
+
+    def generator(rng):
+        builder = Builder(rng)
+        root = working_set(builder)
+        updates = [(model_key(bits), random_value(rng) if number else ZERO) for bits, number in sequence]
+
+        # stop if the outcome differs from the counterexample, which would not open its hazard
+        store = loaded(builder.records, root)
+        found = [STATUS_NAMES[store.update(key, value).status] for key, value in updates]
+        assert found == statuses.split(), found
+        return builder.records, root, updates
+
+    return generator
+
+
 def fill_with_dropped_beats(records, rng):
     """Fill beats with records the block must drop ahead of the real image."""
     beats = fill_beats(records)
@@ -641,6 +683,36 @@ CASES = {
     "errors": (case_errors, "stub on the path, full store, non-canonical lanes, absent deletes"),
     "empty": (case_empty, "delete of the last leaf, the empty tree, insert into it"),
     "fill_drain": (case_fill_drain, "dropped fill beats, holes, drain of freed and new nodes"),
+    "ordering_dr1_same_leaf": (
+        ordering_case(working_set_w1, [(0b100, 2), (0b100, 3)], "changed changed"),
+        "root and leaf pending in both slots"),
+    "ordering_dr1_same_leaf_w2": (
+        ordering_case(working_set_w2, [(0b000, 2), (0b000, 3)], "changed changed"),
+        "root and leaf pending in both slots, two-level tree"),
+    "ordering_dr2_reuse": (
+        ordering_case(working_set_w2, [(0b110, 2), (0b100, 3), (0b110, 4)], "changed changed changed"),
+        "flagged sibling written again by the reused slot"),
+    "ordering_dr2_freed": (
+        ordering_case(working_set_w1, [(0b101, 2), (0b000, 0), (0b001, 0)], "inserted deleted deleted"),
+        "flagged root sibling freed in a fuse"),
+    "ordering_dr3_split": (
+        ordering_case(working_set_w1, [(0b101, 2), (0b110, 3)], "inserted inserted"),
+        "split of a new extension over a pending branch"),
+    "ordering_dr3_root_w2": (
+        ordering_case(working_set_w2, [(0b100, 2), (0b001, 0)], "changed absent"),
+        "absent delete returns a pending root, two-level tree"),
+    "ordering_dr4_fused_root": (
+        ordering_case(working_set_w1, [(0b100, 0), (0b010, 3)], "deleted inserted"),
+        "older rehash of a fused root that the younger splits"),
+    "ordering_unchanged_root": (
+        ordering_case(working_set_w1, [(0b101, 2), (0b011, 3), (0b110, 0)], "inserted inserted absent"),
+        "absent delete returns a pending root"),
+    "ordering_alloc_wait": (
+        ordering_case(working_set_w1, [(0b100, 0), (0b000, 0), (0b000, 4)], "deleted deleted inserted"),
+        "allocation of a node still pending in the older slot"),
+    "ordering_forward_two": (
+        ordering_case(working_set_w1, [(0b011, 2), (0b101, 0)], "inserted absent"),
+        "two forward entries in one update"),
 }
 
 
