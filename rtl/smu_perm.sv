@@ -118,7 +118,7 @@ module smu_perm
 
   // Only the owner issues full lanes and unit 0 takes part in the last issue of every
   // full round, so the two contexts never ask for a partial round in the same cycle.
-  assert property (@(posedge clk) disable iff (rst) partial_request != 2'b11);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) partial_request != 2'b11);
 
   // A context that has begun issuing a full round keeps the units until its last lane.
   assign full_grant = |full_request;
