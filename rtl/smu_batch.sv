@@ -1,0 +1,138 @@
+// Batch phase control. The block loads in LOAD, takes updates in RUN and drains the dirty nodes
+// in DRAIN, then returns to LOAD. Draining starts once every accepted update has sent its
+// result. This unit also keeps the root index and the statistics counters.
+
+module smu_batch (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        cmd_start_run,
+  input  logic        cmd_start_drain,
+  input  logic        cmd_clear_stats,
+  input  logic        cmd_root_write,
+  input  logic [8:0]  cmd_root_index,
+
+  input  logic        root_write,
+  input  logic [8:0]  root_write_index,
+  input  logic        engine_idle,
+  output logic        drain_start,
+  input  logic        drain_finished,
+
+  input  logic        update_accepted,
+  input  logic        result_sent,
+  input  logic        result_error,
+  input  logic [1:0]  compression_start,
+
+  output logic [1:0]  phase,
+  output logic [8:0]  root_index,
+  output logic        load_phase,
+  output logic        accept_enable,
+  output logic        drain_done,
+  output logic        stats_clear,
+  output logic [31:0] updates,
+  output logic [31:0] compressions,
+  output logic [31:0] errors,
+  output logic [31:0] run_cycles,
+  output logic        evt_drain_done,
+  output logic        evt_error
+);
+
+  typedef enum logic [1:0] {
+    LOAD,
+    RUN,
+    DRAIN_WAIT,
+    DRAINING
+  } state_t;
+
+  state_t      state;
+  logic        run_started;
+  logic [31:0] elapsed;
+
+  // Phase sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= LOAD;
+      root_index <= 9'd0;
+      evt_drain_done <= 1'b0;
+    end else begin
+      evt_drain_done <= 1'b0;
+      case (state)
+        LOAD: begin
+          if (cmd_root_write) begin
+            root_index <= cmd_root_index;
+          end
+          if (cmd_start_run) begin
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (cmd_start_drain) begin
+            state <= DRAIN_WAIT;
+          end
+        end
+        DRAIN_WAIT: begin
+          if (engine_idle) begin
+            state <= DRAINING;
+          end
+        end
+        DRAINING: begin
+          if (drain_finished) begin
+            state <= LOAD;
+            root_index <= 9'd0;
+            evt_drain_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= LOAD;
+        end
+      endcase
+      if (root_write) begin
+        root_index <= root_write_index;
+      end
+    end
+  end
+
+  always_comb begin
+    case (state)
+      LOAD: phase = 2'd0;
+      RUN: phase = 2'd1;
+      default: phase = 2'd2;
+    endcase
+  end
+
+  assign load_phase = state == LOAD;
+  assign drain_done = state == LOAD && !rst;
+  assign accept_enable = state == RUN && !cmd_start_drain;
+  assign drain_start = state == DRAIN_WAIT && engine_idle;
+  assign stats_clear = cmd_clear_stats;
+
+  // Statistics
+  always_ff @(posedge clk) begin
+    if (rst || cmd_clear_stats) begin
+      updates <= 32'd0;
+      compressions <= 32'd0;
+      errors <= 32'd0;
+      run_cycles <= 32'd0;
+      run_started <= 1'b0;
+      elapsed <= 32'd0;
+    end else begin
+      if (result_sent) begin
+        updates <= updates + 32'd1;
+        run_cycles <= elapsed;
+      end
+      if (result_sent && result_error) begin
+        errors <= errors + 32'd1;
+      end
+      compressions <= compressions + {31'd0, compression_start[0]} + {31'd0, compression_start[1]};
+      if (update_accepted && !run_started) begin
+        run_started <= 1'b1;
+        elapsed <= 32'd1;
+      end else if (run_started) begin
+        elapsed <= elapsed + 32'd1;
+      end
+    end
+  end
+
+  assign evt_error = result_sent && result_error;
+
+endmodule
