@@ -1,0 +1,87 @@
+{
+  "top": "smu",
+  "files": [
+    "rtl/smu_consts_pkg.sv",
+    "rtl/smu_perm_pkg.sv",
+    "rtl/smu_rst_sync.sv",
+    "rtl/smu_clock_gate.sv",
+    "rtl/smu_sram_256x128.sv",
+    "rtl/smu_sram_64x256.sv",
+    "rtl/smu_mulmod.sv",
+    "rtl/smu_sbox.sv",
+    "rtl/smu_lanes.sv",
+    "rtl/smu_rc_rom.sv",
+    "rtl/smu_perm_context.sv",
+    "rtl/smu_perm.sv",
+    "rtl/smu_regs.sv",
+    "rtl/smu_cfg_bridge.sv",
+    "rtl/smu_intake.sv",
+    "rtl/smu_nodeport.sv",
+    "rtl/smu_batch.sv",
+    "rtl/smu_result.sv",
+    "rtl/smu_walker.sv",
+    "rtl/smu_hazard.sv",
+    "rtl/smu_seq.sv",
+    "rtl/smu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "smu_tb",
+    "files": [
+      "tb/smu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/trie.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_compression",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
