@@ -1,0 +1,79 @@
+# Functional mode of smu (times in ps, loads in fF)
+
+# Clocks
+create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name cfg_clk -period 1778 [get_ports cfg_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The chip keeps the two clock pins within 30 ps of each other, and that skew adds to every path
+# between the clocks, because the block's own trees cannot see it.
+set_clock_uncertainty -setup 57 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 57 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# Scan enable is held low by the tester outside shift
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram Liberty views are typical only (0.7 V, 25 C), so their arcs get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# East streams
+set east_inputs [get_ports {upd_* res_* fill_* drain_*} -filter "direction == input"]
+set east_outputs [get_ports {upd_* res_* fill_* drain_*} -filter "direction == output"]
+set_input_delay {*}$core_outside -max 360 $east_inputs
+set_input_delay {*}$core_outside -min 0 $east_inputs
+set_output_delay {*}$core_outside -max 360 $east_outputs
+set_output_delay {*}$core_outside -min 0 $east_outputs
+
+# AXI4-Lite and interrupt
+set axi_inputs [get_ports s_axi_* -filter "direction == input"]
+set axi_outputs [get_ports {s_axi_* irq} -filter "direction == output"]
+set_input_delay {*}$cfg_outside -max 890 $axi_inputs
+set_input_delay {*}$cfg_outside -min 0 $axi_inputs
+set_output_delay {*}$cfg_outside -max 890 $axi_outputs
+set_output_delay {*}$cfg_outside -min 0 $axi_outputs
+
+# Scan pins, 40% of the period of the chain's clock (chain 15 is on cfg_clk)
+set core_scan_inputs [get_ports scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 356 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 356 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max 712 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside -max 712 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
+
+# Resets, at 40% of their own clock like the scan pins
+set_input_delay {*}$core_outside -max 356 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside -max 712 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+# Both resets are asserted asynchronously and enter only through their two-flop synchronizers, so the
+# single-cycle check is replaced by a bound of one core_clk period from the pin to the first stage.
+set_max_delay -ignore_clock_latency 889 -from [get_ports {core_rst_n cfg_rst_n}]
+# A synchronizer takes the reset at any time relative to its clock, so the pins have no hold requirement.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

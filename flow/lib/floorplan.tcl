@@ -1,0 +1,65 @@
+# Floorplan procedures
+
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-9) * $grid}
+}
+
+proc on_track {value offset pitch} {
+    expr {$offset + round(($value - $offset) / $pitch) * $pitch}
+}
+
+proc to_dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc to_microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# The one macro instance whose name starts with the given wrapper instance
+proc find_macro {wrapper} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one macro under $wrapper, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Lower-left corner of the placed outline at x y, whatever the orientation
+proc place_macro_at {inst x y orientation} {
+    $inst setOrient $orientation
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    list [to_microns [$box xMin]] [to_microns [$box yMin]] [to_microns [$box xMax]] [to_microns [$box yMax]]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    list [to_microns [$master getWidth]] [to_microns [$master getHeight]]
+}
+
+proc instances_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Pins along the north edge on one vertical layer, from x on in steps of the given pitch (negative:
+# westward), each on an M5 track
+proc place_pin_row {names x step y layer} {
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list [on_track $x 0.012 0.048] $y] \
+            -pin_size {0.024 0.192} -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+}
