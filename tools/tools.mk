@@ -1,0 +1,108 @@
+# Make include for the synthesis, layout and equivalence steps of the smu block.
+# Each stage keeps a sum of its inputs' contents and runs again only when that sum changes.
+
+BUILD ?= build/smu
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+DESIGN_TOP := smu
+SYNTH_LEAK_PRICE ?= 0.15
+EQUIV_BUDGET_S ?= 3600
+comma := ,
+space := $(subst ,, )
+
+# Packages first, the constants package ahead of the others
+RTL_PACKAGES := rtl/smu_consts_pkg.sv $(filter-out rtl/smu_consts_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl)) flow/smu/setup.tcl flow/smu/cells.tcl flow/smu/scan.tcl
+HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIBERTY := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+	$(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOOKS=tools/hooks
+LAYPNR := laypnr -threads $(THREADS) -no_splash --no-guess -exit
+
+.PHONY: synth floorplan place place-ci early equiv check-floorplan FORCE
+
+synth: $(BUILD)/synth/$(DESIGN_TOP).v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+
+# CI needs the stitched netlist of global placement and a legal placement for the early and floorplan
+# checks, which the placement stage gives in about a minute more
+place-ci: place
+
+# Content sums: a sum file is rewritten only when its text changes, so its date moves only then
+define write_sum
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(BUILD)/synth.sum: FORCE
+	$(call write_sum,$(RTL_FILES) tools/synth.tcl flow/smu/cells.tcl constraints/func.sdc,$(THREADS) $(SYNTH_LEAK_PRICE) $(PLATFORM_DIR))
+
+$(BUILD)/synth/$(DESIGN_TOP).v: $(BUILD)/synth.sum
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	    gatesyn tools/synth.tcl $(BUILD)/synth $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log || true
+
+# Floorplan, power grid and scan flops
+$(BUILD)/floorplan.sum: $(BUILD)/synth/$(DESIGN_TOP).v FORCE
+	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/floorplan.tcl flow/smu/pdn.tcl flow/smu/east_pins.txt constraints/func.sdc,$(THREADS) $(PLATFORM_DIR))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	mkdir -p $(BUILD)/logs
+	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v $(LAYPNR) flow/smu/floorplan.tcl \
+	    > $(BUILD)/logs/floorplan.log 2>&1 || { grep -E 'ERROR|Error' $(BUILD)/logs/floorplan.log; exit 1; }
+	grep -E '^core |^lane region|^scan:' $(BUILD)/logs/floorplan.log || true
+
+# Global placement, scan chains, detailed placement
+$(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
+	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/place.tcl constraints/func.sdc,$(THREADS) $(PLATFORM_DIR))
+
+$(BUILD)/place.odb: $(BUILD)/place.sum
+	$(LAYOUT_ENV) $(LAYPNR) flow/smu/place.tcl \
+	    > $(BUILD)/logs/place.log 2>&1 || { grep -E 'ERROR|Error' $(BUILD)/logs/place.log; exit 1; }
+	grep -h -E '^threshold:|^scan: chain 15' $(BUILD)/logs/place.log || true
+	cat $(BUILD)/reports/place/wns.txt $(BUILD)/reports/place/lanes.txt
+
+# Constraints and taps of the placed block
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(THREADS)
+
+check-floorplan: $(BUILD)/place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
+	    --netlist $(BUILD)/synth/$(DESIGN_TOP).v --settings flow/smu/setup.tcl --pins flow/smu/east_pins.txt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# Equivalence of the netlist after global placement and scan stitching with the RTL, scan off.
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
+# with its inputs one level below.
+$(BUILD)/equiv.sum: $(BUILD)/place.odb FORCE
+	$(call write_sum,$(RTL_FILES) $(BUILD)/global.v tools/equiv.yaml.in tools/netlist_for_equiv.py,$(THREADS) $(EQUIV_BUDGET_S))
+
+$(BUILD)/equiv/passed: $(BUILD)/equiv.sum
+	rm -rf $(BUILD)/equiv
+	mkdir -p $(BUILD)/equiv/in
+	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out --threads $(THREADS) \
+	    --findings $(BUILD)/equiv/in/findings.txt -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1 \
+	    || { tail -20 $(BUILD)/equiv/ref.log; exit 1; }
+	python3 tools/netlist_for_equiv.py $(BUILD)/global.v $(BUILD)/equiv/in/netlist.v scan_out
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
+	sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	    -e "s|@GOLDEN_X@|free|" \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBERTY),'$(lib)'))|" \
+	    tools/equiv.yaml.in > $(BUILD)/equiv/job.yaml
+	cd $$(realpath $(BUILD)/equiv); status=0; eqcheck --config job.yaml > run.txt 2>&1 || status=$$?; \
+	    grep -h Verdict run.txt || true; exit $$status
+	touch $@
+
+equiv: $(BUILD)/equiv/passed
