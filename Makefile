@@ -1,0 +1,45 @@
+# Sweetgrass-SMU, block smu
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build/smu
+SIGNOFF_OUT ?= build/signoff
+THREADS ?= 8
+PYTHON ?= python3
+
+.PHONY: all ci model cases test-model function mutants signoff views clean
+
+all: place
+
+# Flow recipes (synthesis, floorplan, placement, equivalence)
+include tools/tools.mk
+
+# Murphi models of the update ordering, run outside CI
+include model/murphi/model.mk
+
+# Reset and scan simulations
+include tools/sim.mk
+
+# Reference model and the files it generates
+cases:
+	$(PYTHON) model/write_consts.py
+	$(PYTHON) model/perm_vectors.py
+	$(PYTHON) model/cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# Sign-off checks that need only the sources
+function:
+	signoff run signoff/smu.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(THREADS)
+
+mutants:
+	signoff run signoff/smu.toml --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
+
+# What CI runs on every landing
+ci: test-model function xcheck place-ci equiv early check-floorplan
+
+clean:
+	rm -rf $(BUILD) $(SIGNOFF_OUT)
