@@ -52,15 +52,28 @@
   "bench": {
     "top": "smu_tb",
     "files": [
+      "tb/smu_tb_axi.sv",
+      "tb/smu_tb_monitor.sv",
       "tb/smu_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directed",
+      "+test=errors +seed=3",
+      "+test=fill_drain",
+      "+test=core_reset +seed=4",
+      "+test=cfg_reset +seed=5",
+      "+test=both_resets +seed=6",
+      "+test=crossing",
+      "+test=regs"
     ]
   },
   "spec": "doc/spec.rst",
