@@ -418,20 +418,24 @@ module smu_tb;
       valid_after_run += int'(valid_map[i]);
   endtask
 
-  // Cases written by the model. The directed ones are dr*, same_key and empty, and errors fills the store.
+  // Cases written by the model. The directed ones are dr*, ordering_*, same_key and empty, and errors fills the store.
   function automatic void find_cases();
     string names[$];
 
     names = '{"workload", "random", "fill_drain", "dr1", "dr2", "dr3_split", "dr3_fuse", "dr3_leaf", "dr4", "dr5",
-              "same_key", "empty", "errors"};
+              "same_key", "empty", "errors", "ordering_dr1_same_leaf", "ordering_dr1_same_leaf_w2",
+              "ordering_dr2_reuse", "ordering_dr2_freed", "ordering_dr3_split", "ordering_dr3_root_w2",
+              "ordering_dr4_fused_root", "ordering_unchanged_root", "ordering_alloc_wait",
+              "ordering_forward_two"};
     foreach (names[i]) begin
       if (names[i] == workload_case || !case_exists(names[i]))
         continue;
-      if (names[i].substr(0, 1) == "dr" || names[i] == "same_key" || names[i] == "empty")
+      if (names[i].substr(0, 1) == "dr" || names[i].substr(0, 8) == "ordering" || names[i] == "same_key"
+          || names[i] == "empty")
         directed_cases.push_back(names[i]);
       if (names[i] == "empty" || names[i] == "errors")
         error_cases.push_back(names[i]);
-      else if (names[i].substr(0, 1) != "dr" && names[i] != "same_key")
+      else if (names[i].substr(0, 1) != "dr" && names[i].substr(0, 8) != "ordering" && names[i] != "same_key")
         traffic_cases.push_back(names[i]);
     end
   endfunction
