@@ -8,6 +8,7 @@ from collections import defaultdict
 
 ORIENT_MIRRORS_X = {"N": False, "FN": True, "S": True, "FS": False}
 CLOCK_GATE_INPUT = "CLK"
+PERM_REGION = "perm"
 TOLERANCE = 0.005
 
 
@@ -74,7 +75,8 @@ def unescape(name):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "units": 1000}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "regions": {}, "groups": {},
+              "units": 1000}
     section = None
     statement = []
     for line in open(path):
@@ -87,7 +89,7 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                 design["die"] = tuple(number / design["units"] for number in numbers[:4])
-            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "REGIONS", "GROUPS"):
                 section = words[0]
             continue
         if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -130,6 +132,13 @@ def parse_statement(design, section, words):
             connections.append((unescape(words[index + 1]), words[index + 2]))
             index += 4
         design["nets"][unescape(words[1])] = connections
+    elif section == "REGIONS":
+        numbers = [int(word) for word in words[2:] if re.fullmatch(r"-?\d+", word)]
+        design["regions"][words[1]] = tuple(number / units for number in numbers[:4])
+    elif section == "GROUPS":
+        end = words.index("+") if "+" in words else len(words) - 1
+        region = words[words.index("REGION") + 1] if "REGION" in words else None
+        design["groups"][words[1]] = {"members": {unescape(word) for word in words[2:end]}, "region": region}
     elif section == "BLOCKAGES":
         if "PLACEMENT" in words:
             soft = "+ SOFT" in " ".join(words) or "SOFT" in words
@@ -267,6 +276,35 @@ def check_keepouts(problems, settings, design, macros, boxes):
     soft = [box for box, is_soft in design["blockages"] if is_soft]
     if len(soft) < 5:
         problems.add("halo", f"{len(soft)} soft placement blockages, expected one for each channel and pin side")
+
+
+def check_region(problems, settings, design, macros, core):
+    """The permutation core's cells, all in the group of its region and placed inside the box."""
+    box = design["regions"].get(PERM_REGION)
+    group = design["groups"].get(PERM_REGION)
+    if box is None or group is None or group["region"] != PERM_REGION:
+        problems.add("region", f"no region {PERM_REGION} with a group of the same name")
+        return
+    if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+        problems.add("region", f"{PERM_REGION} lies outside the core")
+    pattern = settings["perm_pattern"].replace(".", r"\.").replace("*", ".*")
+    area = 0.0
+    outside = []
+    for name, component in design["components"].items():
+        if not re.fullmatch(pattern, name):
+            continue
+        if name not in group["members"]:
+            problems.add("region", f"{name} is not in the group {PERM_REGION}")
+            continue
+        cell = placed_box(component, macros)
+        area += (cell[2] - cell[0]) * (cell[3] - cell[1])
+        if cell[0] < box[0] - 1e-6 or cell[1] < box[1] - 1e-6 or cell[2] > box[2] + 1e-6 or cell[3] > box[3] + 1e-6:
+            outside.append(name)
+    if outside:
+        problems.add("region", f"{len(outside)} cells of the group lie outside {PERM_REGION}, such as {outside[0]}")
+    size = (box[2] - box[0]) * (box[3] - box[1])
+    print(f"region {PERM_REGION}: {box[2] - box[0]:.1f} x {box[3] - box[1]:.1f} um, "
+          f"{len(group['members'])} cells, {100 * area / size:.1f}% of it filled by the core's own cells")
 
 
 def check_pins(problems, settings, design, pin_list):
@@ -499,6 +537,7 @@ def main():
     core = check_outline(problems, settings, design, floorplan, macros, area)
     boxes = check_macros(problems, settings, design, macros, core)
     check_keepouts(problems, settings, design, macros, boxes)
+    check_region(problems, settings, design, macros, core)
     check_pins(problems, settings, design, args.pins)
     check_layers(problems, settings)
     check_chains(problems, settings, design, macros)

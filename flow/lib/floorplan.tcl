@@ -63,3 +63,23 @@ proc place_pin_row {names x step y layer} {
         set x [expr {$x + $step}]
     }
 }
+
+# Cells that the repairs and the tree builder add join no group. Those that stand inside a fenced
+# region join its group ahead of legalization, which would else move them out of the fence.
+proc claim_region_cells {name} {
+    set block [ord::get_db_block]
+    set group [$block findGroup $name]
+    set box [lindex [[$block findRegion $name] getBoundaries] 0]
+    set claimed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $group addInst $inst
+            incr claimed
+        }
+    }
+    puts "region $name: $claimed added cells joined the group"
+}

@@ -1,4 +1,4 @@
-# smu floorplan: outline, macros, pins, taps, lane region, power grid and scan flops
+# smu floorplan: outline, macros, pins, taps, power grid, scan flops and permutation core region
 
 source flow/smu/setup.tcl
 
@@ -157,40 +157,45 @@ place_pin_row $centre_pins [expr {$centre - 1.5 * $north_pin_pitch}] $north_pin_
 place_pin_row $east_side [expr {$centre + 2.5 * $north_pin_pitch}] $north_pin_pitch $die_north $north_pin_layer
 place_pin_row $west_side [expr {$centre - 2.5 * $north_pin_pitch}] -$north_pin_pitch $die_north $north_pin_layer
 
-# Lane network region
-# The linear layer's cells are held to a region in the middle of the logic east of the strip, sized for
-# the density target, so the two 496-bit state buses stay short. Other cells may share it.
-set lane_cells [instances_matching $lane_pattern]
-if {![llength $lane_cells]} {
-    error "no instance matches the lane network pattern $lane_pattern"
-}
-set lane_area 0.0
-foreach inst $lane_cells {
-    set master [$inst getMaster]
-    set lane_area [expr {$lane_area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
-}
-set region_area [expr {$lane_area / $lane_density}]
-set logic_width [expr {$x1 - $strip_east}]
-set region_width [expr {min(0.8 * $logic_width, sqrt($region_area))}]
-set region_height [expr {$region_area / $region_width}]
-set region_x [snap_down [expr {($strip_east + $x1 - $region_width) / 2}] 0.054]
-set region_y [snap_down [expr {($y0 + $y1 - $region_height) / 2}] 0.27]
-set region [odb::dbRegion_create $block lanes]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [to_dbu $region_x] [to_dbu $region_y] \
-    [to_dbu [expr {$region_x + $region_width}]] [to_dbu [expr {$region_y + $region_height}]]
-set group [odb::dbGroup_create $region lanes]
-foreach inst $lane_cells {
-    $group addInst $inst
-}
-puts [format "lane region %.1f x %.1f um at (%.1f, %.1f), %d cells" \
-    $region_width $region_height $region_x $region_y [llength $lane_cells]]
-
 # Power grid
 source flow/smu/pdn.tcl
 
 # Scan flops
 insert_scan_flops
+
+# Permutation core region
+# The whole permutation core (context registers, S-box units, lane network and their control) is
+# fenced into one region in the middle of the logic east of the strip, so the loop from the context
+# registers through the S-boxes and the lanes back to the context stays short. Left free, the placer
+# put the S-box units 100 um north and south of the lanes. An inclusive region, which other cells may
+# share, left the lane network at 85% peak density and the core_clk tree with 122 ps of skew after the
+# clock stage, against 68% and 29 ps with the fence. The region is sized for the core's cells at
+# perm_density, and it is made after the scan swap, whose new flops would else stay out of the group.
+set perm_cells [instances_matching $perm_pattern]
+if {![llength $perm_cells]} {
+    error "no instance matches the permutation core pattern $perm_pattern"
+}
+set perm_area 0.0
+foreach inst $perm_cells {
+    set master [$inst getMaster]
+    set perm_area [expr {$perm_area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+}
+set region_area [expr {$perm_area / $perm_density}]
+set logic_width [expr {$x1 - $strip_east}]
+set region_width [expr {min(0.8 * $logic_width, sqrt($region_area))}]
+set region_height [expr {$region_area / $region_width}]
+set region_x [snap_down [expr {($strip_east + $x1 - $region_width) / 2}] 0.054]
+set region_y [snap_down [expr {($y0 + $y1 - $region_height) / 2}] 0.27]
+set region [odb::dbRegion_create $block perm]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [to_dbu $region_x] [to_dbu $region_y] \
+    [to_dbu [expr {$region_x + $region_width}]] [to_dbu [expr {$region_y + $region_height}]]
+set group [odb::dbGroup_create $region perm]
+foreach inst $perm_cells {
+    $group addInst $inst
+}
+puts [format "perm region %.1f x %.1f um at (%.1f, %.1f), %d cells, %.0f um2" \
+    $region_width $region_height $region_x $region_y [llength $perm_cells] $perm_area]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook floorplan

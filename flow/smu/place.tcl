@@ -1,4 +1,4 @@
-# smu placement: global placement, scan stitching, detailed placement and timing at SS
+# smu placement: global placement, scan stitching, repair and detailed placement at SS
 
 source flow/smu/setup.tcl
 open_stage floorplan
@@ -18,16 +18,22 @@ save_stage global
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_R
 repair_design
-global_connect
+claim_region_cells perm
+detailed_placement
 
-# Detailed placement
+# Setup repair
+# Clocks are still ideal, so the margin keeps room for the skew of the trees to come.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+claim_region_cells perm
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 # Threshold share
-# Timing-driven placement upsizes to SLVT freely, so cells with slack to spare go back to their LVT
-# twins (same footprint) until the share leaves room for the clock tree and later repairs.
+# Repair upsizes to SLVT freely, so cells with slack to spare go back to their LVT twins (same
+# footprint) until the share leaves room for the clock tree and its repairs.
 estimate_parasitics -placement
 limit_slvt_share $slvt_share $slvt_margin
 run_hook detail_place
@@ -37,10 +43,5 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 estimate_parasitics -placement
-report_timing_summary $build/reports/place
-report_worst_paths $build/reports/place/worst_paths.txt 20
-report_cells_by_unit $build/reports/place/units.txt
-report_cells_by_unit $build/reports/place/units_depth2.txt 2
-report_region_density lanes $build/reports/place/lanes.txt 5.4
-report_design_area > $build/reports/place/area.txt
+report_stage place
 save_stage place

@@ -22,9 +22,14 @@ set tap_distance 25
 set macro_halo 1.08
 set macro_channel 10.8
 set pin_side_room 4.32
+set perm_pattern {u_perm.*}
 set lane_pattern {u_perm.u_lanes.*}
-set lane_density 0.40
-set place_density 0.62
+
+# The permutation core fills 48% of its fence. With a site of padding on each side of every cell,
+# 55% left the fence fuller than the placement density. That density leaves room for the buffers of
+# the clock stage, which add about 6 points in the lane network.
+set perm_density 0.48
+set place_density 0.58
 
 # Pins
 set east_pin_file flow/smu/east_pins.txt
@@ -36,9 +41,21 @@ set north_pin_pitch 0.384
 set slvt_share 0.25
 set slvt_margin 20
 
+# Timing repair: setup slack kept in hand after placement and after the clock tree, hold slack at
+# both corners
+set place_setup_margin 10
+set clock_setup_margin 5
+set hold_margin 5
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock trees
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_delay_buffer BUFx2_ASAP7_75t_R
 
 # Scan
 set scan_chain_count 16
@@ -46,7 +63,7 @@ set scan_cfg_chain 15
 set scan_cfg_clock cfg_clk
 set scan_excluded {u_core_rst_sync.* u_cfg_rst_sync.*}
 
-# Libraries at the slow corner
+# Libraries
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $logic_vts {
     read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
@@ -54,14 +71,44 @@ foreach vt $logic_vts {
 foreach macro $macro_cells {
     read_lef $platform/lef/$macro.lef
 }
-read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach vt $logic_vts {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+
+# The fakeram views are typical only and serve every corner. A library name can be read once, so each
+# corner after the first reads a copy in the build folder with the corner added to the name.
+proc macro_liberty {macro corner} {
+    set original $::platform/lib/NLDM/$macro.lib
+    if {$corner eq [lindex $::corners 0]} {
+        return $original
     }
+    file mkdir $::build/liberty
+    set copy $::build/liberty/${macro}_$corner.lib
+    set in [open $original]
+    set text [read $in]
+    close $in
+    set out [open $copy w]
+    puts -nonewline $out [regsub "library\\($macro\\)" $text "library(${macro}_$corner)"]
+    close $out
+    return $copy
 }
-foreach macro $macro_cells {
-    read_liberty $platform/lib/NLDM/$macro.lib
+
+# Placement times the slow corner alone. The clock stage sets corners to {ss ff} before it sources
+# this file, so that hold is repaired at the fast corner too.
+if {![info exists corners]} {
+    set corners ss
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set kit_corner [string toupper $corner]
+    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_*.lib]
+    foreach vt $logic_vts {
+        foreach group {INVBUF SIMPLE AO OA} {
+            # RVT SIMPLE comes in two issues at FF, and the older one matches the SS issue
+            set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib.gz]]
+            read_liberty -corner $corner [lindex $files 0]
+        }
+    }
+    foreach macro $macro_cells {
+        read_liberty -corner $corner [macro_liberty $macro $corner]
+    }
 }
 set_dont_use $dont_use_cells
 
