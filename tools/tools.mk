@@ -23,11 +23,12 @@ LIBERTY := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOOKS=tools/hooks
 LAYPNR := laypnr -threads $(THREADS) -no_splash --no-guess -exit
 
-.PHONY: synth floorplan place place-ci early equiv check-floorplan FORCE
+.PHONY: synth floorplan place place-ci clock early equiv check-floorplan FORCE
 
 synth: $(BUILD)/synth/$(DESIGN_TOP).v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+clock: $(BUILD)/clock.odb
 
 # CI needs the stitched netlist of global placement and a legal placement for the early and floorplan
 # checks, which the placement stage gives in about a minute more
@@ -60,17 +61,34 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	mkdir -p $(BUILD)/logs
 	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v $(LAYPNR) flow/smu/floorplan.tcl \
 	    > $(BUILD)/logs/floorplan.log 2>&1 || { grep -E 'ERROR|Error' $(BUILD)/logs/floorplan.log; exit 1; }
-	grep -E '^core |^lane region|^scan:' $(BUILD)/logs/floorplan.log || true
+	grep -E '^core |^perm region|^scan:' $(BUILD)/logs/floorplan.log || true
 
 # Global placement, scan chains, detailed placement
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
 	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/place.tcl constraints/func.sdc,$(THREADS) $(PLATFORM_DIR))
 
 $(BUILD)/place.odb: $(BUILD)/place.sum
-	$(LAYOUT_ENV) $(LAYPNR) flow/smu/place.tcl \
-	    > $(BUILD)/logs/place.log 2>&1 || { grep -E 'ERROR|Error' $(BUILD)/logs/place.log; exit 1; }
+	start=$$(date +%s); $(LAYOUT_ENV) $(LAYPNR) flow/smu/place.tcl > $(BUILD)/logs/place.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/place.log; exit 1; }; \
+	    echo "run_time_s $$(( $$(date +%s) - start ))" >> $(BUILD)/reports/place/summary.txt
 	grep -h -E '^threshold:|^scan: chain 15' $(BUILD)/logs/place.log || true
-	cat $(BUILD)/reports/place/wns.txt $(BUILD)/reports/place/lanes.txt
+	cat $(BUILD)/reports/place/summary.txt
+
+# Clock trees, their repairs at both corners and detailed placement. The FF issue of the RVT SIMPLE
+# library gives XOR2 and XNOR2 a third arc (non-unate, no condition) that the SS cells lack. laypnr
+# passes it by with STA-1122 and times the two conditional arcs, which both issues have. STA-1556
+# notes that commands naming no corner take the first (SS); the flow names the corner where it counts.
+CLOCK_ALLOW := STA-1122,STA-1556
+
+$(BUILD)/clock.sum: $(BUILD)/place.odb FORCE
+	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/clock.tcl constraints/func.sdc,$(THREADS) $(PLATFORM_DIR) $(CLOCK_ALLOW))
+
+$(BUILD)/clock.odb: $(BUILD)/clock.sum
+	start=$$(date +%s); $(LAYOUT_ENV) $(LAYPNR) --allow $(CLOCK_ALLOW) flow/smu/clock.tcl > $(BUILD)/logs/clock.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/clock.log; exit 1; }; \
+	    echo "run_time_s $$(( $$(date +%s) - start ))" >> $(BUILD)/reports/clock/summary.txt
+	grep -h -E '^clock:|^threshold:' $(BUILD)/logs/clock.log || true
+	cat $(BUILD)/reports/clock/summary.txt
 
 # Constraints and taps of the placed block
 early: $(BUILD)/place.odb
