@@ -67,13 +67,15 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg_outside -max 712 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
-# Resets, at 40% of their own clock like the scan pins
-set_input_delay {*}$core_outside -max 356 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_outside -max 712 [get_ports cfg_rst_n]
-set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
-# Both resets are asserted asynchronously and enter only through their two-flop synchronizers, so the
-# single-cycle check is replaced by a bound of one core_clk period from the pin to the first stage.
+# Resets
+# Both resets are asserted and released at any time relative to their clocks and enter only
+# through their two-flop synchronizers. They are launched from the ideal clock edge, not from the
+# mean arrival at the registers, and bounded by one core_clk period from pin to first stage with
+# the tree's latency left out, so the bound holds whatever the trees' insertion delay.
+set_input_delay -clock core_clk -max 0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk -max 0 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 889 -from [get_ports {core_rst_n cfg_rst_n}]
 # A synchronizer takes the reset at any time relative to its clock, so the pins have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
