@@ -5,6 +5,7 @@
 module smu_batch (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   input  logic        cmd_start_run,
   input  logic        cmd_start_drain,
@@ -45,47 +46,62 @@ module smu_batch (
   } state_t;
 
   state_t      state;
+  state_t      state_next;
+  logic        load_copy;
   logic        run_started;
   logic [31:0] elapsed;
 
   // Phase sequence
+  always_comb begin
+    state_next = state;
+    case (state)
+      LOAD: begin
+        if (cmd_start_run) begin
+          state_next = RUN;
+        end
+      end
+      RUN: begin
+        if (cmd_start_drain) begin
+          state_next = DRAIN_WAIT;
+        end
+      end
+      DRAIN_WAIT: begin
+        if (engine_idle) begin
+          state_next = DRAINING;
+        end
+      end
+      DRAINING: begin
+        if (drain_finished) begin
+          state_next = LOAD;
+        end
+      end
+      default: begin
+        state_next = LOAD;
+      end
+    endcase
+    if (rst) begin
+      state_next = LOAD;
+    end
+  end
+
+  // A second flop of the LOAD state drives drain_done alone, so it can sit at the port.
+  always_ff @(posedge clk) begin
+    state <= state_next;
+    load_copy <= state_next == LOAD;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= LOAD;
       root_index <= 9'd0;
       evt_drain_done <= 1'b0;
     end else begin
-      evt_drain_done <= 1'b0;
-      case (state)
-        LOAD: begin
-          if (cmd_root_write) begin
-            root_index <= cmd_root_index;
-          end
-          if (cmd_start_run) begin
-            state <= RUN;
-          end
-        end
-        RUN: begin
-          if (cmd_start_drain) begin
-            state <= DRAIN_WAIT;
-          end
-        end
-        DRAIN_WAIT: begin
-          if (engine_idle) begin
-            state <= DRAINING;
-          end
-        end
-        DRAINING: begin
-          if (drain_finished) begin
-            state <= LOAD;
-            root_index <= 9'd0;
-            evt_drain_done <= 1'b1;
-          end
-        end
-        default: begin
-          state <= LOAD;
-        end
-      endcase
+      evt_drain_done <= state == DRAINING && drain_finished;
+      if (state == LOAD && cmd_root_write) begin
+        root_index <= cmd_root_index;
+      end
+      if (state == DRAINING && drain_finished) begin
+        root_index <= 9'd0;
+      end
       if (root_write) begin
         root_index <= root_write_index;
       end
@@ -101,7 +117,7 @@ module smu_batch (
   end
 
   assign load_phase = state == LOAD;
-  assign drain_done = state == LOAD && !rst;
+  assign drain_done = load_copy && !port_rst;
   assign accept_enable = state == RUN && !cmd_start_drain;
   assign drain_start = state == DRAIN_WAIT && engine_idle;
   assign stats_clear = cmd_clear_stats;

@@ -113,14 +113,24 @@ module smu_hazard (
     end
   end
 
-  // Younger writes wait on the older mask. The flag is registered, and the sequencer holds a
-  // newly loaded write for one cycle so that the flag always belongs to the buffered node.
+  // Younger writes wait on the older mask. The lookup takes two register stages, a 32-bit word
+  // and then its bit, and the sequencer holds a newly loaded write for two cycles so that the
+  // flag always belongs to the buffered node. A bit that clears meanwhile only holds the write a
+  // cycle longer, and the older mask never gains a bit while the younger slot has writes.
+  logic [1:0][31:0] blocked_word;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      blocked_word[slot] <= pending[1 - slot][32 * write_index[slot][8:5] +: 32];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_blocked <= 2'b00;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
-        write_blocked[slot] <= older_slot != slot[0] && pending[1 - slot][write_index[slot]];
+        write_blocked[slot] <= older_slot != slot[0] && blocked_word[slot][write_index[slot][4:0]];
       end
     end
   end

@@ -5,6 +5,7 @@
 module smu_intake (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,
   input  logic              accept_enable,
 
   input  logic              upd_valid,
@@ -44,7 +45,7 @@ module smu_intake (
 
   // East input register
   assign accepted = upd_valid && upd_ready;
-  assign upd_ready = ready_q && !rst;
+  assign upd_ready = ready_q && !port_rst;
   assign in_valid_next = accepted;
 
   always_ff @(posedge clk) begin
@@ -55,10 +56,10 @@ module smu_intake (
     end
   end
 
+  // The data is registered every cycle and used only under in_valid, which keeps upd_valid off
+  // the enables of 320 flops.
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      in_data <= upd_data;
-    end
+    in_data <= upd_data;
   end
 
   // Value checks

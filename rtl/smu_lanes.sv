@@ -30,13 +30,13 @@ module smu_lanes
 
   logic [15:0][30:0] ext_lanes;
   logic [15:0][1:0][30:0] ext_group;
-  logic [1:0][1:0][30:0] rest_partial;
+  logic [1:0][4:0][30:0] rest_rows;
   logic [1:0][1:0][30:0] rest_pair;
-  logic [1:0][30:0] int_rest;
-  logic [1:0][30:0] int_rows;
+  logic [1:0][30:0] rest_sum;
+  logic [30:0] int_rest;
+  logic diagonal_context;
   logic [30:0] int_sum;
-  logic [30:0] int_diagonal0;
-  logic [15:0][30:0] int_source;
+  logic [15:0][30:0] int_diagonal;
 
   assign ext_lanes = ext_state;
 
@@ -79,15 +79,15 @@ module smu_lanes
     end
   end
 
-  // Sum of lanes 1 to 15 of each context, in carry-save form
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      rest_partial[c] = 62'(reduce({31'b0, state[c][495:31]}, 15, 2));
-    end
-  end
-
+  // Sum of lanes 1 to 15 of each context
+  // Lanes 1 to 15 hold still from a partial round's issue until its layer writes, seven cycles
+  // later, so we spread the sum over three register stages and reduce it to one canonical value.
   always_ff @(posedge clk) begin
-    rest_pair <= rest_partial;
+    for (int c = 0; c < 2; c++) begin
+      rest_rows[c] <= 155'(reduce({31'b0, state[c][495:31]}, 15, 5));
+      rest_pair[c] <= 62'(reduce({341'b0, rest_rows[c]}, 5, 2));
+      rest_sum[c] <= add_mod(rest_pair[c][0], rest_pair[c][1]);
+    end
   end
 
   // Internal layer, stage 1
@@ -99,27 +99,26 @@ module smu_lanes
     end
   end
 
-  // The sum for the requesting context is picked a cycle early from the S-box tag,
-  // which keeps the context select off the lane 0 path.
+  // The sum and the context of the partial round are picked a cycle early from the S-box tag,
+  // so the context select stays off the lane 0 path.
   always_ff @(posedge clk) begin
-    int_rest <= rest_pair[int_early_context];
+    int_rest <= rest_sum[int_early_context];
+    diagonal_context <= int_early_context;
   end
-
-  assign int_rows = add3(int_lane0, int_rest[0], int_rest[1]);
 
   always_ff @(posedge clk) begin
     int_done_context <= int_context;
-    int_sum <= add_mod(int_rows[0], int_rows[1]);
-    int_diagonal0 <= scale(int_lane0, MU_SHIFT[0], MU_NEG[0]);
+    int_sum <= add_mod(int_lane0, int_rest);
+    int_diagonal[0] <= scale(int_lane0, MU_SHIFT[0], MU_NEG[0]);
+    for (int i = 1; i < 16; i++) begin
+      int_diagonal[i] <= scale(state[diagonal_context][31 * i +: 31], MU_SHIFT[i], MU_NEG[i]);
+    end
   end
 
   // Internal layer, stage 2
-  assign int_source = state[int_done_context];
-
   always_comb begin
-    int_result[30:0] = add_mod(int_sum, int_diagonal0);
-    for (int i = 1; i < 16; i++) begin
-      int_result[31 * i +: 31] = add_mod(int_sum, scale(int_source[i], MU_SHIFT[i], MU_NEG[i]));
+    for (int i = 0; i < 16; i++) begin
+      int_result[31 * i +: 31] = add_mod(int_sum, int_diagonal[i]);
     end
   end
 

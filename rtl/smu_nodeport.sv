@@ -6,6 +6,7 @@
 module smu_nodeport (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,
 
   input  logic              load_phase,
   input  logic              drain_start,
@@ -111,7 +112,7 @@ module smu_nodeport (
   logic [8:0]   fill_write_addr;
   logic [127:0] fill_write_str;
 
-  assign fill_ready = load_phase && !rst;
+  assign fill_ready = load_phase && !port_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,12 +122,12 @@ module smu_nodeport (
     end
   end
 
+  // The beat is registered every cycle and used only under fill_in_valid, which keeps the
+  // input valid off the enables of 139 flops.
   always_ff @(posedge clk) begin
-    if (fill_valid && fill_ready) begin
-      fill_in_data <= fill_data;
-      fill_in_addr <= fill_addr;
-      fill_in_beat <= fill_beat;
-    end
+    fill_in_data <= fill_data;
+    fill_in_addr <= fill_addr;
+    fill_in_beat <= fill_beat;
   end
 
   // A beat out of order or for another node drops the partial record. Beat 0 always opens a
@@ -307,7 +308,7 @@ module smu_nodeport (
     end
   end
 
-  assign drain_valid = drain_out_valid && !rst;
+  assign drain_valid = drain_out_valid && !port_rst;
   assign drain_addr = drain_out[138:130];
   assign drain_beat = drain_out[129:128];
   assign drain_data = drain_out[127:0];
@@ -335,14 +336,29 @@ module smu_nodeport (
                                 !(seq_wr_grant[older_slot] && seq_bank[older_slot] == seq_bank[!older_slot]);
   end
 
-  // Digest macros, lanes 0 to 3 in the low macro and 4 to 7 in the high one
+  // Digest macros, lanes 0 to 3 in the low macro and 4 to 7 in the high one.
+  // The write data does not wait for the grants. Fill writes only in LOAD, when no slot writes,
+  // and a slot that wins a bank is always the one picked here, because the younger slot wins
+  // only where the older one has no write for that bank.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic data_slot;
+      data_slot = (seq_wr_valid[older_slot] && seq_bank[older_slot] == bank[0]) ? older_slot : !older_slot;
+      if (fill_write) begin
+        dig_lo_wdata[bank] = fill_lo;
+        dig_hi_wdata[bank] = fill_hi;
+      end else begin
+        dig_lo_wdata[bank] = {4'd0, seq_wr_digest[data_slot][123:0]};
+        dig_hi_wdata[bank] = {4'd0, seq_wr_digest[data_slot][247:124]};
+      end
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       dig_lo_ce[bank] = 1'b0;
       dig_lo_we[bank] = 1'b0;
       dig_lo_addr[bank] = 8'd0;
-      dig_lo_wdata[bank] = '0;
-      dig_hi_wdata[bank] = '0;
       if (walk_dig_ce && walk_dig_index[0] == bank[0]) begin
         dig_lo_ce[bank] = 1'b1;
         dig_lo_addr[bank] = walk_dig_index[8:1];
@@ -350,8 +366,6 @@ module smu_nodeport (
         dig_lo_ce[bank] = 1'b1;
         dig_lo_we[bank] = 1'b1;
         dig_lo_addr[bank] = fill_write_addr[8:1];
-        dig_lo_wdata[bank] = fill_lo;
-        dig_hi_wdata[bank] = fill_hi;
       end else if (drain_read && drain_node[0] == bank[0]) begin
         dig_lo_ce[bank] = 1'b1;
         dig_lo_addr[bank] = drain_node[8:1];
@@ -361,8 +375,6 @@ module smu_nodeport (
             dig_lo_ce[bank] = 1'b1;
             dig_lo_we[bank] = 1'b1;
             dig_lo_addr[bank] = seq_wr_index[slot][8:1];
-            dig_lo_wdata[bank] = {4'd0, seq_wr_digest[slot][123:0]};
-            dig_hi_wdata[bank] = {4'd0, seq_wr_digest[slot][247:124]};
           end
         end
       end
@@ -492,40 +504,35 @@ module smu_nodeport (
     end
   end
 
-  // Free count, in three register stages: bytes, 32-bit groups, total
-  logic [63:0][3:0]       free_byte_count;
-  logic [GROUPS-1:0][5:0] free_group_count;
-  logic [9:0]             free_total;
+  // Free count, in three register stages: 16-bit words, quarters, total
+  logic [31:0][4:0] free_word_count;
+  logic [3:0][7:0]  free_quarter_count;
 
   always_ff @(posedge clk) begin
-    for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      logic [3:0] count;
-      count = 4'd0;
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        if (!valid_mask[8 * byte_index + bit_index] && (byte_index != 0 || bit_index != 0)) begin
-          count = count + 4'd1;
-        end
+    for (int word = 0; word < 32; word++) begin
+      logic [4:0] count;
+      count = 5'd0;
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        count = count + 5'(!valid_mask[16 * word + bit_index] && (word != 0 || bit_index != 0));
       end
-      free_byte_count[byte_index] <= count;
+      free_word_count[word] <= count;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      free_group_count[group] <= {2'd0, free_byte_count[4 * group]} + {2'd0, free_byte_count[4 * group + 1]} +
-                                 {2'd0, free_byte_count[4 * group + 2]} + {2'd0, free_byte_count[4 * group + 3]};
-    end
-  end
-
-  always_comb begin
-    free_total = 10'd0;
-    for (int group = 0; group < GROUPS; group++) begin
-      free_total = free_total + {4'd0, free_group_count[group]};
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      logic [7:0] count;
+      count = 8'd0;
+      for (int word = 0; word < 8; word++) begin
+        count = count + {3'd0, free_word_count[8 * quarter + word]};
+      end
+      free_quarter_count[quarter] <= count;
     end
   end
 
   always_ff @(posedge clk) begin
-    free_nodes <= free_total;
+    free_nodes <= {2'd0, free_quarter_count[0]} + {2'd0, free_quarter_count[1]} +
+                  {2'd0, free_quarter_count[2]} + {2'd0, free_quarter_count[3]};
   end
 
   // ---------------------------------------------------------------------------------------
@@ -535,6 +542,8 @@ module smu_nodeport (
     if (!rst) begin
       assert (!(seq_wr_grant[0] && seq_wr_grant[1] && seq_bank[0] == seq_bank[1]))
         else $error("two digest writes granted on one bank");
+      assert (!(fill_write && seq_wr_grant != 2'b00))
+        else $error("fill and slot writes in one cycle");
       assert (!(walk_str_ce && (fill_write || drain_read)))
         else $error("walker structure access outside RUN");
       assert (!(node_op_valid && node_op_alloc && valid_mask[node_op_index]))

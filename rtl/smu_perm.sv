@@ -39,10 +39,29 @@ module smu_perm
     return (16 - unit + UNITS - 1) / UNITS;
   endfunction
 
+  // A context that has begun issuing a full round keeps the units until its last lane
+  function automatic logic full_owner(input logic [1:0] request, input logic [1:0] started, input logic last);
+    if (request[0] & started[0]) begin
+      return 1'b0;
+    end else if (request[1] & started[1]) begin
+      return 1'b1;
+    end else if (&request) begin
+      return ~last;
+    end
+    return request[1];
+  endfunction
+
   phase_t [1:0] phase;
+  phase_t [1:0] phase_next;
+  logic [UNITS-1:0][3:0] issue_pick;
   logic [1:0][4:0] round;
   logic [1:0] initial_layer;
   logic [1:0][UNITS-1:0][4:0] next_slot;
+  logic [1:0][UNITS-1:0][4:0] next_slot_next;
+  logic [1:0][UNITS-1:0][15:0] slot_select;
+  logic [1:0][UNITS-1:0] slot_open;
+  logic [1:0][UNITS-1:0] slot_final;
+  logic [1:0][4:0] round_next;
   logic last_full_context;
   logic [1:0][7:0] gap;
 
@@ -59,7 +78,6 @@ module smu_perm
   logic full_context;
   logic full_last;
 
-  logic [UNITS-1:0][4:0] slot;
   logic [UNITS-1:0] full_issue;
   logic [UNITS-1:0] slots_left;
   logic [UNITS-1:0] issue_valid;
@@ -70,6 +88,7 @@ module smu_perm
   logic [UNITS-1:0][30:0] issue_rc;
   logic [1:0][UNITS-1:0][3:0] context_lane;
   logic [1:0][UNITS-1:0][30:0] context_x;
+  logic [1:0][UNITS-1:0][30:0] rc_next;
   logic [1:0][UNITS-1:0][30:0] context_rc;
 
   logic [UNITS-1:0] early_valid;
@@ -86,6 +105,12 @@ module smu_perm
 
   logic round_end;
   logic round_end_context;
+  logic round_end_next;
+  logic round_end_context_next;
+  logic [1:0] loaded_next;
+  logic [1:0] ext_initial_next;
+  logic [15:0][1:0] ext_pick;
+  logic [15:0] ext_take;
   logic ext_valid;
   logic ext_context;
   logic [1:0] ext_initial;
@@ -110,7 +135,6 @@ module smu_perm
     assign partial_request[c] = phase[c] == PARTIAL;
     assign partial_first[c] = round[c] == FIRST_PARTIAL;
     assign full_request[c] = phase[c] == FULL;
-    assign full_started[c] = |next_slot[c];
   end
 
   assign partial_grant = |partial_request;
@@ -120,56 +144,51 @@ module smu_perm
   // full round, so the two contexts never ask for a partial round in the same cycle.
   assert property (@(posedge clk) disable iff (rst !== 1'b0) partial_request != 2'b11);
 
-  // A context that has begun issuing a full round keeps the units until its last lane.
   assign full_grant = |full_request;
-
-  always_comb begin
-    if (full_request[0] & full_started[0]) begin
-      full_context = 1'b0;
-    end else if (full_request[1] & full_started[1]) begin
-      full_context = 1'b1;
-    end else if (&full_request) begin
-      full_context = ~last_full_context;
-    end else begin
-      full_context = full_request[1];
-    end
-  end
+  assign full_context = full_owner(full_request, full_started, last_full_context);
 
   // Issue
   for (genvar u = 0; u < UNITS; u++) begin : g_issue
     logic unit_partial;
 
     assign unit_partial = (u == 0) & partial_grant;
-    assign slot[u] = next_slot[full_context][u];
-    assign full_issue[u] = full_grant & (slot[u] < 5'(unit_slots(u))) & ~unit_partial;
-    assign slots_left[u] = (slot[u] + 5'(full_issue[u])) < 5'(unit_slots(u));
+    assign full_issue[u] = full_grant & slot_open[full_context][u] & ~unit_partial;
+    assign slots_left[u] = full_issue[u] ? ~slot_final[full_context][u] : slot_open[full_context][u];
     assign issue_valid[u] = full_issue[u] | unit_partial;
     assign issue_context[u] = unit_partial ? partial_context : full_context;
     assign issue_lane[u] = context_lane[issue_context[u]][u];
     assign issue_tag[u] = {full_last, ~unit_partial, issue_context[u], issue_lane[u]};
-    assign issue_x[u] = context_x[issue_context[u]][u];
-    assign issue_rc[u] = context_rc[issue_context[u]][u];
+
+    // The operand select repeats issue_context from flops, one for each quarter of the bits
+    for (genvar b = 0; b < 31; b++) begin : g_bit
+      assign issue_x[u][b] = context_x[issue_pick[u][b / 8]][u][b];
+      assign issue_rc[u][b] = context_rc[issue_pick[u][b / 8]][u][b];
+    end
 
     // Each context offers its next lane and constant from its own flops, and the
     // arbiter only picks between the two at the end. Outside its full rounds a context
-    // holds its pointers at zero, so this also serves lane 0 of a partial round.
+    // holds its pointers at zero, so this also serves lane 0 of a partial round. The lane
+    // select and the constant are registered from the pointers' next values, which keeps
+    // the decoder and the constant table off the path into the units.
     for (genvar c = 0; c < 2; c++) begin : g_offer
       assign context_lane[c][u] = 4'(u + UNITS * next_slot[c][u]);
 
       always_comb begin
         context_x[c][u] = '0;
         for (int s = 0; s < unit_slots(u); s++) begin
-          if (next_slot[c][u] == 5'(s)) begin
-            context_x[c][u] = lanes[c][u + UNITS * s];
-          end
+          context_x[c][u] = context_x[c][u] | ({31{slot_select[c][u][s]}} & lanes[c][u + UNITS * s]);
         end
       end
 
       smu_rc_rom u_rc_rom (
-        .round (round[c]),
-        .lane  (context_lane[c][u]),
-        .rc    (context_rc[c][u])
+        .round (round_next[c]),
+        .lane  (4'(u + UNITS * next_slot_next[c][u])),
+        .rc    (rc_next[c][u])
       );
+
+      always_ff @(posedge clk) begin
+        context_rc[c][u] <= rc_next[c][u];
+      end
     end
 
     smu_sbox u_sbox (
@@ -199,16 +218,19 @@ module smu_perm
 
   // Round end
   // It is taken a cycle early from the units so that the layer input select comes from flops.
+  assign round_end_next = |(early_valid & early_last & early_full);
+  assign round_end_context_next = |(early_valid & early_last & early_context);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       round_end <= 1'b0;
     end else begin
-      round_end <= |(early_valid & early_last & early_full);
+      round_end <= round_end_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    round_end_context <= |(early_valid & early_last & early_context);
+    round_end_context <= round_end_context_next;
   end
 
   assign ext_initial[0] = ~round_end & (phase[0] == LOADED);
@@ -216,14 +238,34 @@ module smu_perm
   assign ext_valid = round_end | (|ext_initial);
   assign ext_context = round_end ? round_end_context : ext_initial[1];
 
-  // The last lane of every unit is still in its output register when the layer
-  // starts, so it is taken from there.
-  always_comb begin
-    ext_lanes = lanes[ext_context];
-    for (int i = 16 - UNITS; i < 16; i++) begin
-      if (round_end & out_valid[i % UNITS] & out_full[i % UNITS] & (out_lane[i % UNITS] == 4'(i))) begin
-        ext_lanes[i] = out_x5[i % UNITS];
+  // Layer input select
+  // The select of every lane is a flop of its own, set a cycle ahead from the next phase and
+  // the units' early tags, so no decode or wide fan-out sits in front of the layer. The last
+  // lane of every unit is still in its output register when the layer starts, so it is taken
+  // from there.
+  for (genvar c = 0; c < 2; c++) begin : g_loaded
+    assign loaded_next[c] = ~rst & (((phase[c] == IDLE) & start[c]) | ((phase[c] == LOADED) & ~ext_initial[c]));
+  end
+
+  assign ext_initial_next[0] = ~round_end_next & loaded_next[0];
+  assign ext_initial_next[1] = ~round_end_next & loaded_next[1] & ~loaded_next[0];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      logic take;
+      take = (i >= 16 - UNITS) & round_end_next & early_valid[i % UNITS] & early_full[i % UNITS]
+             & (early_tag[i % UNITS][3:0] == 4'(i));
+      ext_take[i] <= ~rst & take;
+      for (int c = 0; c < 2; c++) begin
+        ext_pick[i][c] <= ~rst & ~take & (round_end_next ? (round_end_context_next == 1'(c)) : ext_initial_next[c]);
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      ext_lanes[i] = ({31{ext_pick[i][0]}} & lanes[0][i]) | ({31{ext_pick[i][1]}} & lanes[1][i])
+                     | ({31{ext_take[i]}} & out_x5[i % UNITS]);
     end
   end
 
@@ -281,10 +323,56 @@ module smu_perm
   end
 
   // Context sequencing
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      phase_next[c] = phase[c];
+      case (phase[c])
+        IDLE: begin
+          if (start[c]) begin
+            phase_next[c] = LOADED;
+          end
+        end
+        LOADED: begin
+          if (ext_initial[c]) begin
+            phase_next[c] = WAIT;
+          end
+        end
+        FULL: begin
+          if (full_last & (full_context == 1'(c))) begin
+            phase_next[c] = WAIT;
+          end
+        end
+        PARTIAL: begin
+          if (partial_grant & (partial_context == 1'(c))) begin
+            phase_next[c] = WAIT;
+          end
+        end
+        default: begin
+          if (ext_write[c] | int_write[c]) begin
+            if (initial_layer[c]) begin
+              phase_next[c] = FULL;
+            end else if (round[c] == LAST_ROUND) begin
+              phase_next[c] = IDLE;
+            end else if (round[c] + 5'd1 >= FIRST_PARTIAL && round[c] + 5'd1 <= LAST_PARTIAL) begin
+              phase_next[c] = PARTIAL;
+            end else begin
+              phase_next[c] = FULL;
+            end
+          end
+        end
+      endcase
+      if (rst) begin
+        phase_next[c] = IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase[0] <= IDLE;
-      phase[1] <= IDLE;
       round <= '0;
       initial_layer <= '0;
       done <= '0;
@@ -294,41 +382,20 @@ module smu_perm
         case (phase[c])
           IDLE: begin
             if (start[c]) begin
-              phase[c] <= LOADED;
               round[c] <= '0;
               initial_layer[c] <= 1'b1;
             end
           end
-          LOADED: begin
-            if (ext_initial[c]) begin
-              phase[c] <= WAIT;
-            end
-          end
-          FULL: begin
-            if (full_last & (full_context == 1'(c))) begin
-              phase[c] <= WAIT;
-            end
-          end
-          PARTIAL: begin
-            if (partial_grant & (partial_context == 1'(c))) begin
-              phase[c] <= WAIT;
-            end
+          LOADED, FULL, PARTIAL: begin
           end
           default: begin
             if (ext_write[c] | int_write[c]) begin
               if (initial_layer[c]) begin
                 initial_layer[c] <= 1'b0;
-                phase[c] <= FULL;
               end else if (round[c] == LAST_ROUND) begin
-                phase[c] <= IDLE;
                 done[c] <= 1'b1;
               end else begin
                 round[c] <= round[c] + 5'd1;
-                if (round[c] + 5'd1 >= FIRST_PARTIAL && round[c] + 5'd1 <= LAST_PARTIAL) begin
-                  phase[c] <= PARTIAL;
-                end else begin
-                  phase[c] <= FULL;
-                end
               end
             end
           end
@@ -338,18 +405,72 @@ module smu_perm
   end
 
   // Issue pointers of the full round in progress
+  always_comb begin
+    next_slot_next = next_slot;
+    if (full_last) begin
+      next_slot_next[full_context] = '0;
+    end else begin
+      for (int u = 0; u < UNITS; u++) begin
+        next_slot_next[full_context][u] = next_slot[full_context][u] + 5'(full_issue[u]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_slot <= '0;
       last_full_context <= 1'b0;
-    end else if (full_last) begin
-      next_slot[full_context] <= '0;
-      last_full_context <= full_context;
+      full_started <= '0;
+      for (int c = 0; c < 2; c++) begin
+        for (int u = 0; u < UNITS; u++) begin
+          slot_select[c][u] <= 16'd1;
+          slot_open[c][u] <= 1'b1;
+          slot_final[c][u] <= unit_slots(u) == 1;
+        end
+      end
     end else begin
-      for (int u = 0; u < UNITS; u++) begin
-        next_slot[full_context][u] <= next_slot[full_context][u] + 5'(full_issue[u]);
+      next_slot <= next_slot_next;
+      if (full_last) begin
+        last_full_context <= full_context;
+      end
+      for (int c = 0; c < 2; c++) begin
+        full_started[c] <= |next_slot_next[c];
+        for (int u = 0; u < UNITS; u++) begin
+          for (int s = 0; s < 16; s++) begin
+            slot_select[c][u][s] <= next_slot_next[c][u] == 5'(s);
+          end
+          slot_open[c][u] <= next_slot_next[c][u] < 5'(unit_slots(u));
+          slot_final[c][u] <= next_slot_next[c][u] == 5'(unit_slots(u) - 1);
+        end
       end
     end
+  end
+
+  // Operand select of the next cycle. It repeats the arbitration above on the next phases and
+  // pointers, so it always equals issue_context, and must follow any change to that arbitration.
+  always_ff @(posedge clk) begin
+    logic [1:0] partial_next;
+    logic [1:0] full_next;
+    logic [1:0] started_next;
+    logic owner_next;
+    logic last_next;
+    for (int c = 0; c < 2; c++) begin
+      partial_next[c] = phase_next[c] == PARTIAL;
+      full_next[c] = phase_next[c] == FULL;
+      started_next[c] = |next_slot_next[c];
+    end
+    last_next = full_last ? full_context : last_full_context;
+    owner_next = full_owner(full_next, started_next, last_next);
+    for (int u = 0; u < UNITS; u++) begin
+      issue_pick[u] <= {4{(u == 0 && partial_next != 2'b00) ? partial_next[1] : owner_next}};
+    end
+  end
+
+  // Round of the next cycle, for the constant flops. It skips the reset of the round at a start,
+  // because a context issues nothing in the cycles after its start.
+  for (genvar c = 0; c < 2; c++) begin : g_round_next
+    assign round_next[c] = round[c] + 5'((phase[c] == WAIT) & (ext_write[c] | int_write[c]) & ~initial_layer[c]
+                                         & (round[c] != LAST_ROUND));
   end
 
   // Partial round recurrence, lane 0 issue to lane 0 issue of the next partial round

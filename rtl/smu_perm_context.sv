@@ -1,4 +1,4 @@
-// State of one permutation context, 16 lanes behind its own clock gate
+// State of one permutation context, 16 lanes, each behind its own clock gate
 
 module smu_perm_context (
   input  logic              clk,
@@ -15,30 +15,24 @@ module smu_perm_context (
   output logic [495:0]      state
 );
 
-  logic gclk;
   logic [15:0][30:0] lanes;
 
-  smu_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (load | ext_write | int_write | (|lane_write) | rst),
-    .test_enable (scan_en),
-    .gclk        (gclk)
-  );
+  // The S-box results of a full round land lane by lane, and a layer or a load writes all lanes.
+  // Every lane has its own gate, so its flops need no enable, and the load reaches only the
+  // gates. The writers never overlap, and the late layer results are one gate from the flops.
+  for (genvar i = 0; i < 16; i++) begin : g_lane
+    logic gclk;
 
-  // The S-box results of a full round land lane by lane, and a layer writes all lanes
-  always_ff @(posedge gclk) begin
-    if (load) begin
-      lanes <= load_state;
-    end else if (ext_write) begin
-      lanes <= ext_state;
-    end else if (int_write) begin
-      lanes <= int_state;
-    end else begin
-      for (int i = 0; i < 16; i++) begin
-        if (lane_write[i]) begin
-          lanes[i] <= lane_data[i];
-        end
-      end
+    smu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load | ext_write | int_write | lane_write[i] | rst),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      lanes[i] <= ({31{ext_write}} & ext_state[31 * i +: 31]) | ({31{int_write}} & int_state[31 * i +: 31])
+                  | ({31{~ext_write & ~int_write}} & (lane_write[i] ? lane_data[i] : load_state[31 * i +: 31]));
     end
   end
 

@@ -89,20 +89,25 @@ package smu_perm_pkg;
   endfunction
 
   // M4 = [[5,7,1,3],[4,6,1,1],[1,3,5,7],[1,1,4,6]] in carry-save form, with the
-  // shared partial sums of the Poseidon2 paper's addition chain
+  // shared partial sums of the Poseidon2 paper's addition chain. Rows 0 and 2 take the
+  // chain's terms apart again, which keeps every output four carry-save levels deep.
   function automatic logic [3:0][1:0][30:0] m4(input logic [3:0][30:0] x);
     logic [1:0][30:0] t2;
     logic [1:0][30:0] t3;
     logic [1:0][30:0] t4;
     logic [1:0][30:0] t5;
+    logic [1:0][30:0] high0;
+    logic [1:0][30:0] high2;
     logic [3:0][1:0][30:0] y;
     t2 = add3(rotate(x[1], 1), x[2], x[3]);
     t3 = add3(rotate(x[3], 1), x[0], x[1]);
     t4 = add4({rotate(x[3], 2), rotate(x[2], 2)}, t3);
     t5 = add4({rotate(x[1], 2), rotate(x[0], 2)}, t2);
-    y[0] = add4(t3, t5);
+    high0 = add3(rotate(x[0], 2), rotate(x[1], 2), rotate(x[1], 1));
+    high2 = add3(rotate(x[2], 2), rotate(x[3], 2), rotate(x[3], 1));
+    y[0] = add4(add3(high0[0], high0[1], x[2]), add3(t3[0], t3[1], x[3]));
     y[1] = t5;
-    y[2] = add4(t2, t4);
+    y[2] = add4(add3(high2[0], high2[1], x[0]), add3(t2[0], t2[1], x[1]));
     y[3] = t4;
     return y;
   endfunction

@@ -4,6 +4,7 @@
 module smu_result (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,
 
   input  logic [1:0]        offer_valid,
   input  logic [1:0][247:0] offer_digest,
@@ -59,7 +60,7 @@ module smu_result (
     end
   end
 
-  assign res_valid = out_valid && !rst;
+  assign res_valid = out_valid && !port_rst;
   assign empty = !out_valid;
 
 endmodule

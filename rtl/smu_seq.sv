@@ -113,7 +113,7 @@ module smu_seq (
   logic         entry_ready;
   logic [247:0] sibling;
   logic         buffer_valid;
-  logic         buffer_fresh;
+  logic [1:0]   buffer_fresh;
   logic         push;
   logic [8:0]   push_index;
   logic [8:0]   entry_node;
@@ -168,7 +168,7 @@ module smu_seq (
         perm_state = tagged_input(aux_value, pre_bits, EXTENSION_LANE + {24'd0, pre_length});
       end
       NEXT: begin
-        perm_start = remaining != 7'd0 && entry_valid && entry_ready && !perm_busy;
+        perm_start = entry_valid && entry_ready && !perm_busy;
         if (entry[248]) begin
           perm_state = tagged_input(current, entry[63:0], EXTENSION_LANE + {24'd0, entry[70:64]});
         end else if (entry[249]) begin
@@ -360,9 +360,9 @@ module smu_seq (
   always_ff @(posedge gclk) begin
     if (rst) begin
       buffer_valid <= 1'b0;
-      buffer_fresh <= 1'b0;
+      buffer_fresh <= 2'b00;
     end else begin
-      buffer_fresh <= push;
+      buffer_fresh <= {buffer_fresh[0], push};
       if (wr_grant) begin
         buffer_valid <= 1'b0;
       end
@@ -376,7 +376,8 @@ module smu_seq (
     end
   end
 
-  assign wr_valid = buffer_valid && !buffer_fresh && !wr_blocked;
+  // A new write waits two cycles for the scoreboard's blocked flag of its node
+  assign wr_valid = buffer_valid && buffer_fresh == 2'b00 && !wr_blocked;
 
   // Result
   assign result_valid = state == RESULT;
@@ -396,6 +397,8 @@ module smu_seq (
         else $error("program for a busy sequencer");
       assert (!(perm_done && done_seen))
         else $error("permutation finished twice");
+      assert (!(entry_valid && remaining == 7'd0))
+        else $error("path stack record held with no record left");
     end
   end
 
