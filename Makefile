@@ -9,7 +9,7 @@ SIGNOFF_OUT ?= build/signoff
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model cases test-model function mutants signoff views clean
+.PHONY: all ci model cases test-model function mutants picture clean
 
 all: place
 
@@ -43,3 +43,11 @@ ci: test-model function xcheck place-ci equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
+
+# Layout picture of the latest stage, for the README
+PICTURE_STAGE ?= clock
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/$(PICTURE_STAGE).png \
+	    PICTURE_UM_PER_PIXEL=0.16 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+	    > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/$(PICTURE_STAGE).png -resize 300x480 -colors 64 runs/layout.png

@@ -1,0 +1,5 @@
+run,date,source,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,note
+r01,2026-12-25,permutation core alone,synthesis,1,0,,,,46554,5350,SBOX_UNITS=2; N=1 35624 cells; N=3 54599 cells
+r02,2026-12-25,RTL before the timing fixes (commit cc545f2 with later edits to the scoreboard),placement,-188.7,-95.9,17.2,,,120706,28297,first full-size placement; 109487 cells from synthesis
+r03,2026-12-25,commit d16fc63,placement,26.4,0.0,19.4,,,123675,29234,placed and repaired; SLVT 11.2%; perm region peak 60.9%
+r03,2026-12-25,commit d16fc63,clock tree,17.5,0.0,5.4,,,129269,29957,hold +20.7 ps at SS and +5.4 ps at FF; SLVT 11.6%; perm region peak 65.7%
