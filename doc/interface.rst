@@ -569,7 +569,8 @@ Offset  Name               Access  Contents
 0x010   IRQ_ENABLE         RW      Bit 0 DRAIN_DONE, bit 1 ERROR
 0x014   IRQ_STATUS         RW1C    Bit 0 DRAIN_DONE, bit 1 ERROR
 0x020   UPDATES            RO      Results taken
-0x024   COMPRESSIONS       RO      Permutations completed
+0x024   COMPRESSIONS       RO      Permutations of updates that changed the
+                                   tree (see below)
 0x028   ERRORS             RO      Results taken with status 0x80 or above
 0x02C   FREE_NODES         RO      [9:0] nodes among 1 to 511 that are not valid
 0x030   MAX_WALK_STEP      RO      [7:0] largest number of cycles from one node
@@ -596,7 +597,17 @@ result has been sent in the window. A window can span several batches,
 including the LOAD and DRAIN time between them, so a bench that measures one
 batch clears the statistics before it.
 
-MAX_WALK_STEP and MAX_PARTIAL_ROUND saturate at 255.
+MAX_WALK_STEP and MAX_PARTIAL_ROUND saturate at 255. MAX_PARTIAL_ROUND
+counts from one partial round to the next, so the step from the last
+partial round into the final full rounds is not included.
+
+A sequencer starts the new leaf's permutation as soon as an update reaches
+its slot, while the walk is still running, because the leaf digest depends
+on the update alone. When the update then ends without a change (status
+0x03, 0x80 or 0x81), that permutation is dropped and not counted, so
+COMPRESSIONS always equals the sum of the model's compression counts. The
+counters and FREE_NODES follow their events by up to three core cycles,
+which software sees only as a read that comes just too early.
 
 STATUS.busy is high while any accepted update has not yet had its result
 taken. STATUS bit 3 is high while the core domain is in reset, and the phase

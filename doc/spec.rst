@@ -305,14 +305,13 @@ it.
 Floorplan
 ---------
 
-At 50,000 cells with a quarter of them flops, 12,500 scan flops at
-0.36 um^2 take about 4,600 um^2, and 37,500 other cells at an average of
-about 0.12 um^2 take about 4,500 um^2, so cells need about 9,000 um^2. The
-macros add 6 x 16.72 x 84.0 + 2 x 33.25 x 46.8 = 11,539 um^2. At the starting
-utilization of 46% (cells and macros over the core) the core is
-20,539 / 0.46 = 44,650 um^2, which at 1.6:1 with the long edge east is about
-167 um wide and 267 um tall. Trial synthesis gives the real cell area (see
-Sizing), and the outline is fixed at RTL freeze.
+The plan's estimate was 50,000 cells with a quarter of them flops, or about
+9,000 um^2 of cells. Trial synthesis gave about 110,000 cells (17,000
+registers) and about 15,000 um^2 once the flops are swapped for scan flops
+(run r03). The macros add 6 x 16.72 x 84.0 + 2 x 33.25 x 46.8 = 11,539 um^2.
+At the starting utilization of 46% (cells and macros over the core) the core
+is then about 26,600 / 0.46 = 57,900 um^2, which at 1.6:1 with the long edge
+east is about 190 um wide and 305 um tall. The outline is fixed at RTL freeze.
 
 ::
 
@@ -328,18 +327,19 @@ Sizing), and the outline is fixed at RTL freeze.
    | dig_lo1 dig_hi1     |                          |               |  drain_
    | str1                |                          |               |
    +---------------------+--------------------------+---------------+
-        about 77 um              about 90 um for centre and east column
+        about 77 um              about 113 um for centre and east column
 
 All eight macros stand in a strip along the west edge, flush with the core
 edge, which leaves the centre to the lane network. Bank 0 is at the north end
 of the strip, bank 1 at the south end, and the two path stacks stand side by
-side between them. The column is then 84 + 46.8 + 84 = 214.8 um of the 267 um
-height, and the remaining 52 um are the halos between the macros and at the
-ends. With the stacks one above the other the column would be 261.6 um and
-leave under 2 um a halo. The strip is about 77 um wide, for the two stacks
-at 33.25 um each and a channel of about 10 um between them. A bank's three
-macros are 50.2 um wide side by side and fit the same width with their own
-channel.
+side between them. The column is then 84 + 46.8 + 84 = 214.8 um of the 305 um
+height, and the rest goes to the halos between the macros and at the ends.
+The plan's 267 um core would have left under 2 um a halo with the stacks one
+above the other (261.6 um), which is why they stand side by side. The strip is about 77 um wide, for the two stacks
+at 33.25 um each and a channel of 10.8 um between them. In a bank the two
+digest macros face each other across their own 10.8 um channel, and the
+structure macro stands back to back with the upper-lane digest macro, its pins
+facing east toward the logic.
 
 Every macro pin lies on the macro's west edge, on M4, so each macro is either
 unflipped or mirrored about the vertical axis, never rotated. A macro faces
@@ -349,13 +349,17 @@ needs at the fast corner. The two stacks face each other across their
 channel, which leads at its north and south ends to the sequencers in the
 centre.
 
-The lane network and S-box units get a placement region of their own in the
-centre, because every linear-layer output depends on all 16 lanes and two
-496-bit state buses cross the region every round. Its peak placement density
-is held to 75%, with no global-routing overflow. The walker and scoreboard
-sit at the north of the centre. The east
-column holds the intake, the result buffer and the node port, and every east
-port register sits within a few microns of its pin.
+The whole permutation core (both contexts, the S-box units and the lane
+network) gets an exclusive placement region in the centre, because every
+linear-layer output depends on all 16 lanes and two 496-bit state buses pass
+between the contexts and the lane network every round. With the contexts
+outside the region that loop crossed the block and missed the period by
+about 190 ps (run r02). The region is sized for the core's own cells at
+about 48% fill, which keeps its peak placement density under 75%, and it must
+be created after the scan swap, since the swap rebuilds every flop. The
+walker and scoreboard sit to the north of it and the sequencers beside it.
+The east column holds the intake, the result buffer and the node port, and
+every east port register sits within a few microns of its pin.
 
 The 871 east pins (update, result, fill and drain streams) are placed on M4
 and M6 in the DMA neighbour's port order, from north to south in the order of
@@ -378,8 +382,10 @@ states. Signals route on M2 to M7, and M8 and M9 carry only power.
 Budgets
 -------
 
-The column on the right is filled from the runs and the workload, and no
-figure has been measured yet.
+The column on the right comes from the runs in ``runs/`` and the bench's
+workload run. Timing there is from placement and the clock trees with
+estimated wires, not yet from extracted parasitics, and nothing has been
+routed.
 
 .. list-table::
    :header-rows: 1
@@ -392,44 +398,44 @@ figure has been measured yet.
    * - ``core_clk`` at SS, 0.63 V, 100 C
      - 889 ps
      - Pipelined for it throughout
-     - to be measured
+     - +17.5 ps after the clock trees, hold +5.4 ps at FF (r03)
    * - East ports, input and output delay
      - 360 ps
      - 889 - 360 - 27 leaves about 500 ps inside, so every east port is
        registered at the edge
-     - to be measured
+     - met within the r03 figure
    * - AXI4-Lite and ``irq``, input and output delay on ``cfg_clk``
      - 890 ps
      - 1778 - 890 - 27 leaves about 860 ps inside
-     - to be measured
+     - met within the r03 figure
    * - Cycles per compression, sustained workload
      - at most 140
      - 133 to 137
-     - to be measured
+     - 135 (bench, workload run)
    * - Walk step, node index to next node index
      - at most 4 cycles
      - 4
-     - to be measured
+     - 4 (bench)
    * - Partial round, lane 0 to lane 0
      - at most 11 cycles
      - 9
-     - to be measured
+     - 9 (bench)
    * - SLVT cells
      - at most 28%
      - Flops and clock tree on RVT
-     - to be measured
+     - 11.6% (r03)
    * - Lane network region
      - Peak density 75%, no global-routing overflow
      - Own placement region in the centre
-     - to be measured
+     - 65.7% peak in the region after the trees (r03); not routed
    * - Static IR drop
      - 3% of the supply on each rail
      - Straps M5 to M9, feeds at the chip's bump pitch
-     - to be measured
+     - not run
    * - East pin order
      - Routed order matches the written list
      - Pins placed from the list
-     - to be measured
+     - placed in order (floorplan check); not routed
 
 The workload run reports the cycles per compression, the largest walk step
 (``walk_step_cycles``) and the largest partial round
@@ -440,13 +446,17 @@ and MAX_PARTIAL_ROUND.
 Sizing
 ------
 
-``SBOX_UNITS`` is set from trial synthesis at the planned value of 2, whose
-cell count and area are to be measured. We keep 2 if the cells fit the
-floorplan above at 46% utilization, because it meets 140 with a few percent
-of margin. A third unit buys about 6% more throughput for one more S-box (three
-multipliers) and more wiring in the lane network region, so we take it only
-if the measured rate at 2 misses the goal. One unit gives about 190 cycles a
-compression and cannot meet the goal.
+``SBOX_UNITS`` stays at 2. Trial synthesis of the permutation core alone
+(run r01) gave 35,624 cells at one unit, 46,554 at two and 54,599 at three,
+all meeting 889 ps, and the rates with both contexts busy were 188.0, 128.9
+and 120.8 cycles a permutation. One unit cannot meet the goal of 140 cycles a
+compression, because it cannot serve both contexts' full rounds at once. Of
+the two sizes that meet it, two units come nearest the planned cell count.
+The whole block at two units is about 110,000 cells, more than twice the
+plan's estimate. The permutation core is about 49,000 of them, and the node
+port and scoreboard another 29,000, because the valid, dirty and two pending
+masks of 512 bits are kept in flops with their decoders and the allocator's
+search.
 
 
 Status
