@@ -603,8 +603,8 @@ partial round into the final full rounds is not included.
 
 A sequencer starts the new leaf's permutation as soon as an update reaches
 its slot, while the walk is still running, because the leaf digest depends
-on the update alone. When the update then ends without a change (status
-0x03, 0x80 or 0x81), that permutation is dropped and not counted, so
+on the update alone. When an update with a non-zero value then ends without
+a change (status 0x80 or 0x81), that permutation is dropped and not counted, so
 COMPRESSIONS always equals the sum of the model's compression counts. The
 counters and FREE_NODES follow their events by up to three core cycles,
 which software sees only as a read that comes just too early.
