@@ -39,7 +39,7 @@ mutants:
 	signoff run signoff/smu.toml --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
 
 # What CI runs on every landing
-ci: test-model function xcheck place-ci equiv early check-floorplan
+ci: test-model function mutants xcheck place-ci equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
