@@ -49,3 +49,11 @@ lane network cell reach 84.8%, in one bin just outside the region's east edge th
 buffers. Timing here is with ideal parasitics from placement, not extracted, and the shift mode and
 the hold of the scan paths at FF after the trees were not judged by sign-off. About 3,000 hold
 buffers went in at FF, most of them on scan paths.
+
+``make scan-shift`` on the placed netlist of this run passed: 16 chains and 16,974 scan flops, chains
+0 to 14 of 1,117 to 1,128 flops on core_clk and chain 15 of 65 flops on cfg_clk, each shifting its
+pattern out after exactly its length with the polarity of its inversions::
+
+    chain 14: 1117 flops, inverts 1, 1155 bits checked, 0 wrong, single one seen 1 times
+    chain 15:   65 flops, inverts 1, 2207 bits checked, 0 wrong, single one seen 1 times
+    SCAN PASS: 16 chains, 16974 flops
