@@ -13,8 +13,10 @@ PYTHON ?= python3
 
 all: place
 
-# Flow recipes (synthesis, floorplan, placement, equivalence)
+# Flow recipes (synthesis, floorplan, placement, clock trees, routing, views, equivalence)
 include tools/tools.mk
+include tools/route.mk
+include tools/views.mk
 
 # Murphi models of the update ordering, run outside CI
 include model/murphi/model.mk

@@ -2,6 +2,9 @@
 include = "signoff/smu.limits.toml"
 design = "design.json"
 
+# cfg_clk is core_clk divided by two outside the block, rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/smu/synth/smu.v"
 def = "build/smu/final/smu.def"
@@ -35,3 +38,10 @@ reason = "scan flops are swapped after the floorplan and chained by location aft
 # Power from the sustained workload
 [power]
 workload = "test=workload"
+
+# Each reset pin enters only its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted and released at any time and pass two plain flops in their own domain"
