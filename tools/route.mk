@@ -1,0 +1,45 @@
+# Make include for the routing and finishing steps of the smu block. It follows the clock stage of
+# tools.mk and takes BUILD, LAYOUT_ENV, LAYPNR, the file lists and write_sum from there.
+
+# Options of the router that bear on run time: a file that stops the route once it is created
+# (touch it when the violations stop falling), and a limit in seconds for trial runs
+ROUTE_STOP_FILE = $(BUILD)/route.stop
+ROUTE_TIME_LIMIT ?=
+DETAILED_ROUTE_ARGS = -droute_stop_file $(ROUTE_STOP_FILE) $(if $(ROUTE_TIME_LIMIT),-droute_time_limit $(ROUTE_TIME_LIMIT))
+
+# Both corners are loaded, as in the clock stage, so the same messages pass. ANT-9700: the ASAP7
+# technology LEF has no antenna rules, so check_antennas can find nothing, and the antenna step stays
+# in the flow for a LEF that has them. DRT-9890: the LEF gives M5 and Pad a density range that no
+# step of the router holds. The block gets no metal fill, and sign-off runs the deck without its
+# density rules.
+ROUTE_ALLOW := $(CLOCK_ALLOW),ANT-9700,DRT-9890
+
+.PHONY: route final
+
+route: $(BUILD)/route.odb
+final: $(BUILD)/final/$(DESIGN_TOP).gds
+
+# Global route, antennas, detailed route. The run stops after global route if any gcell overflows,
+# with the congestion report in reports/route and the route kept in groute.odb.
+$(BUILD)/route.sum: $(BUILD)/clock.odb FORCE
+	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/route.tcl constraints/func.sdc,$(THREADS) $(PLATFORM_DIR) $(ROUTE_ALLOW) $(DETAILED_ROUTE_ARGS))
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	mkdir -p $(BUILD)/logs
+	rm -f $(ROUTE_STOP_FILE)
+	start=$$(date +%s); $(LAYOUT_ENV) DETAILED_ROUTE_ARGS='$(DETAILED_ROUTE_ARGS)' $(LAYPNR) --allow $(ROUTE_ALLOW) \
+	    flow/smu/route.tcl > $(BUILD)/logs/route.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/route.log; cat $(BUILD)/reports/route/global/summary.txt 2>/dev/null; exit 1; }; \
+	    echo "run_time_s $$(( $$(date +%s) - start ))" >> $(BUILD)/reports/route/summary.txt
+	grep -h -E 'GRT-9011|DRT-0199|LPN-0001\] (global|detailed)_route' $(BUILD)/logs/route.log | tail -8 || true
+	cat $(BUILD)/reports/route/global/summary.txt $(BUILD)/reports/route/summary.txt
+
+# Fillers, final database, DEF and netlist, and the GDS
+$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
+	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/finish.tcl flow/lib/merge_gds.py,$(THREADS) $(PLATFORM_DIR) $(ROUTE_ALLOW))
+
+$(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final.sum
+	start=$$(date +%s); $(LAYOUT_ENV) $(LAYPNR) --allow $(ROUTE_ALLOW) flow/smu/finish.tcl > $(BUILD)/logs/finish.log 2>&1 \
+	    || { grep -E 'ERROR|Error|merge_gds' $(BUILD)/logs/finish.log; exit 1; }; \
+	    echo "finish run_time_s $$(( $$(date +%s) - start ))"
+	grep -h -E 'DPL-0001|^merge_gds:' $(BUILD)/logs/finish.log || true
