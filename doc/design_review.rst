@@ -222,3 +222,43 @@ fixed in the specification. They are numbered SR1 to SR5.
        functional constraints.
      - Setup and hold between the clocks in the timing sign-off at both
        corners (not run yet), and the early constraint check in CI.
+
+Changes after the first layouts
+-------------------------------
+
+The first layouts changed two parts of the floorplan. Each change was worked
+through the same way as the plan, with the case that failed and the run that
+covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LC1
+     - Only the lane network had a placement region, so the two contexts,
+       which exchange a 496-bit bus with it in each direction every round,
+       were placed apart from it and from the S-box units. The loop crossed
+       the block and the placed design missed 889 ps by 188.7 ps.
+     - serious
+     - One exclusive region holds the whole permutation core at about 48%
+       fill, created after the scan swap, which rebuilds every flop.
+     - Runs r02 and r03 (placed setup from -188.7 to +26.4 ps); the floorplan
+       check holds every permutation cell inside its region.
+   * - LC2
+     - The two path stacks stood side by side, facing each other across a
+       10.8 um channel. Their 1,042 signal pins could leave only through the
+       channel's two ends, and global routing left gcells over capacity at
+       its south mouth. The side-by-side stacks answered DR10, which assumed
+       a core 267 um tall.
+     - serious
+     - The measured cells give a core 304.56 um tall, so the stacks stand one
+       above the other between the banks (84 + 46.8 + 46.8 + 84 = 261.6 um,
+       about 43 um left for halos), both with their pins facing east toward
+       the sequencers.
+     - The floorplan check in CI; global route with no overflow in the routed
+       run.

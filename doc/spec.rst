@@ -374,9 +374,11 @@ arrays whose cut pitches pass the design rules. The macros are strapped over
 on M5, which reaches their M4 supply shapes. The VDD and VSS pins are on M9.
 Static IR drop is computed with feed points on M9 at the chip's bump pitch,
 not along every strap, because that is where the chip's grid delivers
-current. The chip integration sets that pitch, and until it does, the pitch
-in the flow's power-grid settings is an assumption that each IR result
-states. Signals route on M2 to M7, and M8 and M9 carry only power.
+current. The chip integration sets that pitch. Until it does, we assume a
+square bump array of 43.2 um pitch over the block, with VDD and VSS bumps
+alternating, so each rail is fed about every 61 um. Each bump's feed point is
+the nearest M9 strap of its net, and every IR result rests on this
+assumption. Signals route on M2 to M7, and M8 and M9 carry only power.
 
 
 Budgets

@@ -35,9 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chained by location after global placement"
 
-# Power from the sustained workload
+# Power from the sustained workload. IR-drop feed points are the bumps of a 43.2 um array over the
+# block, VDD and VSS alternating, each on the nearest M9 strap of its net (the chip sets the real
+# pitch); the two lines below are written by scripts/ir_sources.py from the final DEF.
 [power]
 workload = "test=workload"
+sources.VDD = [["M9", 9.68, 21.6], ["M9", 9.68, 108.0], ["M9", 9.68, 194.4], ["M9", 9.68, 280.8], ["M9", 52.88, 64.8], ["M9", 52.88, 151.2], ["M9", 52.88, 237.6], ["M9", 96.08, 21.6], ["M9", 96.08, 108.0], ["M9", 96.08, 194.4], ["M9", 96.08, 280.8], ["M9", 139.28, 64.8], ["M9", 139.28, 151.2], ["M9", 139.28, 237.6], ["M9", 182.48, 21.6], ["M9", 182.48, 108.0], ["M9", 182.48, 194.4], ["M9", 182.48, 280.8]]
+sources.VSS = [["M9", 6.48, 64.8], ["M9", 6.48, 151.2], ["M9", 6.48, 237.6], ["M9", 49.68, 21.6], ["M9", 49.68, 108.0], ["M9", 49.68, 194.4], ["M9", 49.68, 280.8], ["M9", 92.88, 64.8], ["M9", 92.88, 151.2], ["M9", 92.88, 237.6], ["M9", 136.08, 21.6], ["M9", 136.08, 108.0], ["M9", 136.08, 194.4], ["M9", 136.08, 280.8], ["M9", 179.28, 64.8], ["M9", 179.28, 151.2], ["M9", 179.28, 237.6]]
 
 # Each reset pin enters only its own two-flop synchronizer
 [[crossing]]
