@@ -73,7 +73,8 @@
       "+test=cfg_reset +seed=5",
       "+test=both_resets +seed=6",
       "+test=crossing",
-      "+test=regs"
+      "+test=regs",
+      "+test=offsets"
     ]
   },
   "spec": "doc/spec.rst",

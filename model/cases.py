@@ -52,9 +52,10 @@ def random_value(rng):
 class Builder:
     """Working-set image built bottom-up, so every digest is known when placed."""
 
-    def __init__(self, rng, holes=0.0):
+    def __init__(self, rng, holes=0.0, skip=()):
         self.rng = rng
         self.holes = holes
+        self.skip = set(skip)
         self.records = {}
         self.next_index = 1
         self.leaf_keys = []
@@ -62,6 +63,8 @@ class Builder:
     def place(self, node, index=None):
         if index is None:
             while self.holes and self.rng.random() < self.holes:
+                self.next_index += 1
+            while self.next_index in self.skip:
                 self.next_index += 1
             index = self.next_index
             assert index < 512, "working set does not fit"
@@ -612,6 +615,66 @@ def case_fill_drain(rng):
     return builder.records, root, updates
 
 
+def case_deep_path(rng):
+    builder = Builder(rng)
+    key = region_key(rng, 0b1001, 4)
+    root = grow(builder, [key], 0, {key: 40}, stubs_only)
+
+    # each key is updated twice in a row, so both slots walk past stack entry 32
+    beside = flip_below(key, 44, rng)
+    updates = [
+        (key, random_value(rng)),
+        (key, random_value(rng)),
+        (beside, random_value(rng)),
+        (beside, random_value(rng)),
+        (key, random_value(rng)),
+        (key, ZERO),
+        (beside, random_value(rng)),
+        (beside, random_value(rng)),
+    ]
+    return builder.records, root, updates
+
+
+# free nodes spread over the first nine 32-node groups, at the bottom, top and middle of a group
+ALLOC_HOLES = (1, 2, 31, 32, 33, 62, 64, 92, 93, 95, 127, 128, 129, 161, 190, 191, 192, 222, 224, 240, 255, 256, 257)
+
+
+def case_alloc_holes(rng):
+    builder = Builder(rng, skip=ALLOC_HOLES)
+    subtrees = {}
+    for prefix in rng.sample(range(128), 12):
+        subtrees[prefix] = builder.leaf(region_key(rng, prefix, 7))
+    root = builder.join(subtrees, 7)
+    store = loaded(builder.records, root)
+
+    # inserts take the holes in ascending order, then the free nodes above the image
+    updates = []
+    extra = 2
+    while extra:
+        if all(store.valid[index] for index in ALLOC_HOLES):
+            extra -= 1
+        key, value = insert_candidate(store, rng), random_value(rng)
+        assert store.update(key, value).status == 0x01
+        updates.append((key, value))
+    return builder.records, root, updates
+
+
+def case_offsets(rng):
+    builder = Builder(rng)
+    left = region_key(rng, 0, 1)
+    right = region_key(rng, 1, 1)
+    root = builder.branch(builder.leaf(left), builder.leaf(right))
+
+    # the absent deletes run no compression, and the second group leaves the tree as it found it
+    group = [
+        (flip_below(left, 20, rng), ZERO),
+        (left, random_value(rng)),
+        (right, random_value(rng)),
+        (flip_below(right, 20, rng), ZERO),
+    ]
+    return builder.records, root, group + group
+
+
 # ordering cases from the Murphi counterexamples
 
 def model_key(bits):
@@ -683,6 +746,9 @@ CASES = {
     "errors": (case_errors, "stub on the path, full store, non-canonical lanes, absent deletes"),
     "empty": (case_empty, "delete of the last leaf, the empty tree, insert into it"),
     "fill_drain": (case_fill_drain, "dropped fill beats, holes, drain of freed and new nodes"),
+    "deep_path": (case_deep_path, "a leaf 40 levels down, so both path stacks pass entry 32"),
+    "alloc_holes": (case_alloc_holes, "inserts that take free nodes spread over nine 32-node groups"),
+    "offsets": (case_offsets, "two groups of absent delete, left change, right change, absent delete"),
     "ordering_dr1_same_leaf": (
         ordering_case(working_set_w1, [(0b100, 2), (0b100, 3)], "changed changed"),
         "root and leaf pending in both slots"),

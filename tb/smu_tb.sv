@@ -42,6 +42,11 @@ module smu_tb;
   // Minimum reset lengths, in rising edges of the pin's own clock
   localparam int RESET_EDGES = 4;
 
+  // Lane 0 needs at least a cycle each for the constant add, the three multiplications of x^5
+  // and the internal layer, and the requirements allow a partial round 11 cycles at most.
+  localparam int PARTIAL_ROUND_MIN = 5;
+  localparam int PARTIAL_ROUND_MAX = 11;
+
   // No port may stay silent this long while the bench waits on it
   localparam longint STALL_LIMIT = 40000;
 
@@ -418,7 +423,7 @@ module smu_tb;
       valid_after_run += int'(valid_map[i]);
   endtask
 
-  // Cases written by the model. The directed ones are dr*, ordering_*, same_key and empty, and errors fills the store.
+  // Cases written by the model. All but random, fill_drain and errors are directed, and errors fills the store.
   function automatic void find_cases();
     string names[$];
 
@@ -426,16 +431,18 @@ module smu_tb;
               "same_key", "empty", "errors", "ordering_dr1_same_leaf", "ordering_dr1_same_leaf_w2",
               "ordering_dr2_reuse", "ordering_dr2_freed", "ordering_dr3_split", "ordering_dr3_root_w2",
               "ordering_dr4_fused_root", "ordering_unchanged_root", "ordering_alloc_wait",
-              "ordering_forward_two"};
+              "ordering_forward_two", "deep_path", "alloc_holes"};
     foreach (names[i]) begin
+      bit directed;
+
       if (names[i] == workload_case || !case_exists(names[i]))
         continue;
-      if (names[i].substr(0, 1) == "dr" || names[i].substr(0, 8) == "ordering" || names[i] == "same_key"
-          || names[i] == "empty")
+      directed = names[i] != "random" && names[i] != "fill_drain" && names[i] != "errors";
+      if (directed)
         directed_cases.push_back(names[i]);
       if (names[i] == "empty" || names[i] == "errors")
         error_cases.push_back(names[i]);
-      else if (names[i].substr(0, 1) != "dr" && names[i].substr(0, 8) != "ordering" && names[i] != "same_key")
+      else if (!directed)
         traffic_cases.push_back(names[i]);
     end
   endfunction
@@ -505,6 +512,7 @@ module smu_tb;
   // Traffic knobs
   int unsigned fill_gap_pct = 0;
   int unsigned upd_gap_pct = 0;
+  int unsigned upd_delay [UPD_MAX] = '{default: 0};
   int unsigned res_stall_pct = 0;
   int unsigned drain_stall_pct = 0;
   bit          early_drain = 1'b0;
@@ -606,13 +614,16 @@ module smu_tb;
   // Update stream
   task automatic send_updates();
     int index;
+    int idle;
     bit offered;
 
     index = 0;
+    idle = 0;
     offered = 1'b0;
     while (index < upd_count && !core_abort) begin
-      if (!offered && chance(upd_gap_pct)) begin
+      if (!offered && (idle < upd_delay[index] || chance(upd_gap_pct))) begin
         upd_valid <= 1'b0;
+        idle++;
         @(core_tick);
         continue;
       end
@@ -625,6 +636,7 @@ module smu_tb;
           first_update_cycle = core_cycle;
         index++;
         updates_sent = index;
+        idle = 0;
         offered = 1'b0;
         upd_valid <= 1'b0;
       end
@@ -718,8 +730,9 @@ module smu_tb;
       fail($sformatf("case %s: RUN_CYCLES reads %0d, the bench counted %0d", case_name, value, measured));
     if (comp_total > 0) begin
       reg_read(REG_MAX_PARTIAL_ROUND, value);
-      if (value == 0 && !core_abort)
-        fail($sformatf("case %s: MAX_PARTIAL_ROUND is zero after %0d compressions", case_name, comp_total));
+      if (!core_abort && (value < PARTIAL_ROUND_MIN || value > PARTIAL_ROUND_MAX))
+        fail($sformatf("case %s: MAX_PARTIAL_ROUND reads %0d after %0d compressions, expected %0d to %0d",
+                       case_name, value, comp_total, PARTIAL_ROUND_MIN, PARTIAL_ROUND_MAX));
     end
   endtask
 
@@ -1069,6 +1082,32 @@ module smu_tb;
       set_random_traffic();
       run_clean(pool[$urandom_range(pool.size() - 1)]);
     end
+  endtask
+
+  // Each group of four updates in the offsets case is an absent delete, a change on each side of
+  // the root and another absent delete. The groups after the first are repeated here, and the
+  // right change waits one cycle longer after the left change in each group. Over a whole
+  // compression of offsets, both contexts at some point ask for a full round in the same cycle.
+  task automatic test_offsets();
+    localparam int GROUPS = 300;
+    bit completed;
+
+    set_quiet_traffic();
+    load_case("offsets");
+    for (int i = 8; i < 4 * GROUPS + 4; i++) begin
+      upd_mem[i] = {8'(i), upd_mem[4 + i % 4][311:0]};
+      res_mem[i] = {res_mem[4 + i % 4][263:256], 8'(i), res_mem[4 + i % 4][247:0]};
+      comp_mem[i] = comp_mem[4 + i % 4];
+      comp_total += int'(comp_mem[i]);
+    end
+    upd_count = 4 * GROUPS + 4;
+    for (int i = 0; i < upd_count; i++)
+      upd_delay[i] = i % 4 == 2 ? i / 4 : 0;
+    run_loaded_batch(completed);
+    if (!completed)
+      fail("offsets: batch did not complete");
+    for (int i = 0; i < upd_count; i++)
+      upd_delay[i] = 0;
   endtask
 
   // A branch with two leaves, moved over every node index. Its results need no hashing: a delete
@@ -1838,6 +1877,7 @@ module smu_tb;
       "both_resets": test_resets(1'b1, 1'b1);
       "crossing":    test_crossing();
       "regs":        test_regs();
+      "offsets":     test_offsets();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);

@@ -69,6 +69,8 @@ module smu_tb_monitor (
   logic [263:0] res_held;
   logic        drain_waiting = 1'b0;
   logic [138:0] drain_held;
+  logic        drain_last_known = 1'b0;
+  logic [138:0] drain_last;
 
   // Checks run at the falling edge, where every output already holds what the next rising edge will see
   always @(negedge core_clk) begin
@@ -116,6 +118,20 @@ module smu_tb_monitor (
       if (drain_waiting && (drain_valid !== 1'b1 || drain_record !== drain_held))
         report("drain_valid or drain beat changed before drain_ready");
     end
+
+    // The drain port keeps its last beat through LOAD. A core reset moves it, so the check
+    // waits for the next beat taken after one, and a mismatch is reported once.
+    if (!core_rst_n || core_in_reset) begin
+      drain_last_known <= 1'b0;
+    end else if (drain_last_known && drain_done === 1'b1 && drain_record !== drain_last) begin
+      report($sformatf("drain port shows node %0d beat %0d in LOAD, the last beat taken was node %0d beat %0d",
+                       drain_record[138:130], drain_record[129:128], drain_last[138:130], drain_last[129:128]));
+      drain_last_known <= 1'b0;
+    end else if (drain_valid === 1'b1 && drain_ready === 1'b1) begin
+      drain_last_known <= 1'b1;
+      drain_last <= drain_record;
+    end
+
     res_waiting   <= res_valid === 1'b1 && res_ready !== 1'b1;
     res_held      <= res_data;
     drain_waiting <= drain_valid === 1'b1 && drain_ready !== 1'b1;
