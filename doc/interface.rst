@@ -282,7 +282,9 @@ root index, and returns to LOAD. A batch with no dirty node goes from DRAIN
 straight back to LOAD without a beat.
 
 Back-pressure on ``drain_ready`` holds the current beat. No beat is lost,
-repeated or reordered.
+repeated or reordered. While ``drain_valid`` is low, ``drain_addr``,
+``drain_beat`` and ``drain_data`` keep the last beat taken (all zero after a
+core reset).
 
 
 Update outcomes
@@ -597,7 +599,9 @@ result has been sent in the window. A window can span several batches,
 including the LOAD and DRAIN time between them, so a bench that measures one
 batch clears the statistics before it.
 
-MAX_WALK_STEP and MAX_PARTIAL_ROUND saturate at 255. MAX_PARTIAL_ROUND
+MAX_WALK_STEP and MAX_PARTIAL_ROUND saturate at 255. After a batch that ran
+a permutation, MAX_PARTIAL_ROUND reads 9 in this design (the limit is 11).
+MAX_PARTIAL_ROUND
 counts from one partial round to the next, so the step from the last
 partial round into the final full rounds is not included.
 
