@@ -9,6 +9,7 @@ from collections import defaultdict
 ORIENT_MIRRORS_X = {"N": False, "FN": True, "S": True, "FS": False}
 CLOCK_GATE_INPUT = "CLK"
 PERM_REGION = "perm"
+STACKS = ("u_stack0.u_macro", "u_stack1.u_macro")
 TOLERANCE = 0.005
 
 
@@ -256,7 +257,31 @@ def check_macros(problems, settings, design, macros, core):
             problems.add("orientation", f"{name} faces the back of {other}")
         elif gap < max(room, 2 * halo):
             problems.add("halo", f"{name} and {other} leave a channel of {gap:.2f} um")
+    check_stacks(problems, blocks, macros, boxes, halo)
     return boxes
+
+
+def check_stacks(problems, blocks, macros, boxes, halo):
+    """The path stacks stand one above the other between the banks, their pins east."""
+    if any(name not in boxes for name in STACKS):
+        problems.add("stacks", f"missing path stack macro, want {' and '.join(STACKS)}")
+        return
+    for name in STACKS:
+        if pin_side(blocks[name], macros) != "east":
+            problems.add("stacks", f"{name} does not turn its pins east toward the logic")
+    upper, lower = sorted((boxes[name] for name in STACKS), key=lambda box: -box[1])
+    if abs(upper[0] - lower[0]) > 1e-3 or abs(upper[2] - lower[2]) > 1e-3:
+        problems.add("stacks", "the path stacks do not stand one above the other")
+    elif upper[1] < lower[3] + 2 * halo - 1e-6:
+        problems.add("stacks", f"the path stacks leave {upper[1] - lower[3]:.2f} um between them, "
+                     f"want {2 * halo:.2f}")
+    banks = [box for name, box in boxes.items() if name not in STACKS]
+    below = [box[3] for box in banks if box[3] <= lower[1] + 1e-6]
+    above = [box[1] for box in banks if box[1] >= upper[3] - 1e-6]
+    if len(below) != 3 or len(above) != 3:
+        problems.add("stacks", "the path stacks do not stand between the two banks")
+    elif lower[1] - max(below) < 2 * halo - 1e-6 or min(above) - upper[3] < 2 * halo - 1e-6:
+        problems.add("stacks", "the path stacks leave less than two halos to the banks")
 
 
 def check_keepouts(problems, settings, design, macros, boxes):

@@ -83,3 +83,14 @@ proc claim_region_cells {name} {
     }
     puts "region $name: $claimed added cells joined the group"
 }
+
+# Free sites that detailed placement keeps beside every cell whose name matches the pattern. The
+# padding lives in the session, so each stage sets it again before it legalizes. The cells are padded
+# one by one, since set_placement_padding -instances takes the escaped register names as patterns.
+proc pad_cells {pattern sites} {
+    set padded [instances_matching $pattern]
+    foreach inst $padded {
+        dpl::set_padding_inst $inst $sites $sites
+    }
+    puts "padding: $sites sites each side of [llength $padded] cells matching $pattern"
+}

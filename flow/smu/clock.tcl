@@ -4,6 +4,7 @@
 set corners {ss ff}
 source flow/smu/setup.tcl
 open_stage place
+pad_cells $lane_pattern $lane_padding
 set block [ord::get_db_block]
 
 # Trees

@@ -40,8 +40,10 @@ puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization 
 # Macros
 # All eight stand in the west strip, flush with the core edge. Every fakeram pin lies on its west edge
 # (M4), so MY turns the pins east. Each bank pairs dig_lo and dig_hi face to face across a channel and
-# puts str back to back with dig_hi, its pins toward the logic. The two path stacks face each other
-# across one channel between the banks.
+# puts str back to back with dig_hi, its pins toward the logic. The two path stacks stand one above the
+# other between the banks, both turned east toward the sequencers. Faced to each other across a
+# channel, their 1,042 signal pins could leave it only through its two ends, which overflowed at
+# global route.
 set ram [find_macro u_dig_lo0]
 lassign [macro_size $ram] node_width node_height
 set stack_ram [find_macro u_stack0]
@@ -58,10 +60,11 @@ foreach bank {1 0} y [list $y0 [expr {$y1 - $node_height}]] {
 }
 
 set middle [expr {($y0 + $node_height + $y1 - $node_height) / 2}]
-set stack_y [snap_down [expr {$middle - $stack_height / 2}] 0.048]
-dict set placed u_stack0 [place_macro_at $stack_ram $x0 $stack_y MY]
-dict set placed u_stack1 [place_macro_at [find_macro u_stack1] \
-    [expr {$x0 + $stack_width + $macro_channel}] $stack_y R0]
+set stack_gap [expr {2 * $macro_halo}]
+set lower_y [snap_down [expr {$middle - $stack_height - $stack_gap / 2}] 0.048]
+set upper_y [snap_down [expr {$middle + $stack_gap / 2}] 0.048]
+dict set placed u_stack0 [place_macro_at $stack_ram $x0 $upper_y MY]
+dict set placed u_stack1 [place_macro_at [find_macro u_stack1] $x0 $lower_y MY]
 
 dict for {name box} $placed {
     lassign $box left bottom right top
@@ -79,18 +82,18 @@ dict for {name box} $placed {
 set strip_east [tcl::mathfunc::max {*}[lmap box [dict values $placed] {lindex $box 2}]]
 
 # Channels and pin sides
-# Global placement keeps out of the channels between facing macros and of a strip in front of each
-# str macro's pins. The blockages are soft, so hold buffers for the macro inputs can be legalized there.
+# Global placement keeps out of the channels between facing macros and of a strip in front of the pins
+# of each macro that faces the logic. The blockages are soft, so hold buffers for the macro inputs can
+# be legalized there.
 foreach bank {0 1} {
     lassign [dict get $placed u_dig_lo$bank] - bottom lo_right top
     lassign [dict get $placed u_dig_hi$bank] hi_left
     create_blockage -soft -region [list $lo_right $bottom $hi_left $top]
-    lassign [dict get $placed u_str$bank] - bottom str_right top
-    create_blockage -soft -region [list $str_right $bottom [expr {$str_right + $pin_side_room}] $top]
 }
-lassign [dict get $placed u_stack0] - bottom stack_right top
-lassign [dict get $placed u_stack1] stack_left
-create_blockage -soft -region [list $stack_right $bottom $stack_left $top]
+foreach name {u_str0 u_str1 u_stack0 u_stack1} {
+    lassign [dict get $placed $name] - bottom right top
+    create_blockage -soft -region [list $right $bottom [expr {$right + $pin_side_room}] $top]
+}
 
 # Taps, with rows cut back around every macro by the halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -196,6 +199,55 @@ foreach inst $perm_cells {
 }
 puts [format "perm region %.1f x %.1f um at (%.1f, %.1f), %d cells, %.0f um2" \
     $region_width $region_height $region_x $region_y [llength $perm_cells] $perm_area]
+
+# Grid columns in the region
+# Each pair of M5 straps drops a via stack to the M2 rails in every row, which takes horizontal
+# tracks on M2 and M4. Global route overflowed by a track in the gcells on those columns wherever the
+# lane network stood packed on both sides, so placement keeps the cells there at half density. A
+# column that meets a column of taps is cut back to the wider side of it, since fixed cells under a
+# placement blockage fail the placement check.
+set strap_columns {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > [$wire getDX]} {
+                lappend strap_columns [to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            }
+        }
+    }
+}
+set tap_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        set box [$inst getBBox]
+        lappend tap_spans [list [to_microns [$box xMin]] [to_microns [$box xMax]]]
+    }
+}
+set tap_spans [lsort -unique $tap_spans]
+set region_x1 [expr {$region_x + $region_width}]
+set region_y1 [expr {$region_y + $region_height}]
+set column_count 0
+foreach x [lsort -real -unique $strap_columns] {
+    if {$x <= $region_x || $x >= $region_x1 || ([info exists last_x] && $x - $last_x < $strap_column_width)} {
+        continue
+    }
+    set last_x $x
+    set left [expr {$x - $strap_column_width / 2}]
+    set right [expr {$x + $strap_column_width / 2}]
+    foreach span $tap_spans {
+        lassign $span tap_left tap_right
+        if {$tap_left < $right && $tap_right > $left} {
+            if {$tap_left - $left > $right - $tap_right} {
+                set right $tap_left
+            } else {
+                set left $tap_right
+            }
+        }
+    }
+    create_blockage -region [list $left $region_y $right $region_y1] -max_density $strap_column_density
+    incr column_count
+}
+puts "perm region: $column_count grid columns held to $strap_column_density% density"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook floorplan

@@ -2,6 +2,7 @@
 
 source flow/smu/setup.tcl
 open_stage floorplan
+pad_cells $lane_pattern $lane_padding
 
 # Global placement
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1

@@ -1,9 +1,11 @@
-# smu routing: global route, antenna repair and detailed route, timed at SS and FF
+# smu routing: global route, timing repair on the global routes, antenna repair and detailed route,
+# timed at SS and FF
 
 set corners {ss ff}
 source flow/smu/setup.tcl
 set ::clock_tree_built 1
 open_stage clock
+pad_cells $lane_pattern $lane_padding
 set folder $build/reports/route
 file mkdir $folder
 
@@ -47,19 +49,23 @@ proc timing_figures {} {
 # Layers and capacity
 # Signals and clocks route on M2 to M7, and M8 and M9 carry only the power grid. M2 keeps a larger
 # share in hand for the pin access of the cells below it. The platform's 0.25 on every layer left
-# edges over capacity above the stack macros and along the lane region, so the layers above keep less.
+# edges over capacity above the stack macros and along the lane region, so every layer keeps less.
+# After the repairs, M2 at 0.3 and M4 at 0.15 still left 8 to 13 gcells of the lane network a track
+# over, and the detailed router closed r03 in five iterations, so the shares are small.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_adjustments {M2 0.3 M3 0.15 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+set route_adjustments {M2 0.2 M3 0.1 M4 0.05 M5 0.1 M6 0.1 M7 0.1}
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
 # Global route
 # The route is kept where it overflows, so that the crowded places can be read from the congestion
-# report and the saved database. Detailed routing starts only from a route without overflow.
+# report and the saved database. Detailed routing starts only once the repaired design is routed
+# again within the overflow limit of the settings.
 global_route -guide_file $build/route.guide -congestion_report_file $folder/congestion.rpt \
     -allow_congestion -verbose
 set overflow [count_markers $folder/congestion.rpt]
+file copy -force $folder/congestion.rpt $folder/congestion_global.rpt
 with_output_to_variable global_lengths { report_wire_length -global_route -summary }
 
 estimate_parasitics -global_routing
@@ -68,7 +74,41 @@ report_worst_paths $folder/global/worst_paths.txt 20
 write_summary $folder/global/summary.txt [list stage groute overflow_gcells $overflow \
     wire_length_um [format %.0f [summed_wire_length $global_lengths]] {*}[timing_figures]]
 save_stage groute
-if {$overflow > 0} {
+
+# Repair on the global routes
+# The constraints hold scan_en at 0, and a constant net has no slew, so its tree is built with the
+# case analysis lifted and the constraints are read again afterwards. Without it 105 scan enable pins
+# of the context registers were left at up to 523 ps against the 320 ps limit.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+read_sdc constraints/func.sdc
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+claim_region_cells perm
+detailed_placement
+global_connect
+check_placement -verbose
+
+# Global route again
+# An incremental update of the repaired nets left 20 gcells over where a full route of the same
+# placement left 1, and a full route takes 5 s, so the whole design is routed again. Weighted by
+# timing it left 8 gcells of the lane network a track over, and without the weights 1, since setup
+# was repaired on the first route's wires.
+global_route -guide_file $build/route.guide -congestion_report_file $folder/congestion.rpt \
+    -allow_congestion -critical_nets_percentage 0 -verbose
+
+set overflow [count_markers $folder/congestion.rpt]
+with_output_to_variable global_lengths { report_wire_length -global_route -summary }
+estimate_parasitics -global_routing
+report_timing_summary $folder/repaired
+report_worst_paths $folder/repaired/worst_paths.txt 20
+write_summary $folder/repaired/summary.txt [list stage groute_repaired overflow_gcells $overflow \
+    wire_length_um [format %.0f [summed_wire_length $global_lengths]] {*}[timing_figures]]
+if {$overflow > $route_overflow_limit} {
+    save_stage groute
     error "global route leaves $overflow gcells over capacity, see $folder/congestion.rpt"
 }
 

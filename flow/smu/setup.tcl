@@ -25,11 +25,19 @@ set pin_side_room 4.32
 set perm_pattern {u_perm.*}
 set lane_pattern {u_perm.u_lanes.*}
 
-# The permutation core fills 48% of its fence. With a site of padding on each side of every cell,
-# 55% left the fence fuller than the placement density. That density leaves room for the buffers of
-# the clock stage, which add about 6 points in the lane network.
-set perm_density 0.48
+# The permutation core fills 45% of its fence. With a site of padding on each side of every cell,
+# 55% left the fence fuller than the placement density, and 48% left no room for the half-density
+# grid columns below. That density leaves room for the buffers of the clock stage, which add about 6
+# points in the lane network.
+set perm_density 0.45
 set place_density 0.58
+
+# The lane network packed to 72-85% in 5.4 um bins and overflowed M2 at global route. A site of padding
+# on each side of its cells in every legalization, with the half-density grid columns of the
+# floorplan, held its bins to 66% after the clock tree and 69% after routing.
+set lane_padding 1
+set strap_column_width 1.14
+set strap_column_density 50
 
 # Pins
 set east_pin_file flow/smu/east_pins.txt
@@ -45,11 +53,25 @@ set slvt_margin 20
 # both corners
 set place_setup_margin 10
 set clock_setup_margin 5
+set route_setup_margin 5
 set hold_margin 5
+
+# Hold at FF on global routes reads 20 to 30 ps worse than on the extracted wires of the same route,
+# so the repair there keeps no margin.
+set route_hold_margin 0
+
+# Slew and load kept in hand by the repair on global routes, since extraction reads the scan enable
+# tree slower than the estimate
+set route_slew_margin 20
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Gcells that may stay a track over the global router's reserve when detailed routing starts. The
+# repaired lane network kept 1 to 8 such gcells in every trial, each with free tracks under the
+# reserve, and the detailed router must then end with no violation.
+set route_overflow_limit 8
 
 # Clock trees
 set clock_wire_layer M5
