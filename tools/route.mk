@@ -19,8 +19,9 @@ ROUTE_ALLOW := $(CLOCK_ALLOW),ANT-9700,DRT-9890
 route: $(BUILD)/route.odb
 final: $(BUILD)/final/$(DESIGN_TOP).gds
 
-# Global route, antennas, detailed route. The run stops after global route if any gcell overflows,
-# with the congestion report in reports/route and the route kept in groute.odb.
+# Global route, repair on the global routes, antennas, detailed route. The run stops before detailed
+# routing if any gcell overflows once the repairs are routed, with the congestion report in
+# reports/route and the route kept in groute.odb.
 $(BUILD)/route.sum: $(BUILD)/clock.odb FORCE
 	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/route.tcl constraints/func.sdc,$(THREADS) $(PLATFORM_DIR) $(ROUTE_ALLOW) $(DETAILED_ROUTE_ARGS))
 
@@ -29,10 +30,12 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 	rm -f $(ROUTE_STOP_FILE)
 	start=$$(date +%s); $(LAYOUT_ENV) DETAILED_ROUTE_ARGS='$(DETAILED_ROUTE_ARGS)' $(LAYPNR) --allow $(ROUTE_ALLOW) \
 	    flow/smu/route.tcl > $(BUILD)/logs/route.log 2>&1 \
-	    || { grep -E 'ERROR|Error' $(BUILD)/logs/route.log; cat $(BUILD)/reports/route/global/summary.txt 2>/dev/null; exit 1; }; \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/route.log; \
+	         cat $(BUILD)/reports/route/global/summary.txt $(BUILD)/reports/route/repaired/summary.txt 2>/dev/null; exit 1; }; \
 	    echo "run_time_s $$(( $$(date +%s) - start ))" >> $(BUILD)/reports/route/summary.txt
 	grep -h -E 'GRT-9011|DRT-0199|LPN-0001\] (global|detailed)_route' $(BUILD)/logs/route.log | tail -8 || true
-	cat $(BUILD)/reports/route/global/summary.txt $(BUILD)/reports/route/summary.txt
+	cat $(BUILD)/reports/route/global/summary.txt $(BUILD)/reports/route/repaired/summary.txt \
+	    $(BUILD)/reports/route/summary.txt
 
 # Fillers, final database, DEF and netlist, and the GDS
 $(BUILD)/final.sum: $(BUILD)/route.odb FORCE
