@@ -320,10 +320,11 @@ east is about 190 um wide and 305 um tall. The outline is fixed at RTL freeze.
    | bank 0              | walker, hazard           | intake        |  upd_
    | dig_lo0 dig_hi0     |                          |               |
    | str0                |                          |               |  res_
-   +----------+----------+  lane network region     | result buffer |
-   | stack0   | stack1   |  (S-box units, lanes)    |               |
-   +----------+----------+                          | node port     |  fill_
-   | bank 1              |  contexts, sequencers    |               |
+   +---------------------+  permutation core region | result buffer |
+   | stack0 (pins east)  |  (contexts, S-box units, |               |
+   | stack1 (pins east)  |   lane network)          | node port     |  fill_
+   +---------------------+                          |               |
+   | bank 1              |  sequencers              |               |
    | dig_lo1 dig_hi1     |                          |               |  drain_
    | str1                |                          |               |
    +---------------------+--------------------------+---------------+
@@ -331,23 +332,24 @@ east is about 190 um wide and 305 um tall. The outline is fixed at RTL freeze.
 
 All eight macros stand in a strip along the west edge, flush with the core
 edge, which leaves the centre to the lane network. Bank 0 is at the north end
-of the strip, bank 1 at the south end, and the two path stacks stand side by
-side between them. The column is then 84 + 46.8 + 84 = 214.8 um of the 305 um
-height, and the rest goes to the halos between the macros and at the ends.
-The plan's 267 um core would have left under 2 um a halo with the stacks one
-above the other (261.6 um), which is why they stand side by side. The strip is about 77 um wide, for the two stacks
-at 33.25 um each and a channel of 10.8 um between them. In a bank the two
-digest macros face each other across their own 10.8 um channel, and the
-structure macro stands back to back with the upper-lane digest macro, its pins
-facing east toward the logic.
+of the strip, bank 1 at the south end, and the two path stacks stand one
+above the other between them. The column is then 84 + 46.8 + 46.8 + 84 =
+261.6 um of the 305 um height, which leaves about 43 um for the halos between
+the macros and at the ends. The plan's 267 um core would have left under 2 um
+a halo in this arrangement, so the plan put the stacks side by side, facing
+each other across a 10.8 um channel. With the measured core that channel was
+the worse choice: its two ends were the only way out for the stacks' 1,042
+signal pins, and global routing overflowed at its mouth (see the review
+table, LC2). Both stacks now face their pins east toward the sequencers. In a
+bank the two digest macros face each other across their own 10.8 um channel,
+and the structure macro stands back to back with the upper-lane digest macro,
+its pins facing east toward the logic. The strip is about 77 um wide.
 
 Every macro pin lies on the macro's west edge, on M4, so each macro is either
 unflipped or mirrored about the vertical axis, never rotated. A macro faces
 its pins toward the logic or toward a channel it shares with a facing macro,
 with room beside its pins for the one or two hold buffers that an input
-needs at the fast corner. The two stacks face each other across their
-channel, which leads at its north and south ends to the sequencers in the
-centre.
+needs at the fast corner.
 
 The whole permutation core (both contexts, the S-box units and the lane
 network) gets an exclusive placement region in the centre, because every
@@ -355,8 +357,11 @@ linear-layer output depends on all 16 lanes and two 496-bit state buses pass
 between the contexts and the lane network every round. With the contexts
 outside the region that loop crossed the block and missed the period by
 about 190 ps (run r02). The region is sized for the core's own cells at
-about 48% fill, which keeps its peak placement density under 75%, and it must
-be created after the scan swap, since the swap rebuilds every flop. The
+about 45% fill and must be created after the scan swap, since the swap
+rebuilds every flop. Inside it every lane network cell keeps one free site on
+each side, and the M5 power-strap columns carry half-density placement
+blockages, because the grid's via stacks there take M2 and M4 tracks and the
+packed lane network overflowed M2 on those columns in global routing. The
 walker and scoreboard sit to the north of it and the sequencers beside it.
 The east column holds the intake, the result buffer and the node port, and
 every east port register sits within a few microns of its pin.
