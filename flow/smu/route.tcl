@@ -9,7 +9,9 @@ pad_cells $lane_pattern $lane_padding
 set folder $build/reports/route
 file mkdir $folder
 
-# Markers in a report of the router, one "violation type" entry each
+# Markers in a report of the router, one "violation type" entry each. The global router writes
+# its congestion report only when a gcell overflows, so a missing report counts as none; the
+# log's final congestion table gives the same figure.
 proc count_markers {file} {
     if {![file exists $file]} {
         return 0
@@ -65,7 +67,9 @@ foreach {layer share} $route_adjustments {
 global_route -guide_file $build/route.guide -congestion_report_file $folder/congestion.rpt \
     -allow_congestion -verbose
 set overflow [count_markers $folder/congestion.rpt]
-file copy -force $folder/congestion.rpt $folder/congestion_global.rpt
+if {[file exists $folder/congestion.rpt]} {
+    file copy -force $folder/congestion.rpt $folder/congestion_global.rpt
+}
 with_output_to_variable global_lengths { report_wire_length -global_route -summary }
 
 estimate_parasitics -global_routing
