@@ -127,12 +127,14 @@ module smu_xcheck_tb;
   always @(posedge cfg_clk) cfg_edges++;
 
   // Control outputs
-  // Each domain's outputs are checked from the release of its own reset pin, scan_out from both.
+  // Each domain's outputs are checked from the release of its own reset pin. scan_out is left out:
+  // once the chains are stitched it shows the last flop of each chain, which in functional mode
+  // holds datapath state that has no reset.
   localparam int CORE_HANDSHAKES = 4;
   localparam int CFG_HANDSHAKES = 5;
   localparam int CORE_CONTROLS = CORE_HANDSHAKES + 1;
   localparam int CFG_CONTROLS = CFG_HANDSHAKES + 1;
-  localparam int CONTROL_COUNT = CORE_CONTROLS + CFG_CONTROLS + 16;
+  localparam int CONTROL_COUNT = CORE_CONTROLS + CFG_CONTROLS;
 
   logic [CORE_HANDSHAKES-1:0] core_handshakes;
   logic [CFG_HANDSHAKES-1:0]  cfg_handshakes;
@@ -141,7 +143,7 @@ module smu_xcheck_tb;
 
   assign core_handshakes = {drain_valid, fill_ready, res_valid, upd_ready};
   assign cfg_handshakes = {s_axi_rvalid, s_axi_arready, s_axi_bvalid, s_axi_wready, s_axi_awready};
-  assign controls = {scan_out, irq, cfg_handshakes, drain_done, core_handshakes};
+  assign controls = {irq, cfg_handshakes, drain_done, core_handshakes};
 
   initial begin
     control_names[0] = "upd_ready";
@@ -155,9 +157,6 @@ module smu_xcheck_tb;
     control_names[8] = "s_axi_arready";
     control_names[9] = "s_axi_rvalid";
     control_names[10] = "irq";
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      control_names[CORE_CONTROLS + CFG_CONTROLS + bit_index] = $sformatf("scan_out[%0d]", bit_index);
-    end
   end
 
   // Values while the inputs are idle after reset, from the first cycle after the synchronizer releases
@@ -202,12 +201,9 @@ module smu_xcheck_tb;
       if (index < CORE_CONTROLS) begin
         released = core_released;
         settled = core_edges >= RESET_EDGES + SYNC_EDGES;
-      end else if (index < CORE_CONTROLS + CFG_CONTROLS) begin
+      end else begin
         released = cfg_released;
         settled = cfg_edges >= RESET_EDGES + SYNC_EDGES;
-      end else begin
-        released = core_released && cfg_released;
-        settled = 1'b0;
       end
       if (released && $isunknown(controls[index])) begin
         unknown_cycles[index]++;
