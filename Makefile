@@ -9,7 +9,7 @@ SIGNOFF_OUT ?= build/signoff
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model cases test-model function mutants picture clean
+.PHONY: all ci model cases test-model function mutants picture signoff own-checks clean
 
 all: place
 
@@ -39,6 +39,17 @@ function:
 
 mutants:
 	signoff run signoff/smu.toml --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
+
+# Whole sign-off of the routed block, then the project's own checks on the same layout
+signoff: final
+	status=0; signoff run signoff/smu.toml -j $(THREADS) || status=$$?; \
+	$(MAKE) own-checks || status=1; exit $$status
+
+own-checks: final
+	$(MAKE) xcheck
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/smu.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/smu.v
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/smu.def
 
 # What CI runs on every landing
 ci: test-model function mutants xcheck place-ci equiv early check-floorplan
