@@ -94,8 +94,10 @@ $(BUILD)/clock.odb: $(BUILD)/clock.sum
 early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(THREADS)
 
+# The routed DEF can be checked the same way (CHECK_DEF=$(BUILD)/final/smu.def)
+CHECK_DEF ?= $(BUILD)/place.def
 check-floorplan: $(BUILD)/place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(BUILD)/floorplan.def \
 	    --netlist $(BUILD)/synth/$(DESIGN_TOP).v --settings flow/smu/setup.tcl --pins flow/smu/east_pins.txt \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
