@@ -14,6 +14,11 @@ foreach vt $logic_vts {
     set flavour [string map {VT {}} $vt]
     lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+# The placement blockages only steered the placer, and the rows under them need fill like any
+# other, or their n-wells are cut off from the taps.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
