@@ -390,9 +390,8 @@ Budgets
 -------
 
 The column on the right comes from the runs in ``runs/`` and the bench's
-workload run. Timing there is from placement and the clock trees with
-estimated wires, not yet from extracted parasitics, and nothing has been
-routed.
+workload run. Timing is from the whole sign-off run r05 on the routed layout
+of run r04, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +404,7 @@ routed.
    * - ``core_clk`` at SS, 0.63 V, 100 C
      - 889 ps
      - Pipelined for it throughout
-     - +17.5 ps after the clock trees, hold +5.4 ps at FF (r03)
+     - setup +29 ps, hold +1.9 ps at sign-off, routed and extracted (r05)
    * - East ports, input and output delay
      - 360 ps
      - 889 - 360 - 27 leaves about 500 ps inside, so every east port is
@@ -434,15 +433,15 @@ routed.
    * - Lane network region
      - Peak density 75%, no global-routing overflow
      - Own placement region in the centre
-     - 65.7% peak in the region after the trees (r03); not routed
+     - 61.7% peak in the region (r04); 1 gcell edge over after repair (missed)
    * - Static IR drop
      - 3% of the supply on each rail
      - Straps M5 to M9, feeds at the chip's bump pitch
-     - not run
+     - 17.23% on VDD (r05, missed)
    * - East pin order
      - Routed order matches the written list
      - Pins placed from the list
-     - placed in order (floorplan check); not routed
+     - routed DEF in the listed order (r04)
 
 The workload run reports the cycles per compression, the largest walk step
 (``walk_step_cycles``) and the largest partial round

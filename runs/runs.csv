@@ -3,3 +3,7 @@ r01,2026-12-25,permutation core alone,synthesis,1,0,,,,46554,5350,SBOX_UNITS=2; 
 r02,2026-12-25,RTL before the timing fixes (commit cc545f2 with later edits to the scoreboard),placement,-188.7,-95.9,17.2,,,120706,28297,first full-size placement; 109487 cells from synthesis
 r03,2026-12-25,commit d16fc63,placement,26.4,0.0,19.4,,,123675,29234,placed and repaired; SLVT 11.2%; perm region peak 60.9%
 r03,2026-12-25,commit d16fc63,clock tree,17.5,0.0,5.4,,,129269,29957,hold +20.7 ps at SS and +5.4 ps at FF; SLVT 11.6%; perm region peak 65.7%
+r04,2026-12-25,commit 299f976,clock tree,15.6,0.0,6.3,,,129562,,hold +20.2 ps at SS and +6.3 ps at FF; stacks one above the other; lane network padded
+r04,2026-12-25,commit 299f976,global route,-25.9,-0.647,-20.3,0,,,,estimate; after repair and a second global route: 1 gcell edge over, setup -20.3 ps, hold FF -17.9 ps
+r04,2026-12-25,commit 299f976,detailed route,17.2,0.0,3.8,1,0,131812,,extracted in the flow; 0 router and 0 antenna violations; wire 1574597 um; 887659 fillers
+r05,2026-12-25,commit 299f976,sign-off,29.0,0.0,1.9,,0,131812,,whole signoff run of r04's layout: slack and electrical pass at SS and FF in both modes; fails crossings (reset copies), lvs wells (fixed in 9193a42) and ir (17.23% on VDD)
