@@ -281,7 +281,9 @@ assertion at any time reaches every flop of the domain on the same edge. All
 other logic resets synchronously from the active-high output, so every
 functional flop maps to a scan flop (no ASAP7 scan flop has an asynchronous
 reset). Every ready and valid output is forced low while its domain's reset is
-high. Every clock gate ORs its domain's reset into its enable, so that the
+high, from the same second flop that resets the logic: the first flop feeds
+only the second, so no flop of a domain can leave reset on another edge than
+the rest. Every clock gate ORs its domain's reset into its enable, so that the
 reset reaches flops behind a closed gate. The minimum reset length of 4 rising
 edges of the pin's own clock covers the two synchronizer stages, the gate's
 latch opening in the low phase, and one clocked edge with reset high behind

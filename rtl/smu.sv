@@ -64,23 +64,18 @@ module smu #(
 
   logic core_rst;
   logic cfg_rst;
-  logic [3:0] core_port_rst;
 
-  // Port reset copies: intake, result stream, node port, batch control
-  smu_rst_sync #(
-    .COPIES (4)
-  ) u_core_rst_sync (
+  // The core reset also forces the east ready and valid outputs low (port_rst below)
+  smu_rst_sync u_core_rst_sync (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
-    .rst      (core_rst),
-    .rst_copy (core_port_rst)
+    .rst      (core_rst)
   );
 
   smu_rst_sync u_cfg_rst_sync (
     .clk      (cfg_clk),
     .rst_n_in (cfg_rst_n),
-    .rst      (cfg_rst),
-    .rst_copy ()
+    .rst      (cfg_rst)
   );
 
   // ---------------------------------------------------------------------------------------
@@ -234,7 +229,7 @@ module smu #(
   smu_batch u_batch (
     .clk               (core_clk),
     .rst               (core_rst),
-    .port_rst          (core_port_rst[3]),
+    .port_rst          (core_rst),
     .cmd_start_run     (cmd_start_run),
     .cmd_start_drain   (cmd_start_drain),
     .cmd_clear_stats   (cmd_clear_stats),
@@ -277,7 +272,7 @@ module smu #(
   smu_intake u_intake (
     .clk            (core_clk),
     .rst            (core_rst),
-    .port_rst       (core_port_rst[0]),
+    .port_rst       (core_rst),
     .accept_enable  (accept_enable),
     .upd_valid      (upd_valid),
     .upd_ready      (upd_ready),
@@ -397,7 +392,7 @@ module smu #(
   smu_nodeport u_nodeport (
     .clk              (core_clk),
     .rst              (core_rst),
-    .port_rst         (core_port_rst[2]),
+    .port_rst         (core_rst),
     .load_phase       (load_phase),
     .drain_start      (drain_start),
     .drain_finished   (drain_finished),
@@ -735,7 +730,7 @@ module smu #(
   smu_result u_result (
     .clk             (core_clk),
     .rst             (core_rst),
-    .port_rst        (core_port_rst[1]),
+    .port_rst        (core_rst),
     .offer_valid     (offer_valid),
     .offer_digest    (offer_digest),
     .offer_tag       (slot_tag),

@@ -114,15 +114,13 @@ module regs_tb;
   smu_rst_sync u_core_rst_sync (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
-    .rst      (core_rst),
-    .rst_copy ()
+    .rst      (core_rst)
   );
 
   smu_rst_sync u_cfg_rst_sync (
     .clk      (cfg_clk),
     .rst_n_in (cfg_rst_n),
-    .rst      (cfg_rst),
-    .rst_copy ()
+    .rst      (cfg_rst)
   );
 
   smu_regs u_regs (
