@@ -467,6 +467,40 @@ masks of 512 bits are kept in flops with their decoders and the allocator's
 search.
 
 
+Coverage
+--------
+
+The bench's twelve runs reach 99.6% of the RTL's lines and 99.2% of its
+branches in sign-off's coverage check, against 90% for each. The directed run
+includes a full store (no free node for an insert into the empty tree),
+inserts that meet the allocator while it is still searching, and 80 error
+results in a row, which saturate the walk step counter. Five points stay
+unreached. No input sequence reaches them, so we list them here instead of
+excluding them, since an exclusion matches by the line's text and would also
+hide arms that the bench does reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Why no input reaches it
+   * - ``smu_nodeport.sv`` drain state ``default``
+     - Seven named states in 3 bits, and no assignment gives the eighth code.
+       Reset clears any power-up value first.
+   * - ``smu_seq.sv`` state ``default``
+     - Nine named states in 4 bits, as above.
+   * - ``smu_walker.sv`` state ``default``
+     - 43 named states in 6 bits, as above.
+   * - ``smu_seq.sv``, IDLE with neither ``early_start`` nor ``prog_valid``
+     - In IDLE the sequencer's clock gate opens only for those two or for
+       reset, so this arm runs only while ``scan_en`` holds the gate open.
+   * - ``smu_perm.sv``, a context in PARTIAL without the grant
+     - Both contexts would have to be in PARTIAL at once. Unit 0 issues the
+       last lane of every full round, so two layers never end in the same
+       cycle, and an assertion on ``partial_request`` checks it in every run.
+
+
 Status
 ------
 

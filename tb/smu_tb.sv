@@ -1047,12 +1047,193 @@ module smu_tb;
     $display("FIGURE partial_round_cycles %0d", partial_round);
   endtask
 
+  // Every node valid and the tree empty, so no insert finds a node. Every result carries the
+  // zero digest of the empty tree.
+  task automatic full_store();
+    logic [63:0]  key;
+    logic [247:0] value;
+    bit completed;
+
+    case_name = "full store, empty tree";
+    fill_count = 3 * 511;
+    for (int node = 1; node < 512; node++) begin
+      fill_mem[3 * node - 3] = {9'(node), 2'd0, 128'(node)};
+      fill_mem[3 * node - 2] = {9'(node), 2'd1, 128'b0};
+      fill_mem[3 * node - 1] = {9'(node), 2'd2, 128'd1};
+    end
+    key = {$urandom, $urandom};
+    for (int lane = 0; lane < 8; lane++)
+      value[31 * lane +: 31] = 31'($urandom_range(32'h7ffffffe, 1));
+
+    upd_count = 4;
+    upd_mem[0] = {8'd0, value, key};
+    upd_mem[1] = {8'd1, 248'b0, key};
+    upd_mem[2] = {8'd2, value | 248'h7fffffff, key};
+    upd_mem[3] = {8'd3, value, ~key};
+    res_mem[0] = {8'h81, 8'd0, 248'b0};
+    res_mem[1] = {8'h03, 8'd1, 248'b0};
+    res_mem[2] = {8'h82, 8'd2, 248'b0};
+    res_mem[3] = {8'h81, 8'd3, 248'b0};
+    for (int i = 0; i < upd_count; i++)
+      comp_mem[i] = 0;
+    comp_total = 0;
+    error_results = 3;
+    root_start = 0;
+    root_final = 0;
+    drain_count = 0;
+    valid_after_fill = 511;
+    valid_after_run = 511;
+    run_loaded_batch(completed);
+    if (!completed)
+      fail($sformatf("%s: batch did not complete", case_name));
+  endtask
+
+  // Batches cut from the empty case. Its fill is a branch at node 3 over the leaves 1 and 2, and
+  // result 1 is the digest of leaf 1 alone with the value of update 0. Updates 8 to 10 start from a
+  // store with no valid node and leave nodes 1 to 3, which are the first nine drain beats.
+  function automatic bit empty_case_fits();
+    logic [63:0] first_key;
+
+    first_key = fill_mem[2][73:10];
+    return fill_count == 9 && root_start == 3 && root_final == 3 && valid_after_run == 3 &&
+           fill_mem[2][138:128] == {9'd1, 2'd2} && fill_mem[2][2:0] == 3'd2 &&
+           fill_mem[5][138:128] == {9'd2, 2'd2} && fill_mem[5][2:0] == 3'd2 &&
+           fill_mem[8][138:128] == {9'd3, 2'd2} && fill_mem[8][2:0] == 3'd3 &&
+           upd_mem[0][63:0] == first_key && res_mem[0][263:256] == 8'h00 &&
+           upd_mem[1][311:0] == {248'b0, fill_mem[5][73:10]} && res_mem[1][263:256] == 8'h02 &&
+           res_mem[3][263:256] == 8'h01 && comp_mem[3] == 3 &&
+           upd_mem[4][311:0] == {248'b0, upd_mem[3][63:0]} && res_mem[4][263:256] == 8'h02 &&
+           res_mem[4][247:0] == res_mem[1][247:0] &&
+           upd_mem[5][311:0] == {248'b0, first_key} && res_mem[5][263:256] == 8'h02 &&
+           res_mem[8][263:256] == 8'h01 && res_mem[9][263:256] == 8'h01 && res_mem[10][263:256] == 8'h00 &&
+           drain_count >= 9 && drain_mem[8][138:128] == {9'd3, 2'd2};
+  endfunction
+
+  task automatic load_empty_case();
+    load_case("empty");
+    if (!empty_case_fits()) begin
+      fail("case empty no longer has the updates that the allocator batches are built from");
+      finish_run();
+    end
+  endtask
+
+  // Error results never leave the root, and 80 of them saturate the walk step counter. The absent
+  // delete that follows walks two nodes, and MAX_WALK_STEP must show its step, not the saturated count.
+  task automatic saturated_walk_step();
+    localparam int ERROR_UPDATES = 80;
+    logic [247:0] root_digest;
+    logic [247:0] bad_value;
+    logic [31:0]  value;
+    bit completed;
+
+    load_empty_case();
+    case_name = "empty case fill, saturated walk step counter";
+    root_digest = {fill_mem[7][123:0], fill_mem[6][123:0]};
+    for (int lane = 0; lane < 8; lane++)
+      bad_value[31 * lane +: 31] = lane == 3 ? 31'h7fffffff : 31'($urandom_range(32'h7ffffffe));
+
+    upd_count = ERROR_UPDATES + 1;
+    for (int i = 0; i < ERROR_UPDATES; i++) begin
+      upd_mem[i] = {8'(i), bad_value, fill_mem[i % 2 == 0 ? 2 : 5][73:10]};
+      res_mem[i] = {8'h82, 8'(i), root_digest};
+      comp_mem[i] = 0;
+    end
+    upd_mem[ERROR_UPDATES] = {8'(ERROR_UPDATES), 248'b0, fill_mem[2][73:10] ^ 64'd1};
+    res_mem[ERROR_UPDATES] = {8'h03, 8'(ERROR_UPDATES), root_digest};
+    comp_mem[ERROR_UPDATES] = 0;
+    comp_total = 0;
+    error_results = ERROR_UPDATES;
+    root_final = root_start;
+    drain_count = 0;
+    valid_after_run = valid_after_fill;
+    run_loaded_batch(completed);
+    if (!completed)
+      fail($sformatf("%s: batch did not complete", case_name));
+
+    reg_read(REG_MAX_WALK_STEP, value);
+    if (value == 0 || value > 4)
+      fail($sformatf("%s: MAX_WALK_STEP reads %0d, expected 1 to 4", case_name, value));
+  endtask
+
+  // The insert into the empty tree walks in the cycle after the root delete has freed node 1, while
+  // the allocator is still searching, and must wait for it to hand out node 1 again.
+  task automatic insert_after_root_delete();
+    int picks[$];
+    bit completed;
+
+    load_empty_case();
+    case_name = "empty case, delete of the root leaf, then inserts";
+    picks = '{5, 8, 9, 10};
+    upd_count = picks.size();
+    comp_total = 0;
+    for (int i = 0; i < upd_count; i++) begin
+      upd_mem[i] = upd_mem[picks[i]];
+      res_mem[i] = res_mem[picks[i]];
+      comp_mem[i] = comp_mem[picks[i]];
+      comp_total += int'(comp_mem[i]);
+    end
+    fill_count = 3;
+    root_start = 1;
+    valid_after_fill = 1;
+    error_results = 0;
+    drain_count = 9;
+    run_loaded_batch(completed);
+    if (!completed)
+      fail($sformatf("%s: batch did not complete", case_name));
+  endtask
+
+  // The insert beside the new leaf needs three nodes and reaches its allocation before the search
+  // for the third has ended. A walker that did not wait would take a stale index. The last update
+  // frees nodes 2 to 4 again.
+  task automatic insert_after_empty_insert();
+    logic [247:0] leaf_digest;
+    logic [127:0] leaf_word;
+    bit completed;
+
+    load_empty_case();
+    case_name = "empty case, insert into the empty tree, then beside it";
+    leaf_digest = res_mem[1][247:0];
+    leaf_word = fill_mem[2][127:0];
+    res_mem[0] = {8'h01, upd_mem[0][319:312], leaf_digest};
+    upd_mem[1] = upd_mem[3];
+    res_mem[1] = res_mem[3];
+    comp_mem[1] = comp_mem[3];
+    upd_mem[2] = upd_mem[4];
+    res_mem[2] = res_mem[4];
+    comp_mem[2] = comp_mem[4];
+    comp_mem[0] = 1;
+    upd_count = 3;
+    comp_total = int'(comp_mem[0] + comp_mem[1] + comp_mem[2]);
+
+    drain_mem[0] = {9'd1, 2'd0, 4'b0, leaf_digest[123:0]};
+    drain_mem[1] = {9'd1, 2'd1, 4'b0, leaf_digest[247:124]};
+    drain_mem[2] = {9'd1, 2'd2, leaf_word};
+    for (int beat = 3; beat < 12; beat++)
+      drain_mem[beat] = {9'(beat / 3 + 1), 2'(beat % 3), 128'b0};
+    drain_count = 12;
+
+    fill_count = 0;
+    root_start = 0;
+    root_final = 1;
+    valid_after_fill = 0;
+    valid_after_run = 1;
+    error_results = 0;
+    run_loaded_batch(completed);
+    if (!completed)
+      fail($sformatf("%s: batch did not complete", case_name));
+  endtask
+
   task automatic test_directed();
     set_quiet_traffic();
     if (directed_cases.size() == 0)
       fail("no directed cases found");
     foreach (directed_cases[i])
       run_clean(directed_cases[i]);
+
+    full_store();
+    saturated_walk_step();
+    insert_after_root_delete();
+    insert_after_empty_insert();
   endtask
 
   task automatic test_errors();
