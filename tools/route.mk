@@ -14,9 +14,10 @@ DETAILED_ROUTE_ARGS = -droute_stop_file $(ROUTE_STOP_FILE) $(if $(ROUTE_TIME_LIM
 # density rules.
 ROUTE_ALLOW := $(CLOCK_ALLOW),ANT-9700,DRT-9890
 
-.PHONY: route final
+.PHONY: route eco final
 
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final/$(DESIGN_TOP).gds
 
 # Global route, repair on the global routes, antennas, detailed route. The run stops before detailed
@@ -37,8 +38,21 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 	cat $(BUILD)/reports/route/global/summary.txt $(BUILD)/reports/route/repaired/summary.txt \
 	    $(BUILD)/reports/route/summary.txt
 
+# Timing repair on the extracted wires of the route, with the new cells' nets routed again
+$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+	$(call write_sum,$< $(BUILD)/route.spef $(FLOW_FILES) $(HOOK_FILES) flow/smu/eco.tcl constraints/func.sdc,$(THREADS) $(PLATFORM_DIR) $(ROUTE_ALLOW) $(DETAILED_ROUTE_ARGS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	rm -f $(ROUTE_STOP_FILE)
+	start=$$(date +%s); $(LAYOUT_ENV) DETAILED_ROUTE_ARGS='$(DETAILED_ROUTE_ARGS)' $(LAYPNR) --allow $(ROUTE_ALLOW) \
+	    flow/smu/eco.tcl > $(BUILD)/logs/eco.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/eco.log; exit 1; }; \
+	    echo "run_time_s $$(( $$(date +%s) - start ))" >> $(BUILD)/reports/eco/summary.txt
+	grep -h -E 'RSZ-00(32|39|51)|LPN-0001\] (global|detailed)_route' $(BUILD)/logs/eco.log | tail -8 || true
+	cat $(BUILD)/reports/route/summary.txt $(BUILD)/reports/eco/summary.txt
+
 # Fillers, final database, DEF and netlist, and the GDS
-$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
+$(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
 	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/finish.tcl flow/lib/merge_gds.py,$(THREADS) $(PLATFORM_DIR) $(ROUTE_ALLOW))
 
 $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final.sum
