@@ -226,7 +226,8 @@ fixed in the specification. They are numbered SR1 to SR5.
 Changes after the first layouts
 -------------------------------
 
-The first layouts changed two parts of the floorplan. Each change was worked
+The first layouts changed three parts of the floorplan and the reset
+synchronizer. Each change was worked
 through the same way as the plan, with the case that failed and the run that
 covers the fix.
 
@@ -262,3 +263,29 @@ covers the fix.
        the sequencers.
      - The floorplan check in CI; global route with no overflow in the routed
        run.
+   * - LC3
+     - The first whole sign-off run (r05) read a static drop of 17.2% on VDD
+       against 3%, with an average drop of 11% over the whole block. Fed
+       from bumps 43.2 um apart, the current spread over M8 and M9 straps
+       that were also 43.2 um apart, so the top two layers alone took more
+       than the budget, and the SRAMs, each drawing 3 to 4 mW through three
+       M5 straps, were worst.
+     - serious
+     - M8 and M9 carry only power, so their straps are 1.6 um wide every
+       5.4 um. M7 straps go every 10.8 um, and the SRAMs are strapped on M5
+       every 2.7 um. Each bump feeds the M9 straps under its 16 um pad.
+     - Sign-off's IR check on the routed layout of run r06 (1.93% on VDD,
+       1.81% on VSS), and its grid, DRC and LVS checks on the same layout.
+   * - LC4
+     - The core reset synchronizer had four copies of its second flop to
+       gate the ready and valid outputs near their ports, so the first flop
+       fed five flops. A metastable first flop can then let a port gate
+       leave reset one cycle apart from the logic, and a ready could rise
+       while the unit behind it was still in reset. The crossing check
+       rejected it in run r05.
+     - serious
+     - One second flop drives the domain's reset and every port gate. The
+       first flop feeds only the second, and the reset timing at the pins
+       stays at two edges.
+     - Sign-off's crossing check; ``+test=core_reset`` and
+       ``+test=both_resets``; the port paths meet timing in run r06.
