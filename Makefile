@@ -9,7 +9,7 @@ SIGNOFF_OUT ?= build/signoff
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model cases test-model function mutants picture signoff own-checks clean
+.PHONY: all ci model cases test-model function mutants picture signoff own-checks check-targets clean
 
 all: place
 
@@ -50,6 +50,15 @@ own-checks: final
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/smu.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/smu.v
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/smu.def
+	$(MAKE) check-targets
+
+# Layout targets that sign-off does not measure: SLVT share, lane network density and overflow
+LEF_DIR = $(PLATFORM_DIR)/lef
+check-targets: final
+	$(PYTHON) scripts/check_targets.py --def $(BUILD)/final/smu.def --settings flow/smu/setup.tcl \
+	    --congestion $(BUILD)/reports/route/congestion.rpt --sdc constraints/func.sdc --sdc constraints/shift.sdc \
+	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeram7_64x256.lef
 
 # What CI runs on every landing
 ci: test-model function mutants xcheck place-ci equiv early check-floorplan

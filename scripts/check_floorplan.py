@@ -192,6 +192,9 @@ def check_outline(problems, settings, design, floorplan, macros, netlist_area):
         if abs(utilization - target) > TOLERANCE:
             problems.add("utilization", f"{100 * utilization:.1f}% at the start, target {100 * target:.0f}%")
         print(f"start utilization {100 * utilization:.1f}% (target {100 * target:.0f}%)")
+    frozen = [float(value) for value in settings["frozen_core"].strip("{}").split()]
+    if abs(width - frozen[0]) > 1e-3 or abs(height - frozen[1]) > 1e-3:
+        problems.add("outline", f"core {width:.2f} x {height:.2f} um, frozen at {frozen[0]} x {frozen[1]} um")
     if abs(height / width - aspect) > 0.02 or height < width:
         problems.add("outline", f"core {width:.2f} x {height:.2f} um, want height/width {aspect} with the long edge east")
     print(f"core {width:.2f} x {height:.2f} um, height/width {height / width:.3f}")
@@ -284,7 +287,7 @@ def check_stacks(problems, blocks, macros, boxes, halo):
         problems.add("stacks", "the path stacks leave less than two halos to the banks")
 
 
-def check_keepouts(problems, settings, design, macros, boxes):
+def check_keepouts(problems, settings, design, floorplan, macros, boxes):
     halo = float(settings["macro_halo"])
     for name, component in design["components"].items():
         master = macros.get(component["master"])
@@ -298,7 +301,8 @@ def check_keepouts(problems, settings, design, macros, boxes):
             if overlaps(box, grown):
                 problems.add("halo", f"{name} stands inside the keep-out of {macro}")
                 break
-    soft = [box for box, is_soft in design["blockages"] if is_soft]
+    # The soft blockages only steer placement, and the fill stage removes them
+    soft = [box for box, is_soft in floorplan["blockages"] if is_soft]
     if len(soft) < 5:
         problems.add("halo", f"{len(soft)} soft placement blockages, expected one for each channel and pin side")
 
@@ -561,7 +565,7 @@ def main():
     area = netlist_area(args.netlist, macros) if args.netlist else None
     core = check_outline(problems, settings, design, floorplan, macros, area)
     boxes = check_macros(problems, settings, design, macros, core)
-    check_keepouts(problems, settings, design, macros, boxes)
+    check_keepouts(problems, settings, design, floorplan, macros, boxes)
     check_region(problems, settings, design, macros, core)
     check_pins(problems, settings, design, args.pins)
     check_layers(problems, settings)

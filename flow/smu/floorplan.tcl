@@ -9,8 +9,9 @@ check_constraints
 set block [ord::get_db_block]
 
 # Outline
-# The core holds the synthesized cells and the macros at the starting utilization. Its height is a
-# multiple of 2.16 um, where the rows (0.27 um) and the M4 tracks (0.048 um) meet.
+# The outline was sized for the starting utilization from the netlist's cells and macros, with a
+# height on a multiple of 2.16 um, where the rows (0.27 um) and the M4 tracks (0.048 um) meet. Since
+# RTL freeze it is fixed (frozen_core in setup.tcl), and the utilization of the netlist is reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,9 +23,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [on_track [expr {sqrt($core_area / $core_aspect)}] 0 0.432]
-set core_height [on_track [expr {$core_area / $core_width}] 0 2.16]
+lassign $frozen_core core_width core_height
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]

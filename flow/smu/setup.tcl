@@ -10,10 +10,15 @@ source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/reports.tcl
+source flow/lib/routing.tcl
 source flow/lib/threshold.tcl
 source flow/smu/scan.tcl
 
 # Floorplan
+# Core outline, fixed at RTL freeze from 46% utilization of the frozen netlist at an aspect of 1.6:
+# cells 15,011.3 um2 and macros 11,539.1 um2 gave 190.08 x 304.56 um, 45.9% (run r06)
+set frozen_core {190.080 304.560}
+# Targets that the floorplan check holds the outline to: starting utilization and height over width
 set core_utilization 0.46
 set core_aspect 1.6
 set core_margin 2.16
@@ -24,18 +29,23 @@ set macro_channel 10.8
 set pin_side_room 4.32
 set perm_pattern {u_perm.*}
 set lane_pattern {u_perm.u_lanes.*}
+# The lane network has no region of its own: it stands in the permutation core's
+set lane_region perm
 
 # The permutation core fills 45% of its fence. With a site of padding on each side of every cell,
 # 55% left the fence fuller than the placement density, and 48% left no room for the half-density
 # grid columns below. That density leaves room for the buffers of the clock stage, which add about 6
-# points in the lane network.
+# points in the lane network. With two sites of padding on the lane network, 0.58 was below what the
+# padded cells need, and 0.62 places them.
 set perm_density 0.45
-set place_density 0.58
+set place_density 0.62
 
 # The lane network packed to 72-85% in 5.4 um bins and overflowed M2 at global route. A site of padding
 # on each side of its cells in every legalization, with the half-density grid columns of the
-# floorplan, held its bins to 66% after the clock tree and 69% after routing.
-set lane_padding 1
+# floorplan, held its bins to 66% after the clock tree and 69% after routing, but 1 to 4 gcells in
+# its middle stayed a track over after the repairs (runs r04 and r06). Two sites left none, with the
+# bins at 62% after the clock tree.
+set lane_padding 2
 set strap_column_width 1.14
 set strap_column_density 50
 
@@ -60,6 +70,10 @@ set hold_margin 5
 # so the repair there keeps no margin.
 set route_hold_margin 0
 
+# The ECO on the extracted wires of the routed block keeps this much setup and hold slack in hand
+set eco_setup_margin 3
+set eco_hold_margin 5
+
 # Slew and load kept in hand by the repair on global routes, since extraction reads the scan enable
 # tree slower than the estimate
 set route_slew_margin 20
@@ -67,6 +81,13 @@ set route_slew_margin 20
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Global router's reserve on each layer. M2 keeps a larger share in hand for the pin access of the
+# cells below it. The platform's 0.25 on every layer left edges over capacity above the stack macros
+# and along the lane region, so every layer keeps less.
+# After the repairs, M2 at 0.3 and M4 at 0.15 still left 8 to 13 gcells of the lane network a track
+# over, and the detailed router closed r03 in five iterations, so the shares are small.
+set route_adjustments {M2 0.2 M3 0.1 M4 0.05 M5 0.1 M6 0.1 M7 0.1}
 
 # Gcells that may stay a track over the global router's reserve when detailed routing starts. The
 # repaired lane network kept 1 to 8 such gcells in every trial, each with free tracks under the

@@ -1,0 +1,79 @@
+# Routing steps shared by the route and ECO stages
+
+# Markers in a report of the router, one "violation type" entry each. The global router writes
+# its congestion report only when a gcell overflows, so a missing report counts as none; the
+# log's final congestion table gives the same figure.
+proc count_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set in [open $file]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
+}
+
+# Total of a wire length summary by layer
+proc summed_wire_length {summary} {
+    set total 0.0
+    foreach {- length} [regexp -all -inline -line {^M\d+\s+([\d.]+)um} $summary] {
+        set total [expr {$total + $length}]
+    }
+    return $total
+}
+
+proc write_summary {file lines} {
+    set out [open $file w]
+    foreach {name value} $lines {
+        puts $out "$name $value"
+    }
+    close $out
+}
+
+proc timing_figures {} {
+    set figures [list setup_wns_ps [format %.1f [worst_slack_at max [lindex $::corners 0]]] \
+        setup_tns_ps [last_word {report_tns -max -digits 1}]]
+    foreach corner $::corners {
+        lappend figures hold_wns_${corner}_ps [format %.1f [worst_slack_at min $corner]]
+    }
+    return $figures
+}
+
+# Signals and clocks route on M2 to M7, and M8 and M9 carry only the power grid
+proc set_route_layers {} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    foreach {layer share} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}
+
+# Detailed route, the stage's database and DEF, and timing on the extracted wires. Options that bear
+# on run time alone, such as a limit for trial runs, come from DETAILED_ROUTE_ARGS.
+proc detailed_route_stage {stage folder} {
+    set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $folder/drc.rpt -verbose 1 \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_args
+    global_connect
+    run_hook $stage
+
+    # Extraction drops the router's patches, so the database and DEF are written first
+    save_stage $stage
+
+    set violations [count_markers $folder/drc.rpt]
+    set antennas [check_antennas -report_file $folder/antennas.txt]
+    with_output_to_variable routed_lengths { report_wire_length -detailed_route -summary }
+    set out [open $folder/wire_length.txt w]
+    puts $out [string trim $routed_lengths]
+    close $out
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$stage.spef
+    read_spef $::build/$stage.spef
+    report_timing_summary $folder
+    report_worst_paths $folder/worst_paths.txt 20
+    write_summary $folder/summary.txt [list stage $stage route_violations $violations \
+        antenna_violations $antennas wire_length_um [format %.0f [summed_wire_length $routed_lengths]] \
+        {*}[timing_figures]]
+}
