@@ -34,8 +34,9 @@ test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # Sign-off checks that need only the sources
+# Since RTL freeze the coverage check runs on every landing too
 function:
-	signoff run signoff/smu.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(THREADS)
+	signoff run signoff/smu.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 mutants:
 	signoff run signoff/smu.toml --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
@@ -66,8 +67,8 @@ ci: test-model function mutants xcheck place-ci equiv early check-floorplan
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
-# Layout picture of the latest stage, for the README
-PICTURE_STAGE ?= clock
+# Layout picture of the routed stage, before fill, for the README
+PICTURE_STAGE ?= eco
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/$(PICTURE_STAGE).png \
 	    PICTURE_UM_PER_PIXEL=0.16 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \

@@ -138,7 +138,9 @@ on M5 to M9, and M8 and M9 carry only power, so no layer is left for chip
 signals to cross the block. The chip's power grid must connect to the M9
 pins with feed points at the chip's bump pitch, which is also where the
 block's own IR analysis places its sources. The chip integration sets that
-pitch.
+pitch. Until it does, the analysis assumes a 43.2 um array with VDD and VSS
+bumps alternating, each with a 16 um pad that joins the M9 straps of its net
+below it. The M9 straps are 1.6 um wide, every 5.4 um for each net.
 
 Static IR drop adds across the levels of the hierarchy, so the chip's limit
 is shared out between them. The block takes 3% of the supply on each rail
@@ -146,8 +148,9 @@ from its M9 pins down to the cells. The chip's grid, from the bumps to the
 block's M9 pins, must stay within the chip's total limit less that 3%. For
 IR the SRAMs are counted at 4 mW for each ``fakeram_256x128`` and 3 mW for
 each ``fakeram7_64x256``, 30 mW a block. The block's total power at the
-sustained workload is to be measured, and like every figure that rests on
-the typical-only SRAM views it will be an estimate.
+sustained workload is 101.6 mW at TT (run r07), with a worst static drop of
+1.98% on VSS and 1.81% on VDD. Like every figure that rests on the
+typical-only SRAM views, these are estimates.
 
 
 Scan

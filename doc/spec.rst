@@ -313,7 +313,10 @@ registers) and about 15,000 um^2 once the flops are swapped for scan flops
 (run r03). The macros add 6 x 16.72 x 84.0 + 2 x 33.25 x 46.8 = 11,539 um^2.
 At the starting utilization of 46% (cells and macros over the core) the core
 is then about 26,600 / 0.46 = 57,900 um^2, which at 1.6:1 with the long edge
-east is about 190 um wide and 305 um tall. The outline is fixed at RTL freeze.
+east is about 190 um wide and 305 um tall. At RTL freeze the outline was
+fixed at 190.08 x 304.56 um from the frozen netlist's 15,011.3 um^2 of cells
+and 11,539.1 um^2 of macros, 45.9% (run r07), and the die adds 2.16 um on
+each side (194.40 x 308.88 um).
 
 ::
 
@@ -363,7 +366,10 @@ about 45% fill and must be created after the scan swap, since the swap
 rebuilds every flop. Inside it every lane network cell keeps one free site on
 each side, and the M5 power-strap columns carry half-density placement
 blockages, because the grid's via stacks there take M2 and M4 tracks and the
-packed lane network overflowed M2 on those columns in global routing. The
+packed lane network overflowed M2 on those columns in global routing. One
+free site was not enough in the middle of the lane network, where 1 to 4
+gcells stayed a track over after the repairs (runs r04 and r06), so each lane
+network cell now keeps two. The
 walker and scoreboard sit to the north of it and the sequencers beside it.
 The east column holds the intake, the result buffer and the node port, and
 every east port register sits within a few microns of its pin.
@@ -377,23 +383,31 @@ interrupt, scan, clocks and resets) are on M5, about one every 1.1 um, with
 the clocks and resets at the centre.
 
 The power grid has rails on M1 and M2 and straps on M5 to M9, joined by via
-arrays whose cut pitches pass the design rules. The macros are strapped over
-on M5, which reaches their M4 supply shapes. The VDD and VSS pins are on M9.
-Static IR drop is computed with feed points on M9 at the chip's bump pitch,
-not along every strap, because that is where the chip's grid delivers
-current. The chip integration sets that pitch. Until it does, we assume a
-square bump array of 43.2 um pitch over the block, with VDD and VSS bumps
-alternating, so each rail is fed about every 61 um. Each bump's feed point is
-the nearest M9 strap of its net, and every IR result rests on this
-assumption. Signals route on M2 to M7, and M8 and M9 carry only power.
+arrays whose cut pitches pass the design rules. The core's straps are 0.12 um
+wide every 10.8 um on M5, 0.288 um every 10.8 um on M6 and 0.544 um every
+10.8 um on M7. M8 and M9 carry only power, so their straps are 1.6 um wide
+every 5.4 um for each net, which covers 59% of both layers. The macros are
+strapped over on M5 every 2.7 um, down to their M4 supply shapes. The VDD and
+VSS pins are on M9.
+
+Static IR drop is computed with feeds on M9 at the chip's bump pitch, not
+along every strap, because that is where the chip's grid delivers current.
+The chip integration sets that pitch. Until it does, we assume a square bump
+array of 43.2 um pitch over the block, with VDD and VSS bumps alternating, so
+each rail is fed about every 61 um, and a pad 16 um wide under each bump
+that joins every M9 strap of its net below it. The feed points are spaced
+3.2 um apart along those straps, and every IR result rests on this
+assumption. The first grid had M8 and M9 straps only every 43.2 um, and the
+spread of each bump's current over them alone cost more than the 3% budget
+(17.2% in run r05, see the review table, LC3). Signals route on M2 to M7.
 
 
 Budgets
 -------
 
 The column on the right comes from the runs in ``runs/`` and the bench's
-workload run. Timing is from the whole sign-off run r05 on the routed layout
-of run r04, with extracted parasitics.
+workload run. Timing is from the whole sign-off run r07 on the routed layout
+of commit 91235fc, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -406,16 +420,16 @@ of run r04, with extracted parasitics.
    * - ``core_clk`` at SS, 0.63 V, 100 C
      - 889 ps
      - Pipelined for it throughout
-     - setup +29 ps, hold +1.9 ps at sign-off, routed and extracted (r05)
+     - setup +15.3 ps, hold +7.1 ps at sign-off, routed and extracted (r07)
    * - East ports, input and output delay
      - 360 ps
      - 889 - 360 - 27 leaves about 500 ps inside, so every east port is
        registered at the edge
-     - met within the r03 figure
+     - met at every corner in sign-off (r07)
    * - AXI4-Lite and ``irq``, input and output delay on ``cfg_clk``
      - 890 ps
      - 1778 - 890 - 27 leaves about 860 ps inside
-     - met within the r03 figure
+     - met at every corner in sign-off (r07)
    * - Cycles per compression, sustained workload
      - at most 140
      - 133 to 137
@@ -431,19 +445,19 @@ of run r04, with extracted parasitics.
    * - SLVT cells
      - at most 28%
      - Flops and clock tree on RVT
-     - 11.6% (r03)
+     - 13.5% of the routed cells (r07)
    * - Lane network region
      - Peak density 75%, no global-routing overflow
      - Own placement region in the centre
-     - 61.7% peak in the region (r04); 1 gcell edge over after repair (missed)
+     - 63.1% peak in 5.4 um bins, no gcell over capacity (r07)
    * - Static IR drop
      - 3% of the supply on each rail
      - Straps M5 to M9, feeds at the chip's bump pitch
-     - 17.23% on VDD (r05, missed)
+     - 1.98% on VSS and 1.81% on VDD at 101.6 mW (r07)
    * - East pin order
      - Routed order matches the written list
      - Pins placed from the list
-     - routed DEF in the listed order (r04)
+     - routed DEF in the listed order (r07)
 
 The workload run reports the cycles per compression, the largest walk step
 (``walk_step_cycles``) and the largest partial round
@@ -504,6 +518,7 @@ hide arms that the bench does reach.
 Status
 ------
 
-RTL freeze has not been declared. Until it is, the outline and the figures in
-Floorplan are planning values, and the sign-off limits do not yet include
-the outline.
+RTL freeze is declared from commit 91235fc on. The core outline is fixed at
+190.08 x 304.56 um (Floorplan), and the floorplan check holds the layout to
+it. After freeze an RTL change needs a reason from a report, a review or a
+failing test, and CI runs the coverage check on every landing.

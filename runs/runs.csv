@@ -7,3 +7,9 @@ r04,2026-12-25,commit 299f976,clock tree,15.6,0.0,6.3,,,129562,,hold +20.2 ps at
 r04,2026-12-25,commit 299f976,global route,-25.9,-0.647,-20.3,0,,,,estimate; after repair and a second global route: 1 gcell edge over, setup -20.3 ps, hold FF -17.9 ps
 r04,2026-12-25,commit 299f976,detailed route,17.2,0.0,3.8,1,0,131812,,extracted in the flow; 0 router and 0 antenna violations; wire 1574597 um; 887659 fillers
 r05,2026-12-25,commit 299f976,sign-off,29.0,0.0,1.9,,0,131812,,whole signoff run of r04's layout: slack and electrical pass at SS and FF in both modes; fails crossings (reset copies), lvs wells (fixed in 9193a42) and ir (17.23% on VDD)
+r06,2026-12-26,RTL of commit c64b3e3 with the grid of commit ab5075b,detailed route,11.7,0.0,-8.1,4,0,,,extracted in the flow; hold missed at FF on scan paths; 2 gcells over at global route and 4 after repair
+r06,2026-12-26,same layout,sign-off (ir grid drc lvs routing),,,,,0,,,IR 1.93% VDD and 1.81% VSS at 100 mW; grid drc lvs routing pass; crossings and structure pass
+r07,2026-12-26,commit 91235fc,clock tree,13.0,0.0,6.4,,,127894,,hold +15.2 ps at SS; SLVT 11.9%; lane region peak 62.0%
+r07,2026-12-26,commit 91235fc,detailed route,0.3,0.0,1.7,0,0,,,extracted in the flow; no gcell over at either global route
+r07,2026-12-26,commit 91235fc,ECO,8.2,0.0,7.3,0,0,,,1129 hold buffers for a 5 ps margin; hold +26.4 ps at SS
+r07,2026-12-26,commit 91235fc,sign-off,15.3,0.0,7.1,,0,131597,18358,whole signoff run: SIGNOFF PASS; IR 1.98% worst rail; 101.6 mW
