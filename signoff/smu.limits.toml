@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; the ceiling is twice that
+# The first plan estimated about 50,000 placed cells and set the ceiling at twice that. Synthesis
+# at SBOX_UNITS = 2 gives about 110,000, which is under the 1.5 bar on this setting.
 cells = 100000
 
 [limits]
@@ -84,3 +85,9 @@ max = 4
 [[goal]]
 figure = "bench_max_partial_round_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: die 194.40 x 308.88 um around a 190.08 x 304.56 um core, sized for
+# the starting utilization of 46%
+[[goal]]
+figure = "die_area_um2"
+max = 60050
