@@ -42,8 +42,10 @@ mutants:
 	signoff run signoff/smu.toml --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
 
 # Whole sign-off of the routed block, then the project's own checks on the same layout
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: final
-	status=0; signoff run signoff/smu.toml -j $(THREADS) || status=$$?; \
+	status=0; signoff run signoff/smu.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: final

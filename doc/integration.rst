@@ -162,5 +162,7 @@ The block is full scan with 16 chains, from ``scan_in[i]`` to
 ``cfg_clk`` flops. The reset synchronizers are off the chains, so both reset
 pins are held inactive during shift. ASAP7's scan flop has only a QN output,
 so every chain inverts its data at each flop, and the patterns must account
-for it. The chain order and lengths are those of the stitched netlist in the
-hand-off.
+for it. Chains 0 to 14 hold 1,127 or 1,128 flops and chain 15 holds 65, and
+a shift takes 1,128 cycles. The order follows the clock trees (flops on one
+leaf buffer together), so it is not a geometric order. The chain order and
+lengths are those of the stitched netlist in the hand-off.

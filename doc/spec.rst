@@ -303,6 +303,18 @@ gets its own buffer tree. ASAP7's scan flop has only a QN output, so every
 chain inverts its data at each flop, and the test patterns must account for
 it.
 
+Once the clock trees are built, the chains are stitched again in the order of
+the trees. We walk each clock tree depth first from its port, so all flops on
+one leaf buffer follow each other, and at each fork the branch with the later
+mean arrival comes first. The core flops in that order are cut into 15
+chains of equal length (1,127 or 1,128 flops), and no chain ends on a flop
+that samples the other clock. A shift link then shares its clock path with
+its neighbour up to the leaf buffer, except at the few places where the walk
+moves from one branch to the next. Stitched by location, neighbouring flops
+often hung on different clock gates, and the skew and derate of the clock
+paths that they did not share took about 4,700 hold buffers (runs r07 and
+r08).
+
 
 Floorplan
 ---------

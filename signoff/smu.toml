@@ -33,7 +33,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and chained by location after global placement"
+reason = "scan flops are swapped after the floorplan, chained by location after global placement and chained again in clock tree order after the trees are built"
 
 # Power from the sustained workload. IR-drop feed points are the bumps of a 43.2 um array over the
 # block, VDD and VSS alternating, each with a 16 um pad that joins the M9 straps of its net under it

@@ -47,6 +47,13 @@ puts [format "clock: core_clk %.1f ps, cfg_clk %.1f ps at SS, %d delay buffers o
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
+# Scan chains in the order of the trees, and buffers for the longer links that this makes at the
+# ends of the chains
+restitch_scan_chains
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
 # Setup at SS, then hold at both corners
 repair_timing -setup -setup_margin $clock_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -55,3 +55,61 @@ proc stitch_scan_chains {} {
     stitch_chain [north_loop $cfg] "scan_in\[$chain\]" "scan_out\[$chain\]"
     puts "scan: chain $chain, [llength $cfg] cfg_clk flops"
 }
+
+# After the clock trees: the same chains again in the order of the trees (clock_tree_order), the
+# core_clk flops cut into equal lengths. Stitched by location, neighbours on a chain hung on different
+# clock gates, and the skew and derate of the unshared clock paths took about 4,700 hold buffers
+# (run r07). The ports' buffers stay, and buffers that fed only the old links go.
+proc restitch_scan_chains {} {
+    set block [ord::get_db_block]
+    set ::scan_arrival [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} {
+            dict set ::scan_arrival $inst [clock_arrival $inst]
+        }
+    }
+
+    # Chain ends, then the old links
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+        lappend heads [chain_head_net "scan_in\[$chain\]"]
+        lappend tails [chain_tail_term "scan_out\[$chain\]"]
+    }
+    set old_nets {}
+    foreach tail $tails {
+        lappend old_nets [[$tail getNet] getName]
+    }
+    dict for {inst arrival} $::scan_arrival {
+        set iterm [$inst findITerm SI]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend old_nets [$net getName]
+            $iterm disconnect
+        }
+    }
+
+    set core [clock_tree_order [[$block findBTerm core_clk] getNet]]
+    set cfg [clock_tree_order [[$block findBTerm $::scan_cfg_clock] getNet]]
+    if {[llength $core] + [llength $cfg] != [dict size $::scan_arrival]} {
+        error "the clock trees reach [expr {[llength $core] + [llength $cfg]}] of [dict size $::scan_arrival] scan flops"
+    }
+
+    # Equal lengths, with no chain ending on a flop that samples the other clock
+    set core_chains [expr {$::scan_chain_count - 1}]
+    set first 0
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set next [expr {int(round(double([llength $core]) * ($chain + 1) / $core_chains))}]
+        while {$next < [llength $core] && [samples_other_clock [lindex $core [expr {$next - 1}]]]} {
+            incr next
+        }
+        set flops [lrange $core $first [expr {$next - 1}]]
+        link_chain $flops [lindex $heads $chain] [lindex $tails $chain]
+        puts "scan: chain $chain, [llength $flops] core_clk flops in clock tree order"
+        set first $next
+    }
+    set chain $::scan_cfg_chain
+    link_chain $cfg [lindex $heads $chain] [lindex $tails $chain]
+    puts "scan: chain $chain, [llength $cfg] cfg_clk flops in clock tree order"
+    puts "scan: [remove_unloaded_buffers $old_nets] buffers of the old links removed"
+}
