@@ -227,9 +227,9 @@ Changes after the first layouts
 -------------------------------
 
 The first layouts changed three parts of the floorplan and the reset
-synchronizer. Each change was worked
-through the same way as the plan, with the case that failed and the run that
-covers the fix.
+synchronizer, and later work changed the assertions' start and the scan
+chain order. Each change was worked through the same way as the plan, with
+the case that failed and the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,30 @@ covers the fix.
        stays at two edges.
      - Sign-off's crossing check; ``+test=core_reset`` and
        ``+test=both_resets``; the port paths meet timing in run r06.
+   * - LC5
+     - The assertions in the sequencers, the scoreboard, the intake, the
+       node port, the walker and the permutation core were judged whenever
+       the synchronized reset was low. From a random start, as gate-level and
+       random-start runs begin, the state before the first reset is
+       arbitrary, and in test ``regs`` three of eight seeds fired (a
+       sequencer's "permutation finished twice" and the scoreboard's
+       forward buffer overflow).
+     - minor
+     - Each assertion block judges nothing until its domain's reset has been
+       seen once. The blocks are simulation code, so the netlist is
+       unchanged.
+     - Random-start runs of ``regs`` (20 seeds), ``crossing`` and
+       ``core_reset`` (12 seeds each) with no assertion fired; a forced
+       overflow after reset still fires.
+   * - LC6
+     - The scan chains were stitched by location after global placement,
+       before the clock trees existed, so about every other shift link
+       joined flops on different clock gate branches. The derate on their
+       unshared clock paths took 4,770 of the 6,491 hold buffers in run
+       r07.
+     - minor
+     - Once the trees are built, the chains are stitched again in the order
+       of a depth-first walk of each tree, so the flops of one leaf buffer
+       follow each other, cut into 15 equal core chains and the cfg chain.
+     - Run r08 (44 hold buffers left on shift paths); the scan shift through
+       all 16 chains and the floorplan and scan check on the final layout.

@@ -136,8 +136,13 @@ module smu_hazard (
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // A random start can hold any state until the first reset, so nothing is judged before it
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen || rst;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       for (int slot = 0; slot < 2; slot++) begin
         assert (!(write_grant[slot] && older_slot != slot[0] && pending[1 - slot][write_index[slot]]))
           else $error("younger write issued to a node the older slot holds pending");
@@ -154,5 +159,6 @@ module smu_hazard (
         else $error("flagged digest written in the cycle of its read");
     end
   end
+`endif
 
 endmodule

@@ -151,13 +151,20 @@ module smu_intake (
 
   assign empty = !in_valid && queue_count == 2'd0;
 
+  // Checks
+`ifndef SYNTHESIS
+  // A random start can hold any state until the first reset, so nothing is judged before it
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen || rst;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(queue_push && queue_count == 2'd2 && !queue_pop))
         else $error("intake skid buffer overflow");
       assert (!(take && slot_release[next_slot]))
         else $error("slot loaded in its release cycle");
     end
   end
+`endif
 
 endmodule

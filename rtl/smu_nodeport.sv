@@ -538,8 +538,13 @@ module smu_nodeport (
   // ---------------------------------------------------------------------------------------
   // Checks
 
+`ifndef SYNTHESIS
+  // A random start can hold any state until the first reset, so nothing is judged before it
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen || rst;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(seq_wr_grant[0] && seq_wr_grant[1] && seq_bank[0] == seq_bank[1]))
         else $error("two digest writes granted on one bank");
       assert (!(fill_write && seq_wr_grant != 2'b00))
@@ -552,5 +557,6 @@ module smu_nodeport (
         else $error("node operation on the null index");
     end
   end
+`endif
 
 endmodule

@@ -142,7 +142,13 @@ module smu_perm
 
   // Only the owner issues full lanes and unit 0 takes part in the last issue of every
   // full round, so the two contexts never ask for a partial round in the same cycle.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) partial_request != 2'b11);
+`ifndef SYNTHESIS
+  // A random start can hold any state until the first reset, so nothing is judged before it
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen || rst;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) partial_request != 2'b11);
+`endif
 
   assign full_grant = |full_request;
   assign full_context = full_owner(full_request, full_started, last_full_context);

@@ -385,8 +385,13 @@ module smu_seq (
   assign result_status = status;
   assign release_slot = state == FLUSH && !buffer_valid;
 
+`ifndef SYNTHESIS
+  // A random start can hold any state until the first reset, so nothing is judged before it
+  bit reset_seen = 1'b0;
+  always_ff @(posedge gclk) reset_seen <= reset_seen || rst;
+
   always_ff @(posedge gclk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(push && buffer_valid))
         else $error("write buffer overrun");
       assert (!(state == IDLE && prog_valid && prog_start == START_LEAF))
@@ -401,5 +406,6 @@ module smu_seq (
         else $error("path stack record held with no record left");
     end
   end
+`endif
 
 endmodule

@@ -1046,8 +1046,13 @@ module smu_walker (
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // A random start can hold any state until the first reset, so nothing is judged before it
+  bit reset_seen = 1'b0;
+  always_ff @(posedge gclk) reset_seen <= reset_seen || rst;
+
   always_ff @(posedge gclk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(state == STEP_READ && level != 7'd0 && step_cycles != 8'd4))
         else $error("walk step is not four cycles");
       assert (!(state == STEP_READ && (node == 9'd0 || level > 7'd64)))
@@ -1058,6 +1063,7 @@ module smu_walker (
         else $error("structure access to the null index");
     end
   end
+`endif
 
   // ---------------------------------------------------------------------------------------
   // Program for the slot's sequencer
