@@ -14,7 +14,7 @@ SIM_OPTIONS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
 
-.PHONY: xcheck xcheck-netlist scan-shift
+.PHONY: xcheck xcheck-netlist scan-shift random-start
 
 # One bench run. A PASS line alone is not enough, because an assertion that fails inside the
 # design only shows in the exit status.
@@ -56,6 +56,18 @@ xcheck:
 	$(call run_bench,$(CHECK_BUILD)/xcheck,smu_xcheck_tb,XCHECK,,sim)
 	$(foreach seed,$(XCHECK_SEEDS),@echo "random start, seed $(seed)"$(newline)$(call \
 	    run_bench,$(CHECK_BUILD)/xcheck,smu_xcheck_tb,XCHECK,--two-state=random:$(seed) --two-state-module smu,random_$(seed))$(newline))
+
+# The top-level bench on the RTL from random starts. No assertion may fire before the first reset
+# has acted, and every run must pass.
+RANDOM_START_TESTS ?= regs crossing core_reset
+RANDOM_START_SEEDS ?= 1 2 3 4
+TB_FILES = $(DESIGN_ROOT)/tb/smu_tb_axi.sv $(DESIGN_ROOT)/tb/smu_tb_monitor.sv $(DESIGN_ROOT)/tb/smu_tb.sv
+
+random-start:
+	mkdir -p $(CHECK_BUILD)/random-start
+	printf '%s\n' $(DESIGN_FILES) $(SRAM_MODELS) $(ICG_MODEL) $(TB_FILES) > $(CHECK_BUILD)/random-start/files.f
+	$(foreach test,$(RANDOM_START_TESTS),$(foreach seed,$(RANDOM_START_SEEDS),@echo "test $(test), random start $(seed)"$(newline)$(call \
+	    run_bench,$(CHECK_BUILD)/random-start,smu_tb,BENCH,--two-state=random:$(seed) --two-state-module smu +test=$(test) +seed=$(seed),$(test)_$(seed))$(newline)))
 
 # The same bench on the synthesized netlist, without timing
 XCHECK_NETLIST ?= $(BUILD)/synth/smu.v
