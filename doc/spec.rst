@@ -293,6 +293,17 @@ Clock gates are ``smu_clock_gate`` around ``ICGx1_ASAP7_75t_R``, with the
 test enable on ``scan_en``. They cover each context's state, each sequencer,
 the walker, each S-box unit and the register block.
 
+With ``scan_en`` low, an S-box unit's gate is open in a cycle exactly when a
+lane is issued to the unit in that cycle or in one of the six cycles before,
+or the core reset is high. A context lane's gate opens only for a load, a
+write of the external or internal layer, an S-box result for that lane, or
+reset. A sequencer's gate opens only outside IDLE, for a program or early
+start, or for reset. So once every accepted update's result has been taken
+and 64 core cycles have passed with no update accepted and no core reset,
+every S-box, context and sequencer gate is closed. The clock gate check
+(``make gate-check``) holds the design to this last rule. A gate that stays
+open changes power only, so no port shows it.
+
 The design is full scan with 16 chains, declared in the RTL with
 ``scan_out`` tied low until stitching. Each chain stays inside one clock
 domain, with the core flops on chains 0 to 14 and the cfg flops on chain 15.

@@ -315,6 +315,29 @@ module smu_tb;
     end
   end
 
+  // Quiet core cycles, for the clock gate check that tests/unit binds into the design. Every
+  // accepted update holds the core busy until its result leaves, and a core reset clears them all.
+  // The count is taken at the falling edge, so a transfer due at the next rising edge already counts.
+  localparam int GATE_SETTLE = 64;
+
+  int     updates_open = 0;
+  longint core_quiet_cycles = 0;
+
+  always @(negedge core_clk) begin
+    int open;
+    bit accepting;
+
+    accepting = upd_valid && upd_ready === 1'b1;
+    open = updates_open + int'(accepting) - int'(res_valid === 1'b1 && res_ready);
+    if (!core_rst_n || core_in_reset) begin
+      updates_open <= 0;
+      core_quiet_cycles <= 0;
+    end else begin
+      updates_open <= open;
+      core_quiet_cycles <= open == 0 && !accepting ? core_quiet_cycles + 1 : 0;
+    end
+  end
+
   // Case data
   logic [31:0]  meta      [0:7];
   logic [138:0] fill_mem  [0:FILL_MAX-1];
