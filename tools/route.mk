@@ -61,9 +61,10 @@ $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final.sum
 	    echo "finish run_time_s $$(( $$(date +%s) - start ))"
 	grep -h -E 'DPL-0001|^merge_gds:' $(BUILD)/logs/finish.log || true
 
-# Hold buffers of the ECO stage by path class (shift links, ports, functional paths, macro inputs)
+# Hold buffers of the ECO stage by path class (shift links, ports, functional paths, macro inputs).
+# This is a report, so laypnr runs without --no-guess and checks nothing at the end of the run.
 .PHONY: hold-buffers
 hold-buffers: $(BUILD)/eco.odb
-	$(LAYOUT_ENV) $(LAYPNR) --allow $(ROUTE_ALLOW) scripts/hold_buffers.tcl > $(BUILD)/logs/hold_buffers.log 2>&1 \
+	$(LAYOUT_ENV) laypnr -threads $(THREADS) -no_splash -exit scripts/hold_buffers.tcl > $(BUILD)/logs/hold_buffers.log 2>&1 \
 	    || { grep -E 'ERROR|Error' $(BUILD)/logs/hold_buffers.log; exit 1; }
 	grep '^hold buffers:' $(BUILD)/logs/hold_buffers.log | tee $(BUILD)/reports/eco/hold_buffers.txt

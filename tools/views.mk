@@ -3,8 +3,9 @@
 
 # Views that must be written, or all. Left empty, the target writes what the stage allows and lists the rest.
 VIEWS ?=
-VIEW_NAMES := netlist sdc pins lef lib gds spef
+VIEW_NAMES := netlist scan sdc pins lef lib gds spef
 VIEW_FILES_netlist := $(DESIGN_TOP).v $(DESIGN_TOP)_physical.v
+VIEW_FILES_scan := scan_chains.txt
 VIEW_FILES_sdc := $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc
 VIEW_FILES_pins := pins.txt east_pins.txt
 VIEW_FILES_lef := $(DESIGN_TOP).lef
@@ -35,15 +36,21 @@ endif
 .PHONY: views
 
 $(BUILD)/views.sum: $(VIEWS_DB) $(VIEWS_GDS) FORCE
-	$(call write_sum,$(VIEWS_DB) $(VIEWS_GDS) $(FLOW_FILES) flow/smu/views.tcl flow/smu/east_pins.txt constraints/func.sdc constraints/shift.sdc,$(THREADS) $(PLATFORM_DIR) $(VIEWS_ALLOW) $(VIEWS_STAGE))
+	$(call write_sum,$(VIEWS_DB) $(VIEWS_GDS) $(FLOW_FILES) flow/smu/views.tcl flow/smu/east_pins.txt scripts/scan_chains.py constraints/func.sdc constraints/shift.sdc,$(THREADS) $(PLATFORM_DIR) $(VIEWS_ALLOW) $(VIEWS_STAGE))
 
 # One laypnr session for the layout views and the functional constraints, one for the shift constraints,
 # one for each corner's timing model and a last one for the index. With both corners loaded, the FF model
-# would take the SS clock-to-output.
+# would take the SS clock-to-output. The scan chain description is traced from the netlist view just
+# before the index session, so that the index lists it.
 $(BUILD)/views/index.txt: $(BUILD)/views.sum
 	rm -rf $(BUILD)/views $(BUILD)/views_work
 	mkdir -p $(BUILD)/views $(BUILD)/logs
 	start=$$(date +%s); for session in layout shift ss ff index; do \
+	    if [ $$session = index ]; then \
+	        $(PYTHON) scripts/scan_chains.py $(BUILD)/views/$(DESIGN_TOP).v --top $(DESIGN_TOP) \
+	            --description $(BUILD)/views/scan_chains.txt > $(BUILD)/logs/views_scan.log 2>&1 \
+	            || { cat $(BUILD)/logs/views_scan.log; exit 1; }; \
+	    fi; \
 	    $(LAYOUT_ENV) VIEWS_SESSION=$$session VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DB=$(VIEWS_DB) VIEWS_GDS=$(VIEWS_GDS) \
 	        $(LAYPNR) --allow $(VIEWS_ALLOW) flow/smu/views.tcl > $(BUILD)/logs/views_$$session.log 2>&1 \
 	        || { grep -E 'ERROR|Error' $(BUILD)/logs/views_$$session.log; exit 1; }; \
