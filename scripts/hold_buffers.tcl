@@ -67,11 +67,35 @@ proc clock_branch {flop} {
     error "no clock source within 64 cells of [$flop getName]"
 }
 
+# A buffer's output by the worst hold path through it: from a port, from the other clock or within
+# one clock
+proc hold_path_class {pin} {
+    set path ""
+    foreach candidate [find_timing_paths -through $pin -path_delay min] {
+        if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+            set path $candidate
+        }
+    }
+    if {$path eq ""} {
+        return functional_untimed
+    }
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+        return port_input
+    }
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    if {$launch ne "" && $capture ne "" && [get_name $launch] ne [get_name $capture]} {
+        return functional_across_clocks
+    }
+    return functional
+}
+
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc sink_class {sink source} {
+proc sink_class {sink source buffer} {
     if {[string match *dbBTerm* $sink]} {
         return port_output
     }
@@ -81,15 +105,7 @@ proc sink_class {sink source} {
         return macro_input
     }
     if {$pin ne "SI"} {
-        if {[string match *dbBTerm* $source]} {
-            return port_input
-        }
-        set launch [$source getInst]
-        if {[$launch findITerm CLK] ne "NULL" && [$inst findITerm CLK] ne "NULL"
-            && [clock_source [$launch findITerm CLK]] ne [clock_source [$inst findITerm CLK]]} {
-            return functional_across_clocks
-        }
-        return functional
+        return [hold_path_class [get_pins [iterm_name [output_term $buffer]]]]
     }
     if {[string match *dbBTerm* $source]} {
         return shift_from_port
@@ -121,7 +137,7 @@ proc report_hold_buffers {pattern file} {
         set source [path_source [[input_term $inst] getNet]]
         set classes {}
         foreach sink [path_sinks [[output_term $inst] getNet]] {
-            set class [sink_class $sink $source]
+            set class [sink_class $sink $source $inst]
             if {$class ni $classes} {
                 lappend classes $class
             }
