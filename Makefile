@@ -9,7 +9,7 @@ SIGNOFF_OUT ?= build/signoff
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model cases test-model function mutants picture signoff own-checks check-targets clean
+.PHONY: all ci model cases test-model function mutants picture signoff own-checks check-targets gate-check handoff clean
 
 all: place
 
@@ -41,15 +41,23 @@ function:
 mutants:
 	signoff run signoff/smu.toml --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
 
-# Whole sign-off of the routed block, then the project's own checks on the same layout
+# Whole sign-off of the routed block, then the project's own checks and the check of the hand-off views
+# on the same layout
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; signoff run signoff/smu.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) views VIEWS=all && $(MAKE) check-views || status=1; exit $$status
+
+# Every hand-off view, from the final layout
+handoff: final
+	$(MAKE) views VIEWS=all
 
 own-checks: final
 	$(MAKE) xcheck
+	$(MAKE) random-start
+	$(MAKE) gate-check
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/smu.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/smu.v
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/smu.def
@@ -63,8 +71,22 @@ check-targets: final
 	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeram7_64x256.lef
 
+# Hand-off views against the final layout, and the scan chain description against the shift simulation
+.PHONY: check-views
+check-views:
+	rm -f $(CHECK_BUILD)/scan/chain_order.txt $(CHECK_BUILD)/scan/sim.log
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/smu.v \
+	    || echo "check-views: the shift simulation failed, so the scan check fails too"
+	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --def $(BUILD)/final/smu.def \
+	    --east-pins flow/smu/east_pins.txt --sdc constraints/func.sdc --platform $(PLATFORM_DIR) \
+	    --scan-order $(CHECK_BUILD)/scan/chain_order.txt --scan-log $(CHECK_BUILD)/scan/sim.log --work $(BUILD)/views_check
+
+# Clock gates closed once the core is quiet, on the bench's runs (an open S-box gate shows at no port)
+gate-check:
+	THREADS=$(THREADS) BUILD_DIR=$(CHECK_BUILD)/gates tests/unit/run_gates.sh
+
 # What CI runs on every landing
-ci: test-model function mutants xcheck place-ci equiv early check-floorplan
+ci: test-model function mutants xcheck random-start place-ci equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Scan chains of a stitched smu netlist or DEF, as an include for the scan shift testbench."""
+"""Scan chains of a stitched smu netlist or DEF, for the scan shift testbench and the test program."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -235,12 +236,13 @@ def clock_of(netlist, instance):
 
 
 def trace(netlist, chain):
+    """Flops from scan_in to scan_out as (instance, cell, clock, inverters on the link into SI), and the
+    inverters between the last flop and scan_out."""
     port = f"scan_in[{chain}]"
     if port not in netlist.ports:
         raise ValueError(f"chain {chain}: no port {port}")
     flops = []
     net = netlist.ports[port]
-    inversions = 0
     visited = set()
     while True:
         reached = follow(netlist, net)
@@ -249,11 +251,10 @@ def trace(netlist, chain):
             names = ", ".join(name for name, _, _ in reached) or "nothing"
             raise ValueError(f"chain {chain}: after {where} the chain reaches {names}")
         name, master, link_inversions = reached[0]
-        inversions += link_inversions
         if master is None:
             if name != f"scan_out[{chain}]":
                 raise ValueError(f"chain {chain}: ends at {name}")
-            return flops, inversions
+            return flops, link_inversions
         if name in visited:
             raise ValueError(f"chain {chain}: loops back to {name}")
         visited.add(name)
@@ -263,9 +264,40 @@ def trace(netlist, chain):
             raise ValueError(f"chain {chain}: {name} is clocked by no clock port")
         if edge == "L" or clock_inversions % 2:
             raise ValueError(f"chain {chain}: {name} shifts on the falling edge of {clock}")
-        flops.append((name, master, clock))
-        inversions += 1
+        flops.append((name, master, clock, link_inversions))
         net = netlist.pins[name].get("QN")
+
+
+def inversions(flops, tail):
+    """Inversions from scan_in to scan_out: every flop (QN) and every inverter on the links."""
+    return len(flops) + sum(link for _, _, _, link in flops) + tail
+
+
+def write_description(path, design, chains):
+    """Chain description for the test program, one line a chain and one a flop."""
+    with open(path, "w") as out:
+        out.write(f"# smu scan chains from {os.path.basename(design)}, written by scripts/scan_chains.py\n"
+                  "# Shift with scan_en high, on the rising edge of the chain's clock. Each chain line is followed\n"
+                  "# by its flops in shift order, position 1 next to scan-in.\n"
+                  "# Format: chain <chain> scan_in <pin> scan_out <pin> clock <port> edge rise length <flops> "
+                  "tail <inverters> inverts <0|1>\n"
+                  "# Format: flop <chain> <position> link <inverters> flop 1 from_in <0|1> to_out <0|1> "
+                  "<cell> <instance>\n"
+                  "# link: inverters from the previous flop's QN, or from the scan-in pin, to SI. flop: the flop's\n"
+                  "# own inversion (its output is QN). from_in: inversion from the scan-in pin to the value the flop\n"
+                  "# holds. to_out: from that value to the scan-out pin. tail: inverters from the last flop to the\n"
+                  "# scan-out pin. inverts: from the scan-in pin to the scan-out pin.\n")
+        for chain, (flops, tail) in enumerate(chains):
+            total = inversions(flops, tail)
+            clocks = sorted({clock for _, _, clock, _ in flops})
+            out.write(f"\nchain {chain} scan_in scan_in[{chain}] scan_out scan_out[{chain}] "
+                      f"clock {'/'.join(clocks)} edge rise length {len(flops)} tail {tail} inverts {total % 2}\n")
+            held = 0
+            for position, (name, master, _, link) in enumerate(flops, start=1):
+                held += link
+                out.write(f"flop {chain} {position} link {link} flop 1 from_in {held % 2} "
+                          f"to_out {(total - held) % 2} {master} {name}\n")
+                held += 1
 
 
 def main():
@@ -273,9 +305,12 @@ def main():
     parser.add_argument("design", help="stitched netlist (.v) or DEF (.def)")
     parser.add_argument("--top", default="smu")
     parser.add_argument("--chains", type=int, default=16)
-    parser.add_argument("--include", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--include", help="SystemVerilog include to write")
     parser.add_argument("--order", help="text file for the flop order of every chain")
+    parser.add_argument("--description", help="chain description for the test program")
     arguments = parser.parse_args()
+    if not (arguments.include or arguments.order or arguments.description):
+        parser.error("name at least one of --include, --order and --description")
 
     if arguments.design.endswith(".def"):
         netlist = read_def(arguments.design)
@@ -299,27 +334,30 @@ def main():
         failed = True
 
     print("chain  length  clock     inverts")
-    for chain, (flops, inversions) in enumerate(chains):
-        clocks = "/".join(sorted({clock for _, _, clock in flops})) or "-"
-        print(f"{chain:5}  {len(flops):6}  {clocks:8}  {inversions % 2}")
+    for chain, (flops, tail) in enumerate(chains):
+        clocks = "/".join(sorted({clock for _, _, clock, _ in flops})) or "-"
+        print(f"{chain:5}  {len(flops):6}  {clocks:8}  {inversions(flops, tail) % 2}")
     print(f"{stitched} of {flop_count} scan flops on {arguments.chains} chains")
     if failed:
         return 1
 
-    lengths = ", ".join(str(len(flops)) for flops, _ in chains)
-    parities = ", ".join(f"1'b{inversions % 2}" for _, inversions in chains)
-    with open(arguments.include, "w") as include:
-        include.write(f"// Generated by scripts/scan_chains.py from {arguments.design}\n")
-        include.write(f"localparam int SCAN_CHAINS = {arguments.chains};\n")
-        include.write(f"localparam int CHAIN_LENGTH [SCAN_CHAINS] = '{{{lengths}}};\n")
-        include.write(f"localparam bit CHAIN_INVERTS [SCAN_CHAINS] = '{{{parities}}};\n")
+    if arguments.include:
+        lengths = ", ".join(str(len(flops)) for flops, _ in chains)
+        parities = ", ".join(f"1'b{inversions(flops, tail) % 2}" for flops, tail in chains)
+        with open(arguments.include, "w") as include:
+            include.write(f"// Generated by scripts/scan_chains.py from {arguments.design}\n")
+            include.write(f"localparam int SCAN_CHAINS = {arguments.chains};\n")
+            include.write(f"localparam int CHAIN_LENGTH [SCAN_CHAINS] = '{{{lengths}}};\n")
+            include.write(f"localparam bit CHAIN_INVERTS [SCAN_CHAINS] = '{{{parities}}};\n")
     if arguments.order:
         with open(arguments.order, "w") as order:
             order.write(f"# Generated by scripts/scan_chains.py from {arguments.design}\n")
             order.write("# chain position instance cell clock\n")
             for chain, (flops, _) in enumerate(chains):
-                for position, (name, master, clock) in enumerate(flops):
+                for position, (name, master, clock, _) in enumerate(flops):
                     order.write(f"{chain} {position} {name} {master} {clock}\n")
+    if arguments.description:
+        write_description(arguments.description, arguments.design, chains)
     return 0
 
 
