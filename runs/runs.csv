@@ -13,3 +13,8 @@ r07,2026-12-26,commit 91235fc,clock tree,13.0,0.0,6.4,,,127894,,hold +15.2 ps at
 r07,2026-12-26,commit 91235fc,detailed route,0.3,0.0,1.7,0,0,,,extracted in the flow; no gcell over at either global route
 r07,2026-12-26,commit 91235fc,ECO,8.2,0.0,7.3,0,0,,,1129 hold buffers for a 5 ps margin; hold +26.4 ps at SS
 r07,2026-12-26,commit 91235fc,sign-off,15.3,0.0,7.1,,0,131597,18358,whole signoff run: SIGNOFF PASS; IR 1.98% worst rail; 101.6 mW
+r08,2026-12-26,commit f6c5876 from the placement of r07,clock tree,26.9,0.0,7.8,,,126097,,chains stitched again in clock tree order; 1174 hold buffers at this stage (r07: 3153)
+r08,2026-12-26,commit f6c5876 from the placement of r07,detailed route,3.3,0.0,7.0,0,0,,,extracted in the flow; no gcell over at either global route
+r08,2026-12-26,commit f6c5876 from the placement of r07,ECO,3.1,0.0,9.8,0,0,,,188 hold buffers added; 1931 in all (r07: 6491); 44 on shift paths
+r08,2026-12-26,commit f6c5876 from the placement of r07,sign-off,23.5,0.0,9.8,,,,,signoff --only slack and electrical passed; hold +33.4 ps at SS
+r09,2026-12-26,r08 with clock_tree_synthesis -max_skew 30,ECO,14.1,0.0,10.5,0,0,,,not taken: core_clk latency 598 ps (r08 419); 2848 hold buffers
