@@ -4,7 +4,7 @@ r08: scan chains in clock tree order
 This run is the flow of commit f6c5876 from the clock stage on, started from the placement of run
 r07 (the stages before it are unchanged), with eight threads, followed by
 ``signoff run --only slack,electrical,clocks`` on its final layout. It decided how the chains are
-ordered.
+ordered. The clocks check was stopped before it ended, once the clean build of run r10 had started.
 
 Run r07 put 6,491 hold buffers into the block. We sorted them by the path each one serves, with
 ``make hold-buffers`` (``scripts/hold_buffers.tcl``), which follows each buffer's string to its
@@ -54,7 +54,7 @@ The flow's own figures (extracted from the route stage on)::
     gcells over capacity            0            0
 
 Sign-off on the r08 layout read setup +23.5 ps at SS (r07: +15.3) and hold +9.8 ps at FF (r07: +7.1),
-in both modes, and passed slack, electrical and clocks::
+in both modes, and passed slack and electrical::
 
     PASS  electrical   13 of 13 items passed, 1240 s
     PASS  slack        36 of 36 items passed, 1241 s
