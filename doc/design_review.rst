@@ -301,9 +301,9 @@ the case that failed and the run that covers the fix.
      - Each assertion block judges nothing until its domain's reset has been
        seen once. The blocks are simulation code, so the netlist is
        unchanged.
-     - Random-start runs of ``regs`` (20 seeds), ``crossing`` and
-       ``core_reset`` (12 seeds each) with no assertion fired; a forced
-       overflow after reset still fires.
+     - ``make random-start`` (``regs``, ``crossing`` and ``core_reset``
+       from four random starts each), which failed on the earlier RTL at
+       the first seed; a forced overflow after reset still fires.
    * - LC6
      - The scan chains were stitched by location after global placement,
        before the clock trees existed, so about every other shift link

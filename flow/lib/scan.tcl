@@ -263,8 +263,9 @@ proc chain_head_net {scan_in} {
     error "$scan_in passes more than 64 buffers"
 }
 
-# The input that the last flop of a chain drives toward its scan_out port: the pin of the buffer
-# next to the flop, or the port itself
+# The input that the last flop of a chain drives toward its scan_out port: the pin of the last buffer
+# that serves the port alone, or the port itself. A buffer that also drives logic belongs to the
+# flop's functional net, so it stays on that flop when the chain is linked anew.
 proc chain_tail_term {scan_out} {
     set term [[ord::get_db_block] findBTerm $scan_out]
     set net [$term getNet]
@@ -274,7 +275,7 @@ proc chain_tail_term {scan_out} {
             error "$scan_out has no driver"
         }
         set inst [$driver getInst]
-        if {[is_scan_flop $inst]} {
+        if {[is_scan_flop $inst] || [load_count $net] > 1} {
             return $term
         }
         if {![is_buffer_cell $inst]} {
@@ -284,6 +285,16 @@ proc chain_tail_term {scan_out} {
         set net [$term getNet]
     }
     error "$scan_out passes more than 64 buffers"
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # Buffers and inverters left without loads, up to the first cell that still drives something. Nets
