@@ -69,3 +69,10 @@ arrival, while their registers at the east edge are clocked up to 50 ps after th
 each input needs about four buffers. These buffers are the block's hold budget at its boundary and
 stay. Of the functional ones, 146 sit on paths between the two clocks, whose hold uncertainty is
 38 ps (8 ps and the 30 ps of skew allowed between the clock pins).
+
+The layout of this run had a fault that none of these checks looked for. Where repair had put a
+buffer between a chain's last flop and both its logic and the scan_out buffer, the restitch moved
+that shared buffer's input to the new last flop, so some logic read the wrong flop. Sign-off's
+equivalence check found it in run r10, and commit 379ea06 stops the walk at the first shared
+buffer. The corrected flow gave 1,906 hold buffers (45 on shift paths) and setup +17.7 ps, hold
++10.1 ps at FF at the ECO stage; run r11 has its sign-off figures.
