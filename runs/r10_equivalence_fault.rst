@@ -25,5 +25,6 @@ pin beyond it (commit 379ea06). The clock stage of that commit from the same pla
 ``signoff run --only equiv,rtl``::
 
     PASS  equiv        6 of 6 items passed, 100 s
+    PASS  rtl          7 of 7 items passed, 953 s
 
 Run r11 repeats the clean build on the corrected commit.
