@@ -2,39 +2,83 @@ Integration notes
 =================
 
 The SMU is delivered as a flat hard block in ASAP7, placed eight times on the
-chip, each instance with the DMA engine abutting its east edge. The planned
-outline is about 167 um wide and 267 um tall (Sweetgrass-SMU specification,
-section Floorplan), and it is fixed at RTL freeze. Everything the chip sees at
-the block's ports is specified in `Sweetgrass-SMU interface <interface.rst>`_.
-This page lists what the chip must provide and check.
+chip, each instance with the DMA engine abutting its east edge. Everything the
+chip sees at the block's ports is specified in the Sweetgrass-SMU interface.
+This page gives what the chip must provide and check, and how the delivered
+views were made and checked. Figures name the run that made them (records in
+``runs/``).
 
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-``make views`` builds every view from a clean checkout and writes it to
-``build/smu/views/``. The east pin order is a source file,
-``flow/smu/east_pins.txt``, written from the module header by
-``scripts/pin_order.py``, and the flow places the pins from it.
+The outline was fixed at RTL freeze.
 
-====================  ==================================================
-File                  Contents
-====================  ==================================================
-``smu.gds``           Final layout
-``smu.lef``           Abstract with outline, pins and routing obstructions
-``smu_ss.lib``        Timing model at SS, 0.63 V, 100 C
-``smu_ff.lib``        Timing model at FF, 0.77 V, 0 C
-``smu.v``             Routed netlist with the scan chains stitched
-``smu.spef``          Parasitics of the routed block
-``smu_func.sdc``      Constraints of the functional mode
-``smu_shift.sdc``     Constraints of the scan shift mode
-``east_pins.txt``     East pin order, one pin a line from north to south
-====================  ==================================================
+========================  ====================================================
+Item                      Value
+========================  ====================================================
+Die                       194.40 x 308.88 um (60,046 um^2), long edge east
+Core                      190.08 x 304.56 um, 2.16 um inside the die on every
+                          side
+Signal pins, east         871 pins on M4 and M6, x = 194.304 um, from
+                          y = 306.54 um (``upd_valid``) down to y = 2.32 um
+                          (``drain_done``)
+Signal pins, north        150 pins on M5 at a pitch of 0.384 um, from
+                          x = 83.964 um (``scan_out[15]``) to x = 141.180 um
+                          (``irq``), with the clocks and resets in the middle
+Supply pins               ``VDD`` and ``VSS`` on M9 only
+Routing layers            signals M1 to M7 inside the block, M8 and M9 power
+========================  ====================================================
 
-The platform's SRAM Liberty views are typical only, so the block's timing
-through its macros carries a 10% derate on typical data at both corners.
-Treat the block's Liberty arcs that end at or start from a macro as
-estimates in the same way.
+The east order is the DMA engine's port order, interface by interface from
+north to south (update, result, fill, drain), and is kept as a source file,
+``flow/smu/east_pins.txt``, one pin a line from north to south. The flow
+places the pins from it, and the view check holds the routed pins, the LEF
+and ``pins.txt`` to it. ``pins.txt`` lists every signal pin with its edge,
+its place along the edge (east from north to south, north from west to
+east), layer, direction and centre.
+
+The block uses every layer up to M9 over its whole area, so the chip can
+route no signal across it. The LEF blocks M1 to M8 over the die, and M9
+between the supply straps.
+
+
+Power
+-----
+
+The block's M9 straps are its supply pins: 35 for ``VDD`` and 35 for
+``VSS``, each 1.6 um wide and running the full height of the die, every
+5.4 um for each net with the two nets interleaved. The LEF gives each strap
+as a pin shape over its whole length, so the chip's grid can land on it
+anywhere. Below M9 the block has its own grid (M1 and M2 rails, straps on M5
+to M8, the SRAMs strapped on M5).
+
+The block's static IR drop was computed with the supply fed from bumps on a
+43.2 um array over the block, ``VDD`` and ``VSS`` alternating, each bump
+joining the M9 straps of its net under a 16 um pad. **This feed is a
+requirement on the chip**: the chip's bumps (or its grid above M9) must feed
+every M9 strap at least as densely, with no point of a strap farther from a
+feed than on that array. Fed from fewer points the drop inside the block
+rises, and the figures below no longer hold.
+
+Static drop adds across the levels of the hierarchy, so the chip's limit is
+shared out between them. The block takes 3% of the supply on each rail from
+its M9 pins down to the cells, and the chip's grid from the bumps to the M9
+pins must fit in the chip's total less that 3%.
+
+=====================================  ===================================
+Figure (run r11, TT, workload)         Value
+=====================================  ===================================
+Block power at the sustained workload  102.0 mW
+Worst static drop, VDD                 1.82% (12.7 mV)
+Worst static drop, VSS                 1.96% (13.7 mV)
+=====================================  ===================================
+
+Power comes from the routed netlist with its parasitics, switched by the
+bench's sustained workload run at the signed-off period. The SRAMs are
+counted at 4 mW for each ``fakeram_256x128`` and 3 mW for each
+``fakeram7_64x256`` (30 mW a block), because their views are typical only.
+Both figures are therefore estimates.
 
 
 Clocks
@@ -43,15 +87,31 @@ Clocks
 ``core_clk`` runs at 889 ps and ``cfg_clk`` at 1778 ps. ``cfg_clk`` is
 ``core_clk`` divided by 2 on the chip, and the two must come from the same
 source with their rising edges aligned. The block times paths between them as
-ordinary single-cycle paths, and it builds its two trees to the same insertion
-delay. In scan shift both pins run at 200 MHz (5.0 ns).
+ordinary single-cycle paths, and it builds its two trees to the same mean
+insertion delay at SS. In scan shift both pins run at 200 MHz (5.0 ns).
 
 The rising edges of the two clocks must reach the block's pins within 30 ps
-of each other. This is a limit that the chip must check, because the Liberty
-views hold no register-to-register path inside the block, so the chip's timing
-run will not see a transfer between the clocks fail because of skew at the
-pins. The block's constraints add the 30 ps to the uncertainty of every path
-between the two clocks (setup 57 ps, hold 38 ps), so the block closes with it.
+of each other. The chip must check this itself, because the timing models
+hold no register-to-register path inside the block, so the chip's timing run
+will not see a transfer between the clocks fail because of skew at the pins.
+The block's constraints add the 30 ps to the uncertainty of every path
+between the two clocks (setup 57 ps, hold 38 ps), so the block closes with
+it.
+
+The chip balances its own clock tree against the latency that the block
+presents from each clock pin to its registers. The port budgets count from
+the mean of that latency.
+
+=========  ===========  ===========  ===========
+Clock      SS           TT           FF
+=========  ===========  ===========  ===========
+core_clk   411.6 ps     294.1 ps     226.7 ps
+cfg_clk    399.1 ps     274.9 ps     202.7 ps
+=========  ===========  ===========  ===========
+
+These are the mean latencies from the clock pin to the registers in run r11.
+The skew over all ``core_clk`` registers is 53.4 ps at SS, and the registers
+on port paths lie within 24.2 ps of the mean.
 
 Both clocks must run while their resets are asserted, because every reset in
 the block acts on clock edges.
@@ -60,8 +120,8 @@ the block acts on clock edges.
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and may be driven
-asynchronously. Each goes through two flops in its own domain, so both
+``core_rst_n`` and ``cfg_rst_n`` are active low and may change at any time
+relative to the clocks. Each goes through two flops in its own domain, so both
 assertion and release take effect two rising edges of that domain's clock
 after the pin changes.
 
@@ -78,13 +138,22 @@ one clears is in the interface (section Resets). A core reset alone loses the
 batch in progress, so the DMA must then refill the working set. The tester
 holds both pins inactive in shift mode.
 
+Inside the block each reset pin is bounded to one ``core_clk`` period from the
+pin to its first synchronizer flop, with the tree's latency left out. A
+Liberty model cannot express that bound, so the setup arcs of the two reset
+pins in ``smu_ss.lib`` and ``smu_ff.lib`` subtract the clock latency and read
+up to 365 ps (SS) of slack that the block does not have. The chip should
+treat both pins as asynchronous, as the synchronizers do, and not time them
+against the clocks.
+
 
 Port budgets
 ------------
 
 The block is timed with a ``BUFx2_ASAP7_75t_R`` driving every input and a
 3 fF load on every output. The chip's side of each path must fit the external
-delays below.
+delays below, which count from the mean clock arrival at the block's
+registers.
 
 ===================================  =========  =======  =====================================
 Ports                                Clock      Mode     Input and output delay
@@ -98,8 +167,10 @@ Ports                                Clock      Mode     Input and output delay
 Every port                           both       shift    2.0 ns
 ===================================  =========  =======  =====================================
 
-The chip launches and captures the AXI ports and ``irq`` on ``cfg_clk``. The
-east ports have no combinational path through the block.
+The minimum input and output delay is 0 ps at every port, so the block holds
+its inputs itself. In run r11, 1,165 of its hold buffers sit at the inputs for
+this. The chip launches and captures the AXI ports and ``irq`` on
+``cfg_clk``. The east ports have no combinational path through the block.
 
 
 DMA contract
@@ -125,44 +196,84 @@ The points below matter most for the DMA design.
 * Results return in update order with no fixed latency, and every ready may
   fall at any cycle.
 
-The east pin order follows the DMA engine's port list, interface by
-interface from north to south (update, result, fill, drain), as written in
-``east_pins.txt``. Pins are on M4 and M6.
-
-
-Power
------
-
-VDD and VSS pins are on M9. The block's grid uses M1 and M2 rails and straps
-on M5 to M9, and M8 and M9 carry only power, so no layer is left for chip
-signals to cross the block. The chip's power grid must connect to the M9
-pins with feed points at the chip's bump pitch, which is also where the
-block's own IR analysis places its sources. The chip integration sets that
-pitch. Until it does, the analysis assumes a 43.2 um array with VDD and VSS
-bumps alternating, each with a 16 um pad that joins the M9 straps of its net
-below it. The M9 straps are 1.6 um wide, every 5.4 um for each net.
-
-Static IR drop adds across the levels of the hierarchy, so the chip's limit
-is shared out between them. The block takes 3% of the supply on each rail
-from its M9 pins down to the cells. The chip's grid, from the bumps to the
-block's M9 pins, must stay within the chip's total limit less that 3%. For
-IR the SRAMs are counted at 4 mW for each ``fakeram_256x128`` and 3 mW for
-each ``fakeram7_64x256``, 30 mW a block. The block's total power at the
-sustained workload is 101.6 mW at TT (run r07), with a worst static drop of
-1.98% on VSS and 1.81% on VDD. Like every figure that rests on the
-typical-only SRAM views, these are estimates.
-
 
 Scan
 ----
 
 The block is full scan with 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, shifted while ``scan_en`` is high with both clocks at
-200 MHz. Chains 0 to 14 hold ``core_clk`` flops and chain 15 the
-``cfg_clk`` flops. The reset synchronizers are off the chains, so both reset
-pins are held inactive during shift. ASAP7's scan flop has only a QN output,
-so every chain inverts its data at each flop, and the patterns must account
-for it. Chains 0 to 14 hold 1,127 or 1,128 flops and chain 15 holds 65, and
-a shift takes 1,128 cycles. The order follows the clock trees (flops on one
-leaf buffer together), so it is not a geometric order. The chain order and
-lengths are those of the stitched netlist in the hand-off.
+200 MHz. ``scan_en`` must be low in functional mode. The reset synchronizers
+are off the chains, so both reset pins are held inactive during shift.
+
+=========  ========  =====================  ======================
+Chains     Clock     Flops a chain          Inversion, in to out
+=========  ========  =====================  ======================
+0 to 14    core_clk  1,127 or 1,128         odd length inverts
+15         cfg_clk   65                     inverts
+=========  ========  =====================  ======================
+
+A full load or unload takes 1,128 shift cycles. ASAP7's scan flop has only a
+QN output, so every flop inverts the data that passes it, and the patterns
+must account for it. The chains are stitched in the order of the clock trees
+(the flops of one leaf buffer together), so neighbours on a chain are not
+always neighbours in the layout. ``scan_chains.txt`` gives each chain's pins,
+clock, length and the inversion from the scan-in pin, and every flop in
+shift order with its instance name and the inversion before and after it.
+It is traced from the delivered netlist.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the final layout from a clean checkout and writes
+every view to ``build/smu/views/``, and ``make signoff`` checks them. Every
+view comes from the signed-off layout.
+
+=======================  ==================================================
+File                     Contents
+=======================  ==================================================
+``smu.gds``              Final layout, merged with the cells' and SRAMs'
+                         layouts
+``smu.lef``              Abstract: outline, signal pins with their layers,
+                         supply straps on M9 as pins, obstructions
+``smu_ss.lib``           Timing model at SS, 0.63 V, 100 C, functional mode
+``smu_ff.lib``           Timing model at FF, 0.77 V, 0 C, functional mode
+``smu.v``                Routed netlist with the scan chains stitched
+``smu_physical.v``       The same with every cell and its supply connections
+``smu.spef``             Parasitics of the routed block
+``smu_func.sdc``         Constraints of the functional mode
+``smu_shift.sdc``        Constraints of the scan shift mode
+``pins.txt``             Every signal pin by edge and order
+``east_pins.txt``        East pin order, one pin a line from north to south
+``scan_chains.txt``      Scan chains in shift order, with inversions
+``index.txt``            What was written, from which stage
+=======================  ==================================================
+
+Each timing model was written in a session of its own, with only its corner
+loaded, from the functional constraints without the input driving cells. The
+view check (``make check-views``, ``scripts/check_views.py``) holds the views
+to the layout they came from:
+
+* the LEF's pins, layers, edges and positions to the final DEF, the east
+  order to ``east_pins.txt``, and every supply shape to M9;
+* each timing model to the block's own timing of ``smu.v`` with
+  ``smu.spef`` under the same port constraints, port by port at SS and FF:
+  setup and hold at every input, clock to output at every output, and every
+  pin's capacitance;
+* the scan chain description to the chains of the scan shift simulation.
+
+The tolerance on the timing models is per arc: a model may read at most 2 ps
+more slack than the block (a quarter of the 8 ps hold uncertainty, since an
+optimistic model can hide a miss at the chip) and at most 15 ps less (under
+one hold buffer at SS, and under 2% of the ``core_clk`` period). Pin
+capacitance must agree within 0.005 fF. The arcs are compared at the slew
+and load that the constraints give, not over the rest of their tables. In
+run r11 the models read at most 0.45 ps more and 9.40 ps less slack than the
+block. The largest pessimism is on AXI inputs into the register block,
+behind its clock gate. The reset pins are left out of the
+slack comparison (section Resets).
+
+The SRAM views of the platform are typical only (0.7 V, 25 C), so every path
+through a macro carries a 10% derate on typical data at both corners. Treat
+the models' arcs that end at or start from a macro, and the power and IR
+figures, as estimates.

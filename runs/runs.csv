@@ -19,3 +19,5 @@ r08,2026-12-26,commit f6c5876 from the placement of r07,ECO,3.1,0.0,9.8,0,0,,,18
 r08,2026-12-26,commit f6c5876 from the placement of r07,sign-off,23.5,0.0,9.8,,,,,signoff --only slack and electrical passed; hold +33.4 ps at SS
 r09,2026-12-26,r08 with clock_tree_synthesis -max_skew 30,ECO,14.1,0.0,10.5,0,0,,,not taken: core_clk latency 598 ps (r08 419); 2848 hold buffers
 r10,2026-12-26,commit 05c65f5 (clean build),sign-off,,,,0,,,,stopped: equiv failed on 39 registers behind a shared buffer at old chain ends
+r11,2026-12-26,commit 379ea06 (clean build),ECO,17.7,0.0,10.1,0,0,,,flow extraction; 1906 hold buffers (45 on shift paths)
+r11,2026-12-26,commit 379ea06 (clean build),sign-off,21.8,0.0,10.9,,0,127203,18089,whole signoff run: SIGNOFF PASS (lock N/A outside the project folder); IR 1.96% worst rail; 102.0 mW; own and view checks pass

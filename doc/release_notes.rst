@@ -1,0 +1,102 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Sweetgrass-SMU 1.0 is the signed-off sparse Merkle state updater, a flat
+ASAP7 block of 127,203 placed cells and eight SRAM macros on a
+194.40 x 308.88 um die, closed at core_clk 1.125 GHz (889 ps) at SS,
+0.63 V, 100 C. The release is the commit that sets ``VERSION`` to 1.0. Its
+figures come from run r11, a clean checkout of commit 379ea06 built with an
+empty build folder and eight threads by ``make signoff``. The release commit
+changes only documents and the recorded figures, and the release run
+(``make signoff SIGNOFF_ARGS=--release`` on a clean build of the release
+commit) is recorded as run r12.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+* The RTL (``rtl/``), frozen since run r07, with the specification, the
+  interface, the review table and the integration notes (``doc/``).
+* The reference model, the bench cases it writes and the self-checking
+  testbench (``model/``, ``tests/``, ``tb/``).
+* Constraints for the functional and scan shift modes (``constraints/``).
+* The flow from synthesis to the merged GDS, with the routed ECO stage
+  (``flow/``, ``tools/``), and the sign-off configuration (``signoff/``).
+* The hand-off views, built by ``make handoff`` from the final layout and
+  checked by ``make check-views``: GDS, LEF, the routed netlist with and
+  without supplies, SPEF, timing models at SS and FF, the SDC of both modes,
+  the pin lists and the scan chain description. The integration notes give
+  each file.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ===================  ===============================
+Item                                Target               Run r11
+==================================  ===================  ===============================
+Setup at SS, both modes, extracted  889 ps period        +21.8 ps, TNS 0
+Hold, every corner, both modes      met                  +10.9 ps at FF
+Starting utilization                46%                  45.9%, die 60,046 um^2
+SLVT                                at most 28%          16.2% of placed cells
+Lane network region                 75% peak, no         64.8% peak, no gcell over
+                                    overflow
+Static IR drop                      3% per rail          1.96% VSS, 1.82% VDD (estimate)
+DRC and LVS                         clean                0 violations, 0 shorts, 0 opens
+Walk step                           at most 4 cycles     4
+Partial round                       at most 11 cycles    9
+Cycles per node compression         at most 140          135.06
+East pin order                      matches the list     matches (871 pins)
+Coverage                            90%                  99.6% lines, 99.2% branches
+Mutants                             26 of 30, 14 of 20   29 of 30, 20 of 20
+Power at the workload               none                 102.0 mW at TT (estimate)
+==================================  ===================  ===============================
+
+What was run
+~~~~~~~~~~~~
+
+In run r11, ``make signoff`` rebuilt every stage from the committed files
+and ran the whole sign-off in both modes at SS, TT and FF with extracted
+parasitics, then the project's own checks on the same layout: the
+four-state reset check on the RTL and the routed netlist, the random-start
+runs of the bench, the clock gate check, the scan shift through all 16
+chains, the floorplan, pin order and scan check, the target check, and the
+check of the hand-off views. Sign-off ended in SIGNOFF PASS with 27 checks
+passed. Its lock check had nothing to compare in that checkout, and the
+record check was not applicable, since the run wrote the figures. The
+release run r12 runs the same with the release bars, the lock and the
+record check.
+
+What was not run, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The platform's SRAM views are typical only. Timing through the macros
+  carries a 10% derate on typical data, and the power and IR figures count
+  the SRAMs at fixed figures (30 mW a block), so they are estimates.
+* The IR figure rests on an assumed feed of the M9 straps from a 43.2 um bump
+  array with 16 um pads, which the integration notes state as a requirement
+  on the chip.
+* Sign-off's DRC deck ran on 124 of the die's windows, and its
+  comparison of the final netlist with the RTL rests 32 of 52,748 compare
+  points on random cycles instead of a proof.
+* The timing models were compared with the block at the slew and load of the
+  constraints only, not over the rest of their tables.
+* The chip-level timing, IR and DRC runs belong to chip integration.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* An S-box unit's clock gate held open changes power only. Sign-off's
+  mutant runs see only the ports, so they count it as a survivor, and the
+  clock gate check catches it.
+* Earlier revisions of the bench gave 135.0 to 136.8 cycles per compression
+  in Verilator with unrelated edits to the bench text. This revision gives
+  135.06 in every build tried, and the cause was not found.
+* Of the 1,906 hold buffers, 1,165 sit at inputs whose minimum delay is 0 ps
+  at the mean clock arrival; 45 are on scan shift paths.
+* Setup at SS keeps 21.8 ps on the partial-round loop, which only another
+  pipeline stage in the frozen RTL would deepen.
+* The timing models read up to 9.4 ps less slack than the block on some
+  AXI inputs, and the reset pins' arcs cannot carry the block's bound
+  without clock latency.

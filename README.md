@@ -14,73 +14,88 @@ in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Figures are from the bench as sign-off runs it and from run r07: the project's build of commit
-91235fc through the routed ECO and the merged GDS, and the whole `signoff run` on that layout, which
-ended in SIGNOFF PASS (records in `runs/`, figures in `runs/signoff.csv`). The block is flat, so there
-is no partition, and no flat timing across a hierarchy to run.
+Release 1.0 (`VERSION`, release notes in `doc/release_notes.rst`). Figures are from run r11: a clean
+checkout of commit 379ea06 built with an empty build folder by `make signoff` with eight threads,
+whose whole `signoff run` ended in SIGNOFF PASS and wrote `runs/signoff.csv`, with the project's own
+checks and the view check passing (records in `runs/`). This commit differs from that one only in
+documents and the recorded figures. The block is flat, so there is no partition, and no flat
+timing across a hierarchy to run.
 
 | Item | Target | Measured | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +15.3 ps, TNS 0, both modes, extracted | r07 sign-off |
-| Hold, every corner | met | +7.1 ps at FF, +16.5 ps at TT, +27.8 ps at SS, both modes | r07 sign-off |
+| core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +21.8 ps, TNS 0, both modes, extracted | sign-off |
+| Hold, every corner | met | +10.9 ps at FF, +16.7 ps at TT, +29.8 ps at SS, both modes | sign-off |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
-| East streams, input and output delay | 360 ps | constrained and met at every corner | r07 sign-off |
-| AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | r07 sign-off |
-| Starting utilization | 46% | 45.9%; outline fixed at RTL freeze, core 190.08 x 304.56 um | r07 |
-| SLVT | at most 28% of cells | 13.5% of the routed cells | r07, target check |
-| Lane network region | peak density 75%, no global-routing overflow | 63.1% peak, no gcell over capacity | r07, target check |
-| Static IR drop | 3% per rail | 1.98% on VSS, 1.81% on VDD at 101.6 mW (an estimate: SRAM power from fixed figures) | r07 sign-off |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 opens | r07 sign-off |
+| East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
+| AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
+| Starting utilization | 46% | 45.9%; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | sign-off goals |
+| SLVT | at most 28% of cells | 16.2% of the placed cells | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 64.8% peak, no gcell over capacity | target check |
+| Static IR drop | 3% per rail | 1.96% on VSS, 1.82% on VDD at 102.0 mW (an estimate: SRAM power from fixed figures) | sign-off |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 137,772 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
 | Cycles per node compression | at most 140 | 135.06 | bench, workload run |
-| East pins | routed order matches the list | the routed DEF holds all 871 pins in the listed order | r07, floorplan check |
-| Coverage | 90% of lines and branches | 99.6% and 99.2% | r07 sign-off |
-| Cells | about 50,000 (estimate) | 109,986 synthesized, 131,597 routed | r07 |
+| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF | floorplan and view checks |
+| Coverage | 90% of lines and branches | 99.6% and 99.2% | sign-off |
+| Cells | about 50,000 (estimate) | 109,986 synthesized, 127,203 placed | sign-off |
 
 ## Status
 
-The block is signed off: `signoff run signoff/smu.toml` on the layout of commit 91235fc ended in
-SIGNOFF PASS (run r07), and nothing is pending. RTL freeze is declared from that commit on: the
-outline is fixed, an RTL change needs a reason from a report, a review or a failing test, and CI
-runs the coverage check on every landing.
+The block is signed off: the whole sign-off of a clean build (run r11) ended in SIGNOFF PASS, and
+nothing is pending. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean build of the
+release commit, is to be recorded as run r12. RTL freeze holds since run r07: the outline is fixed, and an RTL change needs a reason from a
+report, a review or a failing test.
 
 Closed:
 
-- the specification, interface, review table and integration notes (`doc/`), with the ordering rules
-  model-checked in Murphi (`model/murphi/`, `make model`);
+- the specification, interface, review table, integration notes and release notes (`doc/`), with
+  the ordering rules model-checked in Murphi (`model/murphi/`, `make model`);
 - the reference model and the bench cases it writes (`model/`, `tests/cases/`);
 - the RTL of every unit at full size, with `SBOX_UNITS` = 2 (`doc/spec.rst`, Sizing), frozen;
-- the self-checking bench (twelve runs) with coverage (the five unreached points are unreachable, see
-  `doc/spec.rst`, Coverage), mutants (29 of 30 and 20 of 20 caught) and gate-level simulation;
+- the self-checking bench with coverage (the five unreached points are unreachable, see
+  `doc/spec.rst`, Coverage), mutants (29 of 30 and 20 of 20 caught), gate-level simulation, runs from
+  random starts and the clock gate check;
 - constraints for the functional and scan shift modes, and the flow from synthesis through the routed
-  ECO to the merged GDS (`make final`);
+  ECO to the merged GDS (`make final`), with the scan chains stitched in clock tree order;
 - the whole sign-off of the routed block in both modes at SS, TT and FF (`make signoff`);
 - the project's own checks on the routed layout (`make own-checks`): the four-state reset check on
-  the RTL and the routed netlist, the scan shift through all 16 chains, the floorplan, pin-order and
-  scan check, and the target check (SLVT share, lane network density and global-routing overflow);
-- the hand-off views (`make views`).
+  the RTL and the routed netlist, the random-start runs, the clock gate check, the scan shift through
+  all 16 chains, the floorplan, pin-order and scan check, and the target check (SLVT share, lane
+  network density and global-routing overflow);
+- the hand-off views (`make handoff`) and their check against the layout (`make check-views`).
+
+The block carries 1,906 hold buffers (run r11, `make hold-buffers`): 1,165 at inputs whose minimum
+delay is 0 ps at the mean clock arrival, 571 on functional paths (153 of them between the clocks),
+125 at SRAM inputs and 45 on scan shift paths. Run r07 had 6,491, of which 4,772 were on shift paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (30.6 ps in r07).
+clock check holds the clock pins to 60 ps at TT (29.2 ps).
 
-Known weaknesses, found by the bench, the mutant runs, sign-off's notes or by reading the design:
+Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks or
+by reading the design:
 
-- In Verilator the workload figure moves between 135.0 and 136.8 cycles with unrelated changes to the
-  bench's text, which points to a race between flops on gated and ungated clocks in that simulator
-  at the ICG cell model. Every result stayed correct, and the four-state simulator always gives
-  135.0.
-- One surviving mutant keeps a clock gate of an S-box unit open, which changes power only.
-- Some assertions in the sequencers and scoreboard are checked whenever the synchronized reset is
-  low, so from a random start they can fire before the first reset has acted.
-- About 6,500 hold buffers go in, most of them on scan shift paths at FF, because the chains are
-  stitched by location before the clock trees exist; the routed ECO alone adds 1,129.
+- An S-box unit's clock gate held open changes power only, so sign-off's mutant runs, which strip
+  assertions and let the bench see only the ports, still count that mutant as a survivor (29 of 30).
+  The clock gate check (`make gate-check`) catches it.
+- Earlier revisions of the bench gave between 135.0 and 136.8 cycles per compression in Verilator
+  with unrelated edits to the bench text. At this revision seven builds with such edits all gave
+  135.06, and no race was found in the bench or the ICG model, so the cause is not known and the
+  spread may come back.
+- Most hold buffers sit at the east and AXI inputs, whose registers are clocked up to 50 ps after
+  the mean arrival that the port budgets count from, and the tree builder puts them there to help
+  input setup.
+- Setup at SS holds 21.8 ps of margin on the partial-round loop, from the lane network's external
+  layer into a context register. The loop's stages share one budget, so the tree can only move slack
+  between them; a deeper margin needs another pipeline stage in the frozen RTL.
 - The SRAM Liberty views are typical only, so their timing carries a 10% derate, and the power and
-  IR figures that rest on them are estimates. The IR figures also rest on an assumed bump array
-  (43.2 um pitch, 16 um pads) until the chip sets it.
+  IR figures that rest on them are estimates. The IR figures also rest on the bump array that the
+  integration notes require of the chip (43.2 um pitch, 16 um pads).
 - Sign-off's DRC deck ran on 124 of the die's 620 windows, and its comparison of the netlist with the
-  RTL rests 33 of 52,748 compare points on 20,000 random cycles rather than a proof.
-- Setup at SS holds 15 ps of margin on the loop between the lane network and the contexts.
+  RTL rests 32 of 52,748 compare points on random cycles rather than a proof.
+- The timing models were checked against the block only at the slew and load of the constraints. They
+  read up to 9.4 ps less slack than the block on some AXI inputs, and the reset pins' setup arcs
+  cannot carry the block's latency-free bound (see the integration notes).
 
 ## Building and testing
 
@@ -89,8 +104,9 @@ The test command, which `.ci/run` calls on every landing, is
     make ci
 
 It runs the model's tests, `signoff run signoff/smu.toml --only lock,design,bench,coverage`, the mutant check,
-the four-state reset check, the flow through placement, the equivalence proof of the placed netlist
-against the RTL, `signoff run --early` on the placed design, and the floorplan and scan check.
+the four-state reset check, the bench from random starts, the flow through placement, the equivalence
+proof of the placed netlist against the RTL, `signoff run --early` on the placed design, and the
+floorplan and scan check.
 
 Other targets:
 
@@ -100,11 +116,15 @@ Other targets:
 | `make model` | runs the Murphi models of the update ordering (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make clock` | the flow stages, each saved as a database and DEF under `build/smu/` |
 | `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, then fill and the merged GDS under `build/smu/final/` |
-| `make views` | the hand-off views under `build/smu/views/` |
-| `make signoff` | the whole sign-off of the routed block, then `make own-checks` |
+| `make handoff` | the final layout and every hand-off view under `build/smu/views/` (`make views` writes the views of the latest stage) |
+| `make signoff` | the whole sign-off of the routed block, then `make own-checks`, the views and `make check-views` |
+| `make check-views` | the LEF, the timing models and the scan chain description against the final layout and the shift simulation |
+| `make hold-buffers` | the ECO stage's hold buffers by path class, into `build/smu/reports/eco/` |
 | `make check-targets` | the SLVT, lane network density and overflow targets on the routed layout |
 | `make picture` | draws the routed layout into `runs/layout.png` |
 | `make xcheck` | four-state check that no control output is unknown after reset |
+| `make random-start` | the bench's register, crossing and core reset tests on the RTL from random starts |
+| `make gate-check` | the S-box, context and sequencer clock gates closed once the core is quiet |
 | `make scan-shift` | shift simulation through every scan chain of the placed netlist |
 | `make function`, `make mutants` | the sign-off checks that need only the sources |
 
@@ -116,4 +136,5 @@ CI and a release run start empty. A stage is redone when the content of its inpu
 The project needs the sign-off command `signoff` (version 1.6 or later), which is the block's
 sign-off: only its SIGNOFF PASS counts as signed off. It also uses the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`, with their versions and the step each
-one runs, and OpenROAD, Verilator, Python 3.11 with pytest, and rumur for the Murphi models.
+one runs, and OpenROAD with its timer `sta`, Verilator, Python 3.11 with pytest, and rumur for the Murphi
+models.
