@@ -27,7 +27,8 @@ Signal pins, north        150 pins on M5 at a pitch of 0.384 um, from
                           x = 83.964 um (``scan_out[15]``) to x = 141.180 um
                           (``irq``), with the clocks and resets in the middle
 Supply pins               ``VDD`` and ``VSS`` on M9 only
-Routing layers            signals M1 to M7 inside the block, M8 and M9 power
+Routing layers            signals on M2 to M7 inside the block, M8 and M9
+                          for power only
 ========================  ====================================================
 
 The east order is the DMA engine's port order, interface by interface from

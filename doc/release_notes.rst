@@ -12,7 +12,9 @@ figures come from run r11, a clean checkout of commit 379ea06 built with an
 empty build folder and eight threads by ``make signoff``. The release commit
 changes only documents and the recorded figures, and the release run
 (``make signoff SIGNOFF_ARGS=--release`` on a clean build of the release
-commit) is recorded as run r12.
+commit a6dc53b) is run r12. It ended in SIGNOFF PASS with the release bars,
+the lock and the record check passing, and it gave the same final layout as
+run r11, byte for byte.
 
 What is delivered
 ~~~~~~~~~~~~~~~~~
@@ -65,8 +67,9 @@ chains, the floorplan, pin order and scan check, the target check, and the
 check of the hand-off views. Sign-off ended in SIGNOFF PASS with 27 checks
 passed. Its lock check had nothing to compare in that checkout, and the
 record check was not applicable, since the run wrote the figures. The
-release run r12 runs the same with the release bars, the lock and the
-record check.
+release run r12 ran the same with the release bars and passed 29 checks,
+the lock and the record check among them, and the own checks and the view
+check passed again.
 
 What was not run, or rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -323,8 +323,8 @@ that samples the other clock. A shift link then shares its clock path with
 its neighbour up to the leaf buffer, except at the few places where the walk
 moves from one branch to the next. Stitched by location, neighbouring flops
 often hung on different clock gates, and the skew and derate of the clock
-paths that they did not share took about 4,700 hold buffers (runs r07 and
-r08).
+paths that they did not share took about 4,700 hold buffers (run r07,
+sorted in run r08).
 
 
 Floorplan

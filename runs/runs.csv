@@ -21,3 +21,4 @@ r09,2026-12-26,r08 with clock_tree_synthesis -max_skew 30,ECO,14.1,0.0,10.5,0,0,
 r10,2026-12-26,commit 05c65f5 (clean build),sign-off,,,,0,,,,stopped: equiv failed on 39 registers behind a shared buffer at old chain ends
 r11,2026-12-26,commit 379ea06 (clean build),ECO,17.7,0.0,10.1,0,0,,,flow extraction; 1906 hold buffers (45 on shift paths)
 r11,2026-12-26,commit 379ea06 (clean build),sign-off,21.8,0.0,10.9,,0,127203,18089,whole signoff run: SIGNOFF PASS (lock N/A outside the project folder); IR 1.96% worst rail; 102.0 mW; own and view checks pass
+r12,2026-12-26,commit a6dc53b (clean build; release 1.0),sign-off,21.8,0.0,10.9,,0,127203,18089,signoff --release: SIGNOFF PASS with lock and record; own and view checks pass; same final DEF as r11

@@ -14,12 +14,13 @@ in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Release 1.0 (`VERSION`, release notes in `doc/release_notes.rst`). Figures are from run r11: a clean
-checkout of commit 379ea06 built with an empty build folder by `make signoff` with eight threads,
-whose whole `signoff run` ended in SIGNOFF PASS and wrote `runs/signoff.csv`, with the project's own
-checks and the view check passing (records in `runs/`). This commit differs from that one only in
-documents and the recorded figures. The block is flat, so there is no partition, and no flat
-timing across a hierarchy to run.
+Release 1.0 (`VERSION`, release notes in `doc/release_notes.rst`). Figures are from run r11, the
+sign-off of a clean build of commit 379ea06, which wrote them to `runs/signoff.csv`, and the release
+run r12 reproduced every one of them: `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean
+checkout of the release commit a6dc53b with an empty build folder ended in SIGNOFF PASS with the
+release bars and the record check, and the project's own checks and the view check passed on the
+same layout (records in `runs/`). The block is flat, so there is no partition, and no flat timing
+across a hierarchy to run.
 
 | Item | Target | Measured | From |
 |---|---|---|---|
@@ -42,10 +43,9 @@ timing across a hierarchy to run.
 
 ## Status
 
-The block is signed off: the whole sign-off of a clean build (run r11) ended in SIGNOFF PASS, and
-nothing is pending. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean build of the
-release commit, is to be recorded as run r12. RTL freeze holds since run r07: the outline is fixed, and an RTL change needs a reason from a
-report, a review or a failing test.
+The block is signed off and released as 1.0 (commit a6dc53b, run r12), and nothing is pending.
+RTL freeze holds since run r07: the outline is fixed, and an RTL change needs a reason from a report,
+a review or a failing test.
 
 Closed:
 
