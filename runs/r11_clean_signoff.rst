@@ -67,9 +67,10 @@ The worst setup path at SS runs from the lane network's external layer into a co
         1.2641 ^ u_perm.g_context[0].u_context.lanes[461]$_DFF_P_/CLK (889 ps later)
         0.0218   slack (MET)
 
-The capture clock comes 73 ps before the launch clock, because the tree builder spends skew along
-the partial-round loop (S-box, lane network, context and back), whose stages share one budget. Moving
-that skew helps one stage only at the cost of the next, so the path stands. A deeper margin needs a
+The capture clock comes 73 ps before the launch clock. The path is one stage of the partial-round
+loop (S-box, lane network, context and back), whose stages share one budget, and the tree builder
+spends skew on data paths wherever no bound stops it. Moving that skew helps one stage only at the
+cost of the next, so the path stands. A deeper margin needs a
 further pipeline stage in the loop, which the partial round's 2 spare cycles would allow but the
 frozen RTL does not. The worst hold paths at FF (+10.9 ps) run from the AXI inputs into the register
 block (``s_axi_awaddr[8]`` to ``u_regs.aw_word[6]``), where the port's minimum delay of 0 ps meets

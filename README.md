@@ -82,9 +82,8 @@ by reading the design:
   with unrelated edits to the bench text. At this revision seven builds with such edits all gave
   135.06, and no race was found in the bench or the ICG model, so the cause is not known and the
   spread may come back.
-- Most hold buffers sit at the east and AXI inputs, whose registers are clocked up to 50 ps after
-  the mean arrival that the port budgets count from, and the tree builder puts them there to help
-  input setup.
+- Most hold buffers sit at the east and AXI inputs, whose minimum delay is 0 ps at the mean clock
+  arrival while some of their registers are clocked up to 50 ps after that mean at FF.
 - Setup at SS holds 21.8 ps of margin on the partial-round loop, from the lane network's external
   layer into a context register. The loop's stages share one budget, so the tree can only move slack
   between them; a deeper margin needs another pipeline stage in the frozen RTL.
