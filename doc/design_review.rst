@@ -227,8 +227,8 @@ Changes after the first layouts
 -------------------------------
 
 The first layouts changed three parts of the floorplan and the reset
-synchronizer, and later work changed the assertions' start and the scan
-chain order. Each change was worked through the same way as the plan, with
+synchronizer, and later work changed the assertions' start, the scan
+chain order and the SRAM clocks. Each change was worked through the same way as the plan, with
 the case that failed and the run that covers the fix.
 
 .. list-table::
@@ -316,3 +316,16 @@ the case that failed and the run that covers the fix.
        follow each other, cut into 15 equal core chains and the cfg chain.
      - Run r08 (44 hold buffers left on shift paths); the scan shift through
        all 16 chains and the floorplan and scan check on the final layout.
+   * - LC7
+     - Release 1.0 drew 102.0 mW at the workload, and 25.3 mW of the 72.0 mW
+       that the instances draw was the eight macros' clock pins, which take
+       about 1.35 pJ an edge whether the macro is enabled or not. The
+       workload reads or writes each macro in under 1% of its cycles (run
+       r13).
+     - minor
+     - Each SRAM wrapper gates its macro's clock with the chip enable, through
+       a clock gate placed beside the macro's clock pin. The macro keeps its
+       read data in idle cycles, so the ports see no change.
+     - The bench, gate-level simulation and equivalence in sign-off; the
+       clock gate check, which fails on a gate held open; the release 1.1
+       runs.

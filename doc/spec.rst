@@ -283,15 +283,24 @@ functional flop maps to a scan flop (no ASAP7 scan flop has an asynchronous
 reset). Every ready and valid output is forced low while its domain's reset is
 high, from the same second flop that resets the logic: the first flop feeds
 only the second, so no flop of a domain can leave reset on another edge than
-the rest. Every clock gate ORs its domain's reset into its enable, so that the
-reset reaches flops behind a closed gate. The minimum reset length of 4 rising
+the rest. Every clock gate in front of flops ORs its domain's reset into its
+enable, so that the reset reaches flops behind a closed gate. The minimum reset length of 4 rising
 edges of the pin's own clock covers the two synchronizer stages, the gate's
 latch opening in the low phase, and one clocked edge with reset high behind
 every gate. The behaviour at the ports is in the interface (section Resets).
 
 Clock gates are ``smu_clock_gate`` around ``ICGx1_ASAP7_75t_R``, with the
 test enable on ``scan_en``. They cover each context's state, each sequencer,
-the walker, each S-box unit and the register block.
+the walker, each S-box unit, the register block and the clock pin of every
+SRAM macro.
+
+A macro draws its clock pin's power on every edge, whether it is enabled or
+not, and the macros are read or written in under 1% of the workload's cycles.
+So each SRAM wrapper gates its macro's clock with the macro's chip enable, and
+the macro sees an edge only in the cycles of its reads and writes. The read
+data stays on the macro's outputs through the idle cycles, as before. These
+gates take no reset, since a macro holds no state that a reset clears. The
+flow places each one beside its macro's clock pin.
 
 With ``scan_en`` low, an S-box unit's gate is open in a cycle exactly when a
 lane is issued to the unit in that cycle or in one of the six cycles before,
@@ -300,8 +309,9 @@ write of the external or internal layer, an S-box result for that lane, or
 reset. A sequencer's gate opens only outside IDLE, for a program or early
 start, or for reset. So once every accepted update's result has been taken
 and 64 core cycles have passed with no update accepted and no core reset,
-every S-box, context and sequencer gate is closed. The clock gate check
-(``make gate-check``) holds the design to this last rule. A gate that stays
+every S-box, context and sequencer gate is closed. With ``scan_en`` low, an
+SRAM gate is open in a cycle exactly when its macro's chip enable is high. The
+clock gate check (``make gate-check``) holds the design to these two rules. A gate that stays
 open changes power only, so no port shows it.
 
 The design is full scan with 16 chains, declared in the RTL with

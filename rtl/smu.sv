@@ -311,57 +311,63 @@ module smu #(
   logic [1:0][127:0] str_rdata;
 
   smu_sram_256x128 u_dig_lo0 (
-    .clk   (core_clk),
-    .ce    (dig_lo_ce[0]),
-    .we    (dig_lo_we[0]),
-    .addr  (dig_lo_addr[0]),
-    .wdata (dig_lo_wdata[0]),
-    .rdata (dig_lo_rdata[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (dig_lo_ce[0]),
+    .we          (dig_lo_we[0]),
+    .addr        (dig_lo_addr[0]),
+    .wdata       (dig_lo_wdata[0]),
+    .rdata       (dig_lo_rdata[0])
   );
 
   smu_sram_256x128 u_dig_hi0 (
-    .clk   (core_clk),
-    .ce    (dig_hi_ce[0]),
-    .we    (dig_hi_we[0]),
-    .addr  (dig_hi_addr[0]),
-    .wdata (dig_hi_wdata[0]),
-    .rdata (dig_hi_rdata[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (dig_hi_ce[0]),
+    .we          (dig_hi_we[0]),
+    .addr        (dig_hi_addr[0]),
+    .wdata       (dig_hi_wdata[0]),
+    .rdata       (dig_hi_rdata[0])
   );
 
   smu_sram_256x128 u_str0 (
-    .clk   (core_clk),
-    .ce    (str_ce[0]),
-    .we    (str_we[0]),
-    .addr  (str_addr[0]),
-    .wdata (str_wdata[0]),
-    .rdata (str_rdata[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (str_ce[0]),
+    .we          (str_we[0]),
+    .addr        (str_addr[0]),
+    .wdata       (str_wdata[0]),
+    .rdata       (str_rdata[0])
   );
 
   smu_sram_256x128 u_dig_lo1 (
-    .clk   (core_clk),
-    .ce    (dig_lo_ce[1]),
-    .we    (dig_lo_we[1]),
-    .addr  (dig_lo_addr[1]),
-    .wdata (dig_lo_wdata[1]),
-    .rdata (dig_lo_rdata[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (dig_lo_ce[1]),
+    .we          (dig_lo_we[1]),
+    .addr        (dig_lo_addr[1]),
+    .wdata       (dig_lo_wdata[1]),
+    .rdata       (dig_lo_rdata[1])
   );
 
   smu_sram_256x128 u_dig_hi1 (
-    .clk   (core_clk),
-    .ce    (dig_hi_ce[1]),
-    .we    (dig_hi_we[1]),
-    .addr  (dig_hi_addr[1]),
-    .wdata (dig_hi_wdata[1]),
-    .rdata (dig_hi_rdata[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (dig_hi_ce[1]),
+    .we          (dig_hi_we[1]),
+    .addr        (dig_hi_addr[1]),
+    .wdata       (dig_hi_wdata[1]),
+    .rdata       (dig_hi_rdata[1])
   );
 
   smu_sram_256x128 u_str1 (
-    .clk   (core_clk),
-    .ce    (str_ce[1]),
-    .we    (str_we[1]),
-    .addr  (str_addr[1]),
-    .wdata (str_wdata[1]),
-    .rdata (str_rdata[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (str_ce[1]),
+    .we          (str_we[1]),
+    .addr        (str_addr[1]),
+    .wdata       (str_wdata[1]),
+    .rdata       (str_rdata[1])
   );
 
   logic         walk_str_ce;
@@ -587,21 +593,23 @@ module smu #(
   end
 
   smu_sram_64x256 u_stack0 (
-    .clk   (core_clk),
-    .ce    (stack_ce[0]),
-    .we    (stack_we[0]),
-    .addr  (stack_addr[0]),
-    .wdata (walk_stack_wdata),
-    .rdata (stack_rdata[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (stack_ce[0]),
+    .we          (stack_we[0]),
+    .addr        (stack_addr[0]),
+    .wdata       (walk_stack_wdata),
+    .rdata       (stack_rdata[0])
   );
 
   smu_sram_64x256 u_stack1 (
-    .clk   (core_clk),
-    .ce    (stack_ce[1]),
-    .we    (stack_we[1]),
-    .addr  (stack_addr[1]),
-    .wdata (walk_stack_wdata),
-    .rdata (stack_rdata[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (stack_ce[1]),
+    .we          (stack_we[1]),
+    .addr        (stack_addr[1]),
+    .wdata       (walk_stack_wdata),
+    .rdata       (stack_rdata[1])
   );
 
   // ---------------------------------------------------------------------------------------

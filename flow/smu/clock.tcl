@@ -8,9 +8,10 @@ pad_cells $lane_pattern $lane_padding
 set block [ord::get_db_block]
 
 # Trees
-# Tree wires are priced on the layer where the trunks run. The SRAM clock pins stay on the net, since
-# the tree builder clocks them within 10 ps of the registers' mean latency. Taken off the net for the
-# build and given a buffer each from a leaf's input afterwards, they came out 40 ps late.
+# Tree wires are priced on the layer where the trunks run. Each SRAM clock pin sits behind its own
+# clock gate, and the tree builder joins the gate's input early by the delay behind it, so the macros
+# are clocked within 16 ps of the registers' mean latency (run r14). Taken off the net for the build
+# and given a buffer each from a leaf's input afterwards, ungated macros came out 40 ps late.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers

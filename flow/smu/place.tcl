@@ -7,6 +7,28 @@ pad_cells $lane_pattern $lane_padding
 # Global placement
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# SRAM clock gates
+# Each macro's clock gate goes beside the macro's clock pin, just outside the halo, so that the gated
+# clock net stays a few microns long. Legalization below settles it on a row.
+set block [ord::get_db_block]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set clock_pin [$macro findITerm clk]
+    set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$macro getName] clock pin is driven by [$gate getName], not by a clock gate"
+    }
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$macro getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$macro_box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $halo}]
+    }
+    $gate setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+}
+
 # Scan chains by the flops' places
 stitch_scan_chains
 global_connect

@@ -37,3 +37,29 @@ module smu_tb_gate_check (
 endmodule
 
 bind ICGx1_ASAP7_75t_R smu_tb_gate_check gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+// SRAM clock gate check, bound into both macro wrappers. A macro's gated clock may rise only in a
+// cycle whose chip enable is high, outside scan shift.
+module smu_tb_sram_gate_check (
+  input wire clk,
+  input wire macro_clk,
+  input wire ce,
+  input wire test_enable
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  bit reported = 1'b0;
+
+  always @(posedge macro_clk) begin
+    if (!reported && test_enable === 1'b0 && ce !== 1'b1) begin
+      reported = 1'b1;
+      $error("clock gate %m passed an edge in a cycle without a read or write");
+    end
+  end
+endmodule
+
+bind smu_sram_256x128 smu_tb_sram_gate_check sram_gate_check (
+  .clk(clk), .macro_clk(macro_clk), .ce(ce), .test_enable(test_enable));
+bind smu_sram_64x256 smu_tb_sram_gate_check sram_gate_check (
+  .clk(clk), .macro_clk(macro_clk), .ce(ce), .test_enable(test_enable));
