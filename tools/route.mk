@@ -68,3 +68,15 @@ hold-buffers: $(BUILD)/eco.odb
 	$(LAYOUT_ENV) laypnr -threads $(THREADS) -no_splash -exit scripts/hold_buffers.tcl > $(BUILD)/logs/hold_buffers.log 2>&1 \
 	    || { grep -E 'ERROR|Error' $(BUILD)/logs/hold_buffers.log; exit 1; }
 	grep '^hold buffers:' $(BUILD)/logs/hold_buffers.log | tee $(BUILD)/reports/eco/hold_buffers.txt
+
+# Power of a stage's database at the workload activity of a sign-off run (a report, like the one
+# above), to judge a change before routing: make stage-power STAGE=clock ACTIVITY=FILE
+STAGE ?= clock
+ACTIVITY ?= $(SIGNOFF_OUT)/smu/activity/activity.tcl
+.PHONY: stage-power
+stage-power: $(BUILD)/$(STAGE).odb
+	test -f $(ACTIVITY) || { echo "stage-power: $(ACTIVITY) is missing"; exit 1; }
+	$(LAYOUT_ENV) STAGE_DB=$(BUILD)/$(STAGE).odb ACTIVITY=$(ACTIVITY) laypnr -threads $(THREADS) -no_splash -exit \
+	    scripts/stage_power.tcl > $(BUILD)/logs/stage_power_$(STAGE).log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/stage_power_$(STAGE).log; exit 1; }
+	grep -A 11 '^stage_power:' $(BUILD)/logs/stage_power_$(STAGE).log | tee $(BUILD)/reports/$(STAGE)/power.txt
