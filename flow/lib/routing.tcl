@@ -13,6 +13,47 @@ proc count_markers {file} {
     return $count
 }
 
+# Global route of the whole design, untimed, after repairs or moves, and the gcells over capacity in
+# its report. The router writes its report only where gcells overflow, so an empty file stands for
+# none. A route that overflows nowhere would write the markers that the database keeps from an
+# earlier route, so those go first.
+proc route_again {report} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete $report
+    global_route -guide_file $::build/route.guide -congestion_report_file $report \
+        -allow_congestion -critical_nets_percentage 0 -verbose
+    if {![file exists $report]} {
+        close [open $report w]
+    }
+    return [count_markers $report]
+}
+
+# Cells whose outline comes within margin microns of a marker's box in a report of the router
+proc cells_near_markers {file margin} {
+    set in [open $file]
+    set boxes [regexp -all -inline -line \
+        {^\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $in]]
+    close $in
+    set near {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach {- left bottom right top} $boxes {
+            if {[to_microns [$box xMax]] > $left - $margin && [to_microns [$box xMin]] < $right + $margin
+                && [to_microns [$box yMax]] > $bottom - $margin && [to_microns [$box yMin]] < $top + $margin} {
+                lappend near $inst
+                break
+            }
+        }
+    }
+    return $near
+}
+
 # Total of a wire length summary by layer
 proc summed_wire_length {summary} {
     set total 0.0

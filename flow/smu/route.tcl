@@ -53,15 +53,28 @@ check_placement -verbose
 # placement left 1, and a full route takes 5 s, so the whole design is routed again. Weighted by
 # timing it left 8 gcells of the lane network a track over, and without the weights 1, since setup
 # was repaired on the first route's wires.
-# The router writes its report only where gcells overflow, so an empty file stands for none
-file delete $folder/congestion.rpt
-global_route -guide_file $build/route.guide -congestion_report_file $folder/congestion.rpt \
-    -allow_congestion -critical_nets_percentage 0 -verbose
-if {![file exists $folder/congestion.rpt]} {
-    close [open $folder/congestion.rpt w]
+set overflow [route_again $folder/congestion.rpt]
+
+# Crowded gcells
+# The lane network must leave no gcell over capacity. Where one is left after the repairs, the
+# cells around it take a site more padding on each side than the lane network's cells and are
+# legalized again, which spreads the pins under it, and the design is routed again. Run r14 left
+# one such gcell in the lane network.
+set spread_round 0
+while {$overflow > 0 && $spread_round < $spread_rounds} {
+    set crowded [cells_near_markers $folder/congestion.rpt $spread_margin]
+    foreach inst $crowded {
+        dpl::set_padding_inst $inst [expr {$lane_padding + 1}] [expr {$lane_padding + 1}]
+    }
+    claim_region_cells perm
+    detailed_placement
+    global_connect
+    check_placement -verbose
+    set overflow [route_again $folder/congestion.rpt]
+    incr spread_round
+    puts "spread: round $spread_round, [llength $crowded] cells padded, $overflow gcells over capacity"
 }
 
-set overflow [count_markers $folder/congestion.rpt]
 with_output_to_variable global_lengths { report_wire_length -global_route -summary }
 estimate_parasitics -global_routing
 report_timing_summary $folder/repaired

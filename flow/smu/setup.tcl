@@ -94,6 +94,11 @@ set route_adjustments {M2 0.2 M3 0.1 M4 0.05 M5 0.1 M6 0.1 M7 0.1}
 # reserve, and the detailed router must then end with no violation.
 set route_overflow_limit 8
 
+# Cells within this many microns of a gcell left over capacity get a site more of padding, for up
+# to this many rounds of legalization and global routing
+set spread_margin 2.7
+set spread_rounds 3
+
 # Clock trees
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_R
