@@ -23,3 +23,5 @@ r11,2026-12-26,commit 379ea06 (clean build),ECO,17.7,0.0,10.1,0,0,,,flow extract
 r11,2026-12-26,commit 379ea06 (clean build),sign-off,21.8,0.0,10.9,,0,127203,18089,whole signoff run: SIGNOFF PASS (lock N/A outside the project folder); IR 1.96% worst rail; 102.0 mW; own and view checks pass
 r12,2026-12-26,commit a6dc53b (clean build; release 1.0),sign-off,21.8,0.0,10.9,,0,127203,18089,signoff --release: SIGNOFF PASS with lock and record; own and view checks pass; same final DEF as r11
 r13,2026-12-26,release 1.0 (sign-off output of run r12),power breakdown,,,,,,127203,18089,instances 72.0 mW plus the 30.0 mW SRAM allowance; SRAM clock pins 25.3 mW with the macros used in under 1% of cycles
+r14,2026-12-26,commit f28293b (clean build; SRAM clock gates),ECO,6.8,0.0,11.1,1,0,,,flow extraction; 2144 hold buffers; one lane network gcell over capacity after the repaired global route
+r14,2026-12-26,commit f28293b (clean build; SRAM clock gates),sign-off,13.5,0.0,10.9,,0,128646,18046,signoff --record: SIGNOFF PASS; 78.6 mW; IR 2.24% worst rail; own checks failed at the clock gate check (fixed in b4e2616) and the target check (lane overflow; fixed in 19e2a13)
