@@ -28,6 +28,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # own extraction, which read hold 2 ps worse than the flow in run r05.
 set_route_layers
 global_route -start_incremental -allow_congestion
+
+# Scan enable tree
+# The spreading of crowded gcells in the route stage comes after that stage's repair of the scan
+# enable tree, and run r15 left 19 scan enable pins of the lane network at 339 ps against the
+# 320 ps limit. The constraints hold scan_en constant, which leaves its nets without a slew, so the
+# tree is repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+read_sdc constraints/func.sdc
+
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 claim_region_cells perm
