@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Sweetgrass-SMU 1.1 is release 1.0 with the clock of every SRAM macro gated
+by the macro's chip enable. Function, clock, outline, pins and targets are
+those of 1.0, and the bench, its cases and the workload are unchanged. Power
+at the sustained workload falls from 102.0 mW to 78.6 mW at TT, against the
+goal of at most 88.0 mW. The release is the commit that sets ``VERSION`` to
+1.1. Its figures come from run r14, ``make signoff SIGNOFF_ARGS=--record``
+on a clean checkout of commit f28293b with an empty build folder, and the
+release run is r15. Release 1.0 (commit a6dc53b) still builds from its own
+checkout.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Run r13 shared out 1.0's power by kind of cell and by unit. Sign-off's
+102.0 mW is the instances' 72.0 mW plus the 30 mW that the limits give the
+eight SRAMs for IR analysis, which no change in the block moves. Of the
+72.0 mW, the macros drew 25.3 mW, nearly all of it their clock pins' internal
+power, which the Liberty views charge on every edge whether the macro is
+enabled or not. The workload reads or writes each macro in under 1% of its
+cycles.
+
+Each SRAM wrapper now clocks its macro through a ``smu_clock_gate`` whose
+enable is the macro's chip enable, with the test enable on ``scan_en``. The
+macro keeps its memory and read data through the idle cycles, so nothing
+changes at the ports or in any register. Placement puts each gate beside its
+macro's clock pin, and the tree builder joins the gate's input early by the
+delay behind it, so the macros are clocked within 16 ps of the registers'
+mean latency (12 ps early to 16 ps late at the clock stage, against 2 to 15
+ps late in 1.0). The clock gate check now also holds every SRAM gate closed
+in each cycle without a read or write, and it failed on a copy of the RTL
+with one stack gate held open. The review table's later changes list this as
+LC7.
+
+The SRAM gates alone bring the block under the goal, so the other items of
+the breakdown were not taken in 1.1. They stay the next steps, in the order
+the breakdown gives: the registers that load in under 5% of cycles and have
+no gate (7,467 registers, 9.9 mW, plus their share of the tree's 15.7 mW),
+the sequencer gates, which stand open in 95% of cycles while their registers
+load in under 1%, datapath isolation in the S-box units and the lane network
+(12.1 mW of logic in all), and the threshold flavours (1.3 mW of leakage at
+TT in all).
+
 Release 1.0
 -----------
 

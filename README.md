@@ -119,11 +119,12 @@ Other targets:
 | `make signoff` | the whole sign-off of the routed block, then `make own-checks`, the views and `make check-views` |
 | `make check-views` | the LEF, the timing models and the scan chain description against the final layout and the shift simulation |
 | `make hold-buffers` | the ECO stage's hold buffers by path class, into `build/smu/reports/eco/` |
+| `make stage-power STAGE=clock ACTIVITY=FILE` | a stage's power at the workload activity of a sign-off run, to judge a change before routing |
 | `make check-targets` | the SLVT, lane network density and overflow targets on the routed layout |
 | `make picture` | draws the routed layout into `runs/layout.png` |
 | `make xcheck` | four-state check that no control output is unknown after reset |
 | `make random-start` | the bench's register, crossing and core reset tests on the RTL from random starts |
-| `make gate-check` | the S-box, context and sequencer clock gates closed once the core is quiet |
+| `make gate-check` | the S-box, context and sequencer clock gates closed once the core is quiet, and each SRAM clock gate closed in cycles without a read or write |
 | `make scan-shift` | shift simulation through every scan chain of the placed netlist |
 | `make function`, `make mutants` | the sign-off checks that need only the sources |
 
