@@ -327,5 +327,5 @@ the case that failed and the run that covers the fix.
        a clock gate placed beside the macro's clock pin. The macro keeps its
        read data in idle cycles, so the ports see no change.
      - The bench, gate-level simulation and equivalence in sign-off; the
-       clock gate check, which fails on a gate held open; the release 1.1
-       runs.
+       clock gate check, which fails on a gate held open; runs r14 and r16
+       (power at the workload 78.5 mW, against 102.0 mW in 1.0).

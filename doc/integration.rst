@@ -68,18 +68,21 @@ its M9 pins down to the cells, and the chip's grid from the bumps to the M9
 pins must fit in the chip's total less that 3%.
 
 =====================================  ===================================
-Figure (run r11, TT, workload)         Value
+Figure (run r16, TT, workload)         Value
 =====================================  ===================================
-Block power at the sustained workload  102.0 mW
-Worst static drop, VDD                 1.82% (12.7 mV)
-Worst static drop, VSS                 1.96% (13.7 mV)
+Block power at the sustained workload  78.5 mW
+Worst static drop, VDD                 2.07% (14.5 mV)
+Worst static drop, VSS                 2.25% (15.7 mV)
 =====================================  ===================================
 
 Power comes from the routed netlist with its parasitics, switched by the
 bench's sustained workload run at the signed-off period. The SRAMs are
 counted at 4 mW for each ``fakeram_256x128`` and 3 mW for each
 ``fakeram7_64x256`` (30 mW a block), because their views are typical only.
-Both figures are therefore estimates.
+Both figures are therefore estimates. Each macro's clock is gated inside
+the block by its chip enable, so the macros draw clock power only in the
+cycles of their reads and writes, under 1% of the workload's cycles. The IR
+analysis still counts every SRAM at its full figure.
 
 
 Clocks
@@ -106,13 +109,13 @@ the mean of that latency.
 =========  ===========  ===========  ===========
 Clock      SS           TT           FF
 =========  ===========  ===========  ===========
-core_clk   411.6 ps     294.1 ps     226.7 ps
-cfg_clk    399.1 ps     274.9 ps     202.7 ps
+core_clk   427.3 ps     304.7 ps     234.4 ps
+cfg_clk    419.5 ps     288.8 ps     212.7 ps
 =========  ===========  ===========  ===========
 
-These are the mean latencies from the clock pin to the registers in run r11.
-The skew over all ``core_clk`` registers is 53.4 ps at SS, and the registers
-on port paths lie within 24.2 ps of the mean.
+These are the mean latencies from the clock pin to the registers in run r16.
+The skew over all ``core_clk`` registers is 60.3 ps at SS, and the registers
+on port paths lie within 26.6 ps of the mean.
 
 Both clocks must run while their resets are asserted, because every reset in
 the block acts on clock edges.
@@ -169,7 +172,7 @@ Every port                           both       shift    2.0 ns
 ===================================  =========  =======  =====================================
 
 The minimum input and output delay is 0 ps at every port, so the block holds
-its inputs itself. In run r11, 1,165 of its hold buffers sit at the inputs for
+its inputs itself. In run r16, 1,234 of its hold buffers sit at the inputs for
 this. The chip launches and captures the AXI ports and ``irq`` on
 ``cfg_clk``. The east ports have no combinational path through the block.
 
@@ -269,8 +272,8 @@ optimistic model can hide a miss at the chip) and at most 15 ps less (under
 one hold buffer at SS, and under 2% of the ``core_clk`` period). Pin
 capacitance must agree within 0.005 fF. The arcs are compared at the slew
 and load that the constraints give, not over the rest of their tables. In
-run r11 the models read at most 0.45 ps more and 9.40 ps less slack than the
-block. The largest pessimism is on AXI inputs into the register block,
+run r16 the models read at most 0.49 ps more and 11.36 ps less slack than
+the block. The largest pessimism is on AXI inputs into the register block,
 behind its clock gate. The reset pins are left out of the
 slack comparison (section Resets).
 

@@ -7,12 +7,15 @@ Release 1.1
 Sweetgrass-SMU 1.1 is release 1.0 with the clock of every SRAM macro gated
 by the macro's chip enable. Function, clock, outline, pins and targets are
 those of 1.0, and the bench, its cases and the workload are unchanged. Power
-at the sustained workload falls from 102.0 mW to 78.6 mW at TT, against the
-goal of at most 88.0 mW. The release is the commit that sets ``VERSION`` to
-1.1. Its figures come from run r14, ``make signoff SIGNOFF_ARGS=--record``
-on a clean checkout of commit f28293b with an empty build folder, and the
-release run is r15. Release 1.0 (commit a6dc53b) still builds from its own
-checkout.
+at the sustained workload falls from 102.0 mW to 78.5 mW at TT, against
+the goal of at most 88.0 mW in ``signoff/smu.toml``. The release is the
+commit that sets ``VERSION`` to 1.1 (d74975c), and the release run is r16,
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean checkout of it
+with an empty build folder. The recorded figures in ``runs/signoff.csv``
+come from run r14, the ``--record`` sign-off of commit f28293b, whose layout
+differs from the release only by the route and ECO fixes below, and r16's
+record check held its own figures to them. Release 1.0 (commit a6dc53b) still builds from
+its own checkout.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -25,26 +28,164 @@ power, which the Liberty views charge on every edge whether the macro is
 enabled or not. The workload reads or writes each macro in under 1% of its
 cycles.
 
-Each SRAM wrapper now clocks its macro through a ``smu_clock_gate`` whose
-enable is the macro's chip enable, with the test enable on ``scan_en``. The
-macro keeps its memory and read data through the idle cycles, so nothing
-changes at the ports or in any register. Placement puts each gate beside its
-macro's clock pin, and the tree builder joins the gate's input early by the
-delay behind it, so the macros are clocked within 16 ps of the registers'
-mean latency (12 ps early to 16 ps late at the clock stage, against 2 to 15
-ps late in 1.0). The clock gate check now also holds every SRAM gate closed
-in each cycle without a read or write, and it failed on a copy of the RTL
-with one stack gate held open. The review table's later changes list this as
-LC7.
+* Each SRAM wrapper now clocks its macro through a ``smu_clock_gate`` whose
+  enable is the macro's chip enable, with the test enable on ``scan_en``.
+  The macro keeps its memory and read data through the idle cycles, so
+  nothing changes at the ports or in any register. The review table lists
+  the change as LC7.
+* Placement puts each gate beside its macro's clock pin. The tree builder
+  joins the gate's input early by the delay behind it, so at the clock stage
+  the macros were clocked 12 ps before to 16 ps after the registers' mean
+  (1.0: 2 to 15 ps after).
+* The clock gate check also holds every SRAM gate closed in each cycle
+  without a read or write. It fails on a copy of the RTL with the stack
+  gates held open, which the bench passes.
+* The route stage spreads the cells around a gcell that the repaired global
+  route leaves over capacity, and routes again, because the new placement
+  left one such gcell in the lane network (run r14). It also clears the
+  markers of earlier routes, which the router wrote into the report of a
+  route that overflowed nowhere. The ECO stage now repairs the scan enable
+  tree's slew on the extracted wires, because the spreading comes after the
+  route stage's repair of that tree, and the first release run (r15) failed
+  sign-off's slew check on 19 of its pins.
+* ``make stage-power`` gives a stage's power at a sign-off run's workload
+  activity, so that a change is judged at the clock trees. It read 72.2 mW
+  for 1.0's instances and 48.7 mW for 1.1's there, against sign-off's 72.0
+  and 48.6 mW on the final layouts of runs r12 and r14.
 
 The SRAM gates alone bring the block under the goal, so the other items of
 the breakdown were not taken in 1.1. They stay the next steps, in the order
-the breakdown gives: the registers that load in under 5% of cycles and have
-no gate (7,467 registers, 9.9 mW, plus their share of the tree's 15.7 mW),
-the sequencer gates, which stand open in 95% of cycles while their registers
-load in under 1%, datapath isolation in the S-box units and the lane network
-(12.1 mW of logic in all), and the threshold flavours (1.3 mW of leakage at
-TT in all).
+that the breakdown gives. The registers that load in under 5% of cycles and
+have no gate (7,467, among them the 512-bit masks and the forward buffers)
+draw 9.9 mW, plus their share of the tree's 15.8 mW. The sequencer gates
+stand open in 95 to 98% of cycles while their registers load in under 1%.
+Datapath isolation would work on 12.0 mW of logic, most of it in the S-box
+units, which are busy in most cycles of this workload. Leakage is 1.27 mW
+at TT in all, so a change of threshold flavour can gain little.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Power by kind of cell and by unit, at TT with the workload's activity (runs
+r12 and r16, shared out by ``scripts/power_breakdown.py``):
+
+=====================================  ===========  ===========
+Figure                                 1.0 (r12)    1.1 (r16)
+=====================================  ===========  ===========
+Power at the workload                  102.0 mW     78.5 mW
+Instances, without the 30 mW for IR    72.0 mW      48.5 mW
+SRAM macros                            25.3 mW      1.2 mW
+Registers                              19.5 mW      19.5 mW
+Clock tree and gates                   14.9 mW      15.8 mW
+Other logic                            12.3 mW      12.0 mW
+Leakage, included above                1.31 mW      1.27 mW
+Lane network                           10.4 mW      10.6 mW
+S-box units                            7.7 mW       7.6 mW
+Node port                              6.6 mW       6.8 mW
+Hazard scoreboard                      4.4 mW       4.7 mW
+Update intake                          3.2 mW       3.4 mW
+Sequencers                             4.5 mW       4.7 mW
+Each SRAM wrapper                      3.2 mW       0.1 to 0.2 mW
+Workload energy                        15,588 nJ    12,002 nJ
+=====================================  ===========  ===========
+
+SRAM duty and gating. Each macro is read or written in 0.5 to 0.8% of the
+workload's cycles. In 1.0 its clock ran in every cycle, and in 1.1 it runs
+in exactly the cycles of its accesses. The other gates are as in 1.0: the
+walker's is open in 3.3% of cycles, the context lanes' in 11 to 12%, the
+S-box units' in 97.5% and 66.4%, and the sequencers' in 95 to 98% for
+registers that load in under 1% of cycles.
+
+Timing, layout and IR (sign-off, and ``make hold-buffers`` for the hold
+buffers):
+
+=====================================  ===============  ===============
+Figure                                 1.0 (r12)        1.1 (r16)
+=====================================  ===============  ===============
+Setup WNS at SS / TT / FF, func        +21.8/+200.0/    +17.2/+133.2/
+                                       +267.2 ps        +160.3 ps
+Hold WNS at FF / TT / SS, both modes   +10.9/+16.7/     +11.1/+17.1/
+                                       +29.8 ps         +33.4 ps
+Clock latency at SS, core_clk          411.6 ps         427.3 ps
+Clock skew at SS                       53.4 ps          60.3 ps
+Synthesized / placed cells             109,986/127,203  110,167/128,334
+Cell area                              18,089 um^2      18,018 um^2
+Wire length                            1,562,804 um     1,615,384 um
+SLVT share                             16.2%            14.6%
+Lane network peak density              64.8%            66.3%
+Static drop, VSS / VDD                 1.96/1.82%       2.25/2.07%
+Hold buffers                           1,906            2,146
+  scan shift links                     45               26
+  port inputs                          1,165            1,234
+  functional, one clock                418              642
+  functional, across the clocks        153              144
+  SRAM inputs                          125              100
+=====================================  ===============  ===============
+
+Only the SRAM figures moved by design. The block is synthesized flat, so the
+wrapper change gave a netlist of 181 more cells that placed a little
+differently, and the tree builder cut finer leaves (about 1 mW more tree
+power and a new spread of hold buffers). The worst setup path at SS now
+runs from the ``drain_ready`` input into the drain skid buffer (+17.2 ps),
+with the partial-round loop from the lane network into a context lane next
+(+18.4 ps). At TT and FF it runs from a node-structure macro's read data
+into the walker, since the macro's typical-only view gives it the same
+delay at every corner. The worst
+static drop rose although the block draws less: the SRAMs count at their
+fixed 30 mW in the IR analysis whether gated or not, and the worst point,
+a clock leaf buffer of S-box unit 0, has about 16% more cell power within
+10 um of it than in 1.0.
+
+What was run
+~~~~~~~~~~~~
+
+In the release run r16, ``make signoff`` rebuilt every stage from the
+committed files and ran the whole sign-off in both modes at SS, TT and FF
+with extracted parasitics and the release bars, then the project's own
+checks and the view check on the same layout. Every RTL change passed the
+locked bench, the gate-level simulations, the mutant runs (29 of 30 and
+20 of 20, the same survivor as in 1.0), the four-state reset check on the
+RTL and the routed netlist, the random-start runs, the clock gate check and
+the sign-off equivalence of the netlist with the RTL. Sign-off ended in
+SIGNOFF PASS with 29 checks passed, the lock and the record check among
+them, and the own checks and the view check passed.
+
+What was not run, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 1.1 RTL was not proved equal to the 1.0 RTL. The equivalence tool
+  compares the macros at their pins as black boxes, and their clock pins
+  differ between the two by design. The two behave alike only because a
+  macro does nothing on an edge with its chip enable low and keeps its read
+  data, which is the macro's own behaviour and not logic that the tool can
+  see. The bench, the gate-level simulations and the equivalence of the
+  netlist with the new RTL cover the change instead.
+* The power and IR figures rest on the typical-only SRAM views and on fixed
+  SRAM figures for IR, and leave out glitch power, so they are estimates.
+  The 1.1 macro figure is what the Liberty views charge per edge, at the
+  duty that the workload gives.
+* ``make stage-power`` uses the activity of a final netlist on an earlier
+  stage's database, so the cells that later stages add have no activity of
+  their own there.
+* The other items of the breakdown (register gating, datapath isolation,
+  threshold flavours) were not tried.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Setup at SS keeps +17.2 ps (1.0: +21.8 ps), on the ``drain_ready`` input
+  and on the partial-round loop (+18.4 ps), which only another pipeline
+  stage in the frozen RTL would deepen.
+* A clock gate held open changes power only. Sign-off's mutant runs see only
+  the ports, so they count the S-box gate's as a survivor, and the clock gate
+  check catches it. The same holds for the SRAM gates, whose held-open
+  mutant sign-off did not draw in r16.
+* The worst static drop rose to 2.25%, under the 3% limit, at a hot spot
+  of S-box unit 0.
+* Of the 2,146 hold buffers, 1,234 sit at inputs whose minimum delay is 0 ps
+  at the mean clock arrival.
+* The weaknesses of 1.0 below stand as they were, with the figures of 1.1 in
+  the README.
 
 Release 1.0
 -----------

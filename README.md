@@ -14,38 +14,42 @@ in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Release 1.0 (`VERSION`, release notes in `doc/release_notes.rst`). Figures are from run r11, the
-sign-off of a clean build of commit 379ea06, which wrote them to `runs/signoff.csv`, and the release
-run r12 reproduced every one of them: `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean
-checkout of the release commit a6dc53b with an empty build folder ended in SIGNOFF PASS with the
-release bars and the record check, and the project's own checks and the view check passed on the
-same layout (records in `runs/`). The block is flat, so there is no partition, and no flat timing
-across a hierarchy to run.
+Release 1.1 (`VERSION`, release notes in `doc/release_notes.rst`) is release 1.0 with the clock of
+every SRAM macro gated by its chip enable, which takes the power at the workload from 102.0 mW to
+78.5 mW. Figures are from run r16, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean
+checkout of the release commit d74975c with an empty build folder, which ended in SIGNOFF PASS with
+the release bars, and the project's own checks and the view check passed on the same layout. Its
+record check held the run to the figures that run r14, the `--record` sign-off of commit f28293b,
+wrote to `runs/signoff.csv`. Records are in `runs/`. The block is flat, so there is no partition,
+and no flat timing across a hierarchy to run. Release 1.0 (commit a6dc53b) still builds from its
+own checkout.
 
 | Item | Target | Measured | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +21.8 ps, TNS 0, both modes, extracted | sign-off |
-| Hold, every corner | met | +10.9 ps at FF, +16.7 ps at TT, +29.8 ps at SS, both modes | sign-off |
+| core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +17.2 ps, TNS 0, both modes, extracted | sign-off |
+| Hold, every corner | met | +11.1 ps at FF, +17.1 ps at TT, +33.4 ps at SS, both modes | sign-off |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
 | Starting utilization | 46% | 45.9%; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | sign-off goals |
-| SLVT | at most 28% of cells | 16.2% of the placed cells | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 64.8% peak, no gcell over capacity | target check |
-| Static IR drop | 3% per rail | 1.96% on VSS, 1.82% on VDD at 102.0 mW (an estimate: SRAM power from fixed figures) | sign-off |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 137,772 nets open | sign-off |
+| SLVT | at most 28% of cells | 14.6% of the placed cells | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 66.3% peak, no gcell over capacity | target check |
+| Static IR drop | 3% per rail | 2.25% on VSS, 2.07% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
+| Power at the sustained workload | at most 88.0 mW (release 1.1 goal) | 78.5 mW at TT (an estimate: typical-only SRAM views); 1.0: 102.0 mW | sign-off goals |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 138,915 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
 | Cycles per node compression | at most 140 | 135.06 | bench, workload run |
 | East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF | floorplan and view checks |
 | Coverage | 90% of lines and branches | 99.6% and 99.2% | sign-off |
-| Cells | about 50,000 (estimate) | 109,986 synthesized, 127,203 placed | sign-off |
+| Cells | about 50,000 (estimate) | 110,167 synthesized, 128,334 placed | sign-off |
 
 ## Status
 
-The block is signed off and released as 1.0 (commit a6dc53b, run r12), and nothing is pending.
+The block is signed off and released as 1.1 (commit d74975c, run r16), and nothing is pending.
 RTL freeze holds since run r07: the outline is fixed, and an RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test. The one change since, the SRAM clock gates, came from the power
+breakdown of run r13 and is entry LC7 of the review table.
 
 Closed:
 
@@ -63,37 +67,49 @@ Closed:
   the RTL and the routed netlist, the random-start runs, the clock gate check, the scan shift through
   all 16 chains, the floorplan, pin-order and scan check, and the target check (SLVT share, lane
   network density and global-routing overflow);
-- the hand-off views (`make handoff`) and their check against the layout (`make check-views`).
+- the hand-off views (`make handoff`) and their check against the layout (`make check-views`);
+- the power breakdown at the workload (run r13, `scripts/power_breakdown.py`) and the SRAM clock
+  gates that it led to (runs r14 to r16).
 
-The block carries 1,906 hold buffers (run r11, `make hold-buffers`): 1,165 at inputs whose minimum
-delay is 0 ps at the mean clock arrival, 571 on functional paths (153 of them between the clocks),
-125 at SRAM inputs and 45 on scan shift paths. Run r07 had 6,491, of which 4,772 were on shift paths.
+Not taken in 1.1, with their figures from the breakdown (release notes, Release 1.1): clock gates
+for the 7,467 ungated registers that load in under 5% of cycles (9.9 mW and their share of the
+tree), finer sequencer gates, datapath isolation and a change of threshold flavour.
+
+The block carries 2,146 hold buffers (run r16 layout, `make hold-buffers`): 1,234 at inputs whose
+minimum delay is 0 ps at the mean clock arrival, 786 on functional paths (144 of them between the
+clocks), 100 at SRAM inputs and 26 on scan shift paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (29.2 ps).
+clock check holds the clock pins to 60 ps at TT (35.0 ps).
 
 Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks or
 by reading the design:
 
-- An S-box unit's clock gate held open changes power only, so sign-off's mutant runs, which strip
-  assertions and let the bench see only the ports, still count that mutant as a survivor (29 of 30).
-  The clock gate check (`make gate-check`) catches it.
+- A clock gate held open changes power only, so sign-off's mutant runs, which strip assertions and
+  let the bench see only the ports, still count the S-box gate's mutant as a survivor (29 of 30).
+  The clock gate check (`make gate-check`) catches it, and catches an SRAM gate held open too.
 - Earlier revisions of the bench gave between 135.0 and 136.8 cycles per compression in Verilator
-  with unrelated edits to the bench text. At this revision seven builds with such edits all gave
-  135.06, and no race was found in the bench or the ICG model, so the cause is not known and the
-  spread may come back.
+  with unrelated edits to the bench text. At this revision the builds tried all gave 135.06, and no
+  race was found in the bench or the ICG model, so the cause is not known and the spread may come
+  back.
 - Most hold buffers sit at the east and AXI inputs, whose minimum delay is 0 ps at the mean clock
   arrival while some of their registers are clocked up to 50 ps after that mean at FF.
-- Setup at SS holds 21.8 ps of margin on the partial-round loop, from the lane network's external
-  layer into a context register. The loop's stages share one budget, so the tree can only move slack
-  between them; a deeper margin needs another pipeline stage in the frozen RTL.
+- Setup at SS holds +17.2 ps of margin (1.0: +21.8 ps), on the `drain_ready` input into the drain
+  skid buffer and, at +18.4 ps, on the partial-round loop from the lane network's external layer into
+  a context register. The loop's stages share one budget, so the tree can only move slack between
+  them; a deeper margin needs another pipeline stage in the frozen RTL.
+- The worst static drop rose from 1.96% to 2.25% while the power fell, because the SRAMs count at
+  fixed figures in the IR analysis and the worst point, at S-box unit 0, has more cell power near it
+  in the new placement.
 - The SRAM Liberty views are typical only, so their timing carries a 10% derate, and the power and
   IR figures that rest on them are estimates. The IR figures also rest on the bump array that the
   integration notes require of the chip (43.2 um pitch, 16 um pads).
+- The 1.1 RTL was not proved equal to the 1.0 RTL, since the macros' clock pins differ by design
+  (release notes, Release 1.1).
 - Sign-off's DRC deck ran on 124 of the die's 620 windows, and its comparison of the netlist with the
-  RTL rests 32 of 52,748 compare points on random cycles rather than a proof.
+  RTL rests 33 of 52,756 compare points on random cycles rather than a proof.
 - The timing models were checked against the block only at the slew and load of the constraints. They
-  read up to 9.4 ps less slack than the block on some AXI inputs, and the reset pins' setup arcs
+  read up to 11.4 ps less slack than the block on some AXI inputs, and the reset pins' setup arcs
   cannot carry the block's latency-free bound (see the integration notes).
 
 ## Building and testing
