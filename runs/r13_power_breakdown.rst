@@ -86,17 +86,17 @@ output changes, so a register that takes the value it already holds counts no lo
 load rate of a gate's registers is only a lower bound on the share of cycles in which any of them
 loads. Efficiency is that rate over the open share.
 
-====================================  =========  ======  ============  ==========  ===========
-Gate                                  Registers    Open  Largest load  Efficiency  Register mW
-====================================  =========  ======  ============  ==========  ===========
-sequencer 0                                1142  95.3 %         0.7 %       0.8 %          1.4
-sequencer 1                                1142  98.1 %         0.8 %       0.8 %          1.4
-S-box unit 0                                582  97.5 %        46.8 %      48.0 %          1.2
-S-box unit 1                                582  66.4 %        46.8 %      70.5 %          0.9
-context lanes (32 gates)                31 each  11-12 %       5.7-6.1 %      about 50 %    0.0 each
-register block                               64   0.1 %        0.04 %      54.3 %          0.0
-walker                                     2702   3.3 %         3.3 %      99.1 %          0.1
-====================================  =========  ======  ============  ==========  ===========
+=======================  =========  ==========  ============  ==========  ===========
+Gate                     Registers  Open        Largest load  Efficiency  Register mW
+=======================  =========  ==========  ============  ==========  ===========
+sequencer 0              1142       95.3 %      0.7 %         0.8 %       1.4
+sequencer 1              1142       98.1 %      0.8 %         0.8 %       1.4
+S-box unit 0             582        97.5 %      46.8 %        48.0 %      1.2
+S-box unit 1             582        66.4 %      46.8 %        70.5 %      0.9
+context lanes, 32 gates  31 each    11 to 12 %  5.7 to 6.1 %  about 50 %  0.0 each
+register block           64         0.1 %       0.04 %        54.3 %      0.0
+walker                   2702       3.3 %       3.3 %         99.1 %      0.1
+=======================  =========  ==========  ============  ==========  ===========
 
 The sequencer gates are open whenever a sequencer is outside IDLE, which is nearly all of the
 workload, while their registers load in under 1% of cycles.
@@ -108,20 +108,20 @@ Registers without a clock gate
 their share of the tree, and 7,467 of them load in fewer than 5% of cycles and draw 9.9 mW. The
 largest groups:
 
-==============================  =====  ===  =========
-Register                        Count   mW  Mean load
-==============================  =====  ===  =========
-``u_perm.u_lanes.ext_group``      992  2.0      6.5 %
-``u_hazard.pending``             1024  1.4     0.00 %
-``u_hazard.forward_digest``       992  1.3     0.00 %
-``u_perm.u_lanes.int_diagonal``   496  0.8     14.4 %
-``u_intake.queue_data``           640  0.8     0.02 %
-``u_nodeport.alloc_work``         512  0.7     0.00 %
-``u_nodeport.valid_mask``         512  0.7     0.00 %
-``u_nodeport.dirty_mask``         512  0.7     0.00 %
-``u_intake.slot_value``           496  0.6     0.01 %
-``u_nodeport.drain_record``       384  0.5     0.03 %
-==============================  =====  ===  =========
+===============================  =====  ===  =========
+Register                         Count   mW  Mean load
+===============================  =====  ===  =========
+``u_perm.u_lanes.ext_group``       992  2.0      6.5 %
+``u_hazard.pending``              1024  1.4     0.00 %
+``u_hazard.forward_digest``        992  1.3     0.00 %
+``u_perm.u_lanes.int_diagonal``    496  0.8     14.4 %
+``u_intake.queue_data``            640  0.8     0.02 %
+``u_nodeport.alloc_work``          512  0.7     0.00 %
+``u_nodeport.valid_mask``          512  0.7     0.00 %
+``u_nodeport.dirty_mask``          512  0.7     0.00 %
+``u_intake.slot_value``            496  0.6     0.01 %
+``u_nodeport.drain_record``        384  0.5     0.03 %
+===============================  =====  ===  =========
 
 Order of the work
 -----------------

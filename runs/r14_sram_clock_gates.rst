@@ -1,5 +1,5 @@
 r14: SRAM clock gates, clean build and recorded figures
-=====================================================
+=======================================================
 
 Run r13 showed that the eight macros drew 25.3 mW of the instances' 72.0 mW in release 1.0, nearly
 all of it on their clock pins, while the workload reads or writes each macro in under 1% of its
