@@ -2,8 +2,9 @@ r15: first release run of 1.1, failed on scan enable slew
 =========================================================
 
 This run was ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit
-6c2d4e7, which set ``VERSION`` to 1.1 after the route fix of commit 19e2a13, with an empty build
-folder. The route stage left no gcell over capacity after one round of spreading::
+6c2d4e7, with an empty build folder. That commit set ``VERSION`` to 1.1 directly after the route fix
+of commit 19e2a13. It was not kept: after the fix below, the release commit d74975c sets the version
+after the fix instead. The route stage left no gcell over capacity after one round of spreading::
 
     spread: round 1, 129 cells padded, 0 gcells over capacity
 

@@ -25,5 +25,5 @@ r12,2026-12-26,commit a6dc53b (clean build; release 1.0),sign-off,21.8,0.0,10.9,
 r13,2026-12-26,release 1.0 (sign-off output of run r12),power breakdown,,,,,,127203,18089,instances 72.0 mW plus the 30.0 mW SRAM allowance; SRAM clock pins 25.3 mW with the macros used in under 1% of cycles
 r14,2026-12-26,commit f28293b (clean build; SRAM clock gates),ECO,6.8,0.0,11.1,1,0,,,flow extraction; 2144 hold buffers; one lane network gcell over capacity after the repaired global route
 r14,2026-12-26,commit f28293b (clean build; SRAM clock gates),sign-off,13.5,0.0,10.9,,0,128646,18046,signoff --record: SIGNOFF PASS; 78.6 mW; IR 2.24% worst rail; own checks failed at the clock gate check (fixed in b4e2616) and the target check (lane overflow; fixed in 19e2a13)
-r15,2026-12-26,commit 6c2d4e7 (clean build; release 1.1 first try),sign-off,18.0,0.0,11.1,0,0,,,signoff --release stopped after electrical failed: 19 scan enable pins at up to 339 ps against 320 ps after the gcell spreading; fixed in 99a54ab
+r15,2026-12-26,commit 6c2d4e7 (clean build; first release commit of 1.1, replaced by d74975c),sign-off,18.0,0.0,11.1,0,0,,,signoff --release stopped after electrical failed: 19 scan enable pins at up to 339 ps against 320 ps after the gcell spreading; fixed in 99a54ab
 r16,2026-12-26,commit d74975c (clean build; release 1.1),sign-off,17.2,0.0,11.1,0,0,128334,18018,signoff --release: SIGNOFF PASS with lock and record; 78.5 mW; IR 2.25% worst rail; own and view checks pass
