@@ -23,6 +23,7 @@ include model/murphi/model.mk
 
 # Reset and scan simulations
 include tools/sim.mk
+include tools/wrapper_equiv.mk
 
 # Reference model and the files it generates
 cases:
