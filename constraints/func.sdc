@@ -16,6 +16,14 @@ set_clock_uncertainty -hold 38 -from [get_clocks cfg_clk] -to [get_clocks core_c
 # Scan enable is held low by the tester outside shift
 set_case_analysis 0 [get_ports scan_en]
 
+# Spare cells
+# A spare clock gate has its enable tied low, so with scan enable low its clock is a constant and
+# the spare flops and the scan links around them would go untimed. Timing takes the gates as open,
+# as a metal-only change that uses a spare flop will leave them. This adds checks and removes none.
+# The clusters are made at placement, so synthesis and the floorplan find none.
+set spare_enables [get_pins -quiet spare_*_gate0/ENA]
+if {[llength $spare_enables] > 0} { set_case_analysis 1 $spare_enables }
+
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]

@@ -29,9 +29,18 @@ foreach macro [$block getInsts] {
     $gate setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 }
 
+# Spare cells
+# Every spare is placed fixed. The flops and their clock gates are left without dont_touch, since the
+# stitch connects their scan inputs and the tree builder their clock pins.
+place_spare_clusters
+
 # Scan chains by the flops' places
 stitch_scan_chains
 global_connect
+hold_spare_gates
+
+# The constraints time the spare clock gates as open, so they are read again now that the gates exist
+read_sdc constraints/func.sdc
 check_constraints
 save_stage global
 

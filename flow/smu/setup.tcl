@@ -12,6 +12,7 @@ source flow/lib/scan.tcl
 source flow/lib/reports.tcl
 source flow/lib/routing.tcl
 source flow/lib/threshold.tcl
+source flow/lib/spares.tcl
 source flow/smu/scan.tcl
 
 # Floorplan
@@ -110,6 +111,35 @@ set scan_chain_count 16
 set scan_cfg_chain 15
 set scan_cfg_clock cfg_clk
 set scan_excluded {u_core_rst_sync.* u_cfg_rst_sync.*}
+
+# Spare cells
+# Clusters for metal-only changes, one on a grid cell of the core and one more at each control unit,
+# so that every register has a cluster within the radius. Each cluster has a row of four scan flops
+# behind their own clock gate and a row of gates with their tie cells. NOR and OAI inputs are tied
+# high and all others low, so that no stack conducts.
+set spare_radius 25
+set spare_fill_distance 23
+set spare_search 8
+# Room for a cluster is judged over the cells within half a density bin around it
+set spare_window 2.7
+set spare_flop_row {gate ICGx1_ASAP7_75t_R 1 flop SDFHx1_ASAP7_75t_R 4}
+set spare_gate_row {
+    tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 2
+    nand NAND2x1_ASAP7_75t_R 2 nor NOR2x1_ASAP7_75t_R 2 aoi AOI22x1_ASAP7_75t_R 1 oai OAI22x1_ASAP7_75t_R 1
+    xor XOR2x1_ASAP7_75t_R 1 ao AO22x1_ASAP7_75t_R 1
+}
+set spare_tied_high {nor oai}
+# The register block's cluster is on cfg_clk and the cfg chain
+set spare_units {
+    regs u_regs.* cfg_clk
+    intake u_intake.* core_clk
+    nodeport u_nodeport.* core_clk
+    walker u_walker.* core_clk
+    hazard u_hazard.* core_clk
+    seq0 u_seq0.* core_clk
+    seq1 u_seq1.* core_clk
+    context u_perm.g_context* core_clk
+}
 
 # Libraries
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,0 +1,381 @@
+# Spare cell clusters for metal-only changes
+
+# Cells of one cluster by row: the flop row with the cluster's clock gate, then the gate row with the
+# tie cells. Each entry is a type, its master and its count.
+proc spare_rows {} {
+    list $::spare_flop_row $::spare_gate_row
+}
+
+proc spare_row_width {row} {
+    set width 0
+    foreach {type master count} $row {
+        set width [expr {$width + $count * [[[ord::get_db] findMaster $master] getWidth]}]
+    }
+    return $width
+}
+
+# Sites of the clusters: a grid over the core whose cells reach every point within the radius, and one
+# more at the centre of each control unit's registers
+proc spare_sites {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set reach [expr {$::spare_radius / sqrt(2.0)}]
+    set columns [expr {int(ceil([to_microns [$core dx]] / (2 * $reach)))}]
+    set rows [expr {int(ceil([to_microns [$core dy]] / (2 * $reach)))}]
+    set pitch_x [expr {[to_microns [$core dx]] / $columns}]
+    set pitch_y [expr {[to_microns [$core dy]] / $rows}]
+    set sites {}
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set name [format %c%d [expr {97 + $column}] [expr {$row + 1}]]
+            set x [expr {[to_microns [$core xMin]] + ($column + 0.5) * $pitch_x}]
+            set y [expr {[to_microns [$core yMin]] + ($row + 0.5) * $pitch_y}]
+            lappend sites [list $name $x $y core_clk]
+        }
+    }
+    puts [format "spares: grid of %d x %d sites, pitch %.2f x %.2f um" $columns $rows $pitch_x $pitch_y]
+
+    foreach {name pattern clock} $::spare_units {
+        set points [lmap inst [instances_matching $pattern] {
+            if {![is_scan_flop $inst]} continue
+            inst_center $inst
+        }]
+        if {$points eq ""} {
+            error "spare unit $name: no register matches $pattern"
+        }
+        set x [to_microns [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]]
+        set y [to_microns [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+        lappend sites [list $name $x $y $clock]
+    }
+    return $sites
+}
+
+# Room that a placed object takes from the rows, as x spans by row index
+proc row_index {y} {
+    expr {int(floor(double($y - $::spare_row_y0) / $::spare_row_height))}
+}
+
+proc take_room {taken box} {
+    set first [row_index [$box yMin]]
+    set last [row_index [expr {[$box yMax] - 1}]]
+    for {set row $first} {$row <= $last} {incr row} {
+        dict lappend taken $row [list [$box xMin] [$box xMax]]
+    }
+    return $taken
+}
+
+proc room_taken {} {
+    set block [ord::get_db_block]
+    set halo [to_dbu $::macro_halo]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            set box [odb::Rect [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+        set taken [take_room $taken $box]
+    }
+    foreach blockage [$block getBlockages] {
+        set taken [take_room $taken [$blockage getBBox]]
+    }
+    return $taken
+}
+
+# Cell area of the placed logic by row and bin, summed along each row, so that the area over a span
+# of a row is a difference of two sums
+proc placed_area {} {
+    set bins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        lassign [inst_center $inst] x y
+        dict incr bins "[row_index $y] [expr {($x - $::spare_row_x0) / $::spare_bin}]" \
+            [expr {[$box dx] * [$box dy] / 1000}]
+    }
+    set sums [dict create]
+    set bin_count [expr {($::spare_row_x1 - $::spare_row_x0) / $::spare_bin + 2}]
+    for {set row 0} {$row < $::spare_row_count} {incr row} {
+        set sum 0
+        set line {0}
+        for {set bin 0} {$bin < $bin_count} {incr bin} {
+            if {[dict exists $bins "$row $bin"]} {
+                incr sum [dict get $bins "$row $bin"]
+            }
+            lappend line $sum
+        }
+        dict set sums $row $line
+    }
+    return $sums
+}
+
+proc area_over {sums row left right} {
+    set line [dict get $sums $row]
+    set first [expr {($left - $::spare_row_x0) / $::spare_bin}]
+    set last [expr {($right - $::spare_row_x0) / $::spare_bin + 1}]
+    expr {[lindex $line $last] - [lindex $line $first]}
+}
+
+proc span_free {taken row left right} {
+    if {![dict exists $::spare_row_spans $row]} {
+        return 0
+    }
+    set inside 0
+    foreach span [dict get $::spare_row_spans $row] {
+        if {$left >= [lindex $span 0] && $right <= [lindex $span 1]} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    if {[dict exists $taken $row]} {
+        foreach span [dict get $taken $row] {
+            if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# A block must stand wholly inside a fenced region or wholly outside it
+proc across_fence {left bottom right top} {
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            set overlap [expr {$left < [$box xMax] && $right > [$box xMin] && $bottom < [$box yMax] && $top > [$box yMin]}]
+            set inside [expr {$left >= [$box xMin] && $right <= [$box xMax] && $bottom >= [$box yMin] && $top <= [$box yMax]}]
+            if {$overlap && !$inside} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The lower left row and site of a free block of two rows near the site, looked for within the given
+# distance in microns, or an empty list. The block goes where the placed cells around it, within
+# the window on each side, take the least area, less a price on the distance from the site.
+proc find_spare_room {x y width taken sums distance} {
+    set window [to_dbu $::spare_window]
+    set ::spare_window_rows [expr {int(ceil(double($window) / $::spare_row_height))}]
+    set step [expr {4 * $::spare_site_width}]
+    set reach_x [expr {[to_dbu $distance] / $step}]
+    set reach_rows [expr {int([to_dbu $distance] / $::spare_row_height)}]
+    set home_row [row_index [to_dbu $y]]
+    set home_x [expr {$::spare_row_x0 + ([to_dbu $x] - $width / 2 - $::spare_row_x0) / $::spare_site_width * $::spare_site_width}]
+    set best {}
+    for {set row [expr {$home_row - $reach_rows}]} {$row <= $home_row + $reach_rows} {incr row} {
+        for {set offset -$reach_x} {$offset <= $reach_x} {incr offset} {
+            set left [expr {$home_x + $offset * $step}]
+            set right [expr {$left + $width}]
+            if {![span_free $taken $row $left $right] || ![span_free $taken [expr {$row + 1}] $left $right]} {
+                continue
+            }
+            set bottom [expr {$::spare_row_y0 + $row * $::spare_row_height}]
+            if {[across_fence $left $bottom $right [expr {$bottom + 2 * $::spare_row_height}]]} {
+                continue
+            }
+            set covered 0
+            for {set near [expr {$row - $::spare_window_rows}]} {$near <= $row + 1 + $::spare_window_rows} {incr near} {
+                if {$near >= 0 && $near < $::spare_row_count} {
+                    incr covered [area_over $sums $near [expr {max($left - $window, $::spare_row_x0)}] \
+                        [expr {min($right + $window, $::spare_row_x1)}]]
+                }
+            }
+            set moved [expr {abs($offset * $step) + abs($row - $home_row) * $::spare_row_height}]
+            set cost [expr {$covered + $moved / 4}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $left]
+            }
+        }
+    }
+    lrange $best 1 2
+}
+
+proc spare_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+# One cluster at a row and site: the clock gate on the given clock, its enable tied low and its test
+# enable on scan_en; the flops behind it with D tied low, on scan_en and stitched later; every gate
+# input on a tie cell and every gate output open
+proc make_spare_cluster {name clock row left} {
+    set block [ord::get_db_block]
+    set high [spare_net spare_${name}_high]
+    set low [spare_net spare_${name}_low]
+    set gated [spare_net spare_${name}_clock]
+    set scan_enable [net_of_port scan_en]
+    set clock_net [net_of_port $clock]
+    set made {}
+    set y [expr {$::spare_row_y0 + $row * $::spare_row_height}]
+    foreach cells [spare_rows] {
+        set orientation [dict get $::spare_row_orient $row]
+        set x $left
+        foreach {type master count} $cells {
+            for {set index 0} {$index < $count} {incr index} {
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${name}_$type$index]
+                $inst setOrient $orientation
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                set x [expr {$x + [[$inst getMaster] getWidth]}]
+                lappend made $inst
+                switch $type {
+                    tiehi { [$inst findITerm H] connect $high }
+                    tielo { [$inst findITerm L] connect $low }
+                    gate {
+                        [$inst findITerm CLK] connect $clock_net
+                        [$inst findITerm ENA] connect $low
+                        [$inst findITerm SE] connect $scan_enable
+                        [$inst findITerm GCLK] connect $gated
+                    }
+                    flop {
+                        [$inst findITerm CLK] connect $gated
+                        [$inst findITerm D] connect $low
+                        [$inst findITerm SE] connect $scan_enable
+                    }
+                    default {
+                        set tie [expr {$type in $::spare_tied_high ? $high : $low}]
+                        foreach iterm [$inst getITerms] {
+                            if {[$iterm isInputSignal]} {
+                                $iterm connect $tie
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        incr row
+        set y [expr {$y + $::spare_row_height}]
+    }
+
+    # Clusters inside a fenced region belong to its group
+    set box [[lindex $made 0] getBBox]
+    foreach region [$block getRegions] {
+        set fence [lindex [$region getBoundaries] 0]
+        if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+            set group [$block findGroup [$region getName]]
+            foreach inst $made {
+                $group addInst $inst
+            }
+        }
+    }
+    return $made
+}
+
+proc spare_centre {made} {
+    set xs {}
+    set ys {}
+    foreach inst $made {
+        lassign [inst_center $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+# Functional registers farther than the given distance in microns from every cluster centre
+proc registers_beyond {centres distance} {
+    set limit [expr {double([to_dbu $distance]) ** 2}]
+    set far {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match DFF* $master] && ![string match SDF* $master] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        set near 0
+        foreach centre $centres {
+            if {(double($x) - [lindex $centre 0]) ** 2 + (double($y) - [lindex $centre 1]) ** 2 <= $limit} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend far [list $x $y]
+        }
+    }
+    return $far
+}
+
+# Every cluster after global placement: the sites first, then one more cluster at the first register
+# left beyond the fill distance, until none is
+proc place_spare_clusters {} {
+    set block [ord::get_db_block]
+    # Rows are cut around the macros, so each row index has its spans and its orientation
+    set ::spare_row_spans [dict create]
+    set ::spare_row_orient [dict create]
+    set rows [$block getRows]
+    set ::spare_row_height [[[lindex $rows 0] getSite] getHeight]
+    set ::spare_site_width [[[lindex $rows 0] getSite] getWidth]
+    set ::spare_row_x0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+    set ::spare_row_x1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
+    set ::spare_row_y0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+    foreach row $rows {
+        set box [$row getBBox]
+        set index [row_index [$box yMin]]
+        dict lappend ::spare_row_spans $index [list [$box xMin] [$box xMax]]
+        dict set ::spare_row_orient $index [$row getOrient]
+    }
+    set ::spare_row_count [expr {[tcl::mathfunc::max {*}[dict keys $::spare_row_spans]] + 1}]
+    set ::spare_bin [expr {10 * $::spare_site_width}]
+    set width [tcl::mathfunc::max {*}[lmap cells [spare_rows] {spare_row_width $cells}]]
+
+    set taken [room_taken]
+    set sums [placed_area]
+    set centres {}
+    set clusters 0
+    set cells 0
+    set sites [spare_sites]
+    set filled 0
+    while {$sites ne ""} {
+        lassign [lindex $sites 0] name x y clock
+        set sites [lrange $sites 1 end]
+        set room [find_spare_room $x $y $width $taken $sums $::spare_search]
+        if {$room eq ""} {
+            set room [find_spare_room $x $y $width $taken $sums [expr {2 * $::spare_search}]]
+        }
+        if {$room eq "" && [string match fill* $name]} {
+            error [format "spares: no room for cluster %s near the register at (%.1f, %.1f)" $name $x $y]
+        } elseif {$room eq ""} {
+            puts [format "spares: no room for cluster %s near (%.1f, %.1f)" $name $x $y]
+        } else {
+            set made [make_spare_cluster $name $clock {*}$room]
+            foreach inst $made {
+                set taken [take_room $taken [$inst getBBox]]
+            }
+            lappend centres [spare_centre $made]
+            incr clusters
+            incr cells [llength $made]
+        }
+        if {$sites eq ""} {
+            set far [registers_beyond $centres $::spare_fill_distance]
+            if {$far ne ""} {
+                incr filled
+                lassign [lindex $far 0] x y
+                lappend sites [list fill$filled [to_microns $x] [to_microns $y] core_clk]
+                puts [format "spares: %d registers beyond %.1f um, such as at (%.1f, %.1f)" [llength $far] \
+                    $::spare_fill_distance [to_microns $x] [to_microns $y]]
+            }
+        }
+    }
+    puts "spares: $clusters clusters, $cells cells, $filled of them added for registers beyond reach"
+}
+
+# After the global connect: spare gates and tie cells keep their masters, places and pins
+proc hold_spare_gates {} {
+    set held 0
+    foreach inst [instances_matching spare_*] {
+        if {[$inst findITerm CLK] eq "NULL"} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "spares: $held gates and tie cells set dont_touch"
+}
