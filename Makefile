@@ -64,13 +64,13 @@ own-checks: final
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/smu.def
 	$(MAKE) check-targets
 
-# Layout targets that sign-off does not measure: SLVT share, lane network density and overflow
+# Layout targets that sign-off does not measure: SLVT share, lane network density and overflow, spare cells
 LEF_DIR = $(PLATFORM_DIR)/lef
+LEF_ARGS = --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeram7_64x256.lef
 check-targets: final
 	$(PYTHON) scripts/check_targets.py --def $(BUILD)/final/smu.def --settings flow/smu/setup.tcl \
-	    --congestion $(BUILD)/reports/route/congestion.rpt --sdc constraints/func.sdc --sdc constraints/shift.sdc \
-	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    --lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeram7_64x256.lef
+	    --congestion $(BUILD)/reports/route/congestion.rpt --sdc constraints/func.sdc --sdc constraints/shift.sdc $(LEF_ARGS)
 
 # Hand-off views against the final layout, and the scan chain description against the shift simulation
 .PHONY: check-views
@@ -80,7 +80,8 @@ check-views:
 	    || echo "check-views: the shift simulation failed, so the scan check fails too"
 	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --def $(BUILD)/final/smu.def \
 	    --east-pins flow/smu/east_pins.txt --sdc constraints/func.sdc --platform $(PLATFORM_DIR) \
-	    --scan-order $(CHECK_BUILD)/scan/chain_order.txt --scan-log $(CHECK_BUILD)/scan/sim.log --work $(BUILD)/views_check
+	    --scan-order $(CHECK_BUILD)/scan/chain_order.txt --scan-log $(CHECK_BUILD)/scan/sim.log --work $(BUILD)/views_check \
+	    $(LEF_ARGS)
 
 # Clock gates closed once the core is quiet, on the bench's runs (an open S-box gate shows at no port)
 gate-check:

@@ -11,6 +11,8 @@ CLOCK_GATE_INPUT = "CLK"
 PERM_REGION = "perm"
 STACKS = ("u_stack0.u_macro", "u_stack1.u_macro")
 TOLERANCE = 0.005
+CORE_CLOCK = "core_clk"
+SPARE_NAME = re.compile(r"spare_(\w+)_([a-z]+)(\d+)")
 
 
 class Problems:
@@ -28,14 +30,33 @@ class Problems:
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    lines = open(path)
+    for line in lines:
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
             value = match.group(2)
+            # A braced list may run over several lines
+            while value.startswith("{") and value.count("{") > value.count("}"):
+                following = next(lines, None)
+                if following is None:
+                    raise SystemExit(f"{path}: the value of {match.group(1)} is never closed")
+                value += " " + following.strip()
             if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1]
+                value = " ".join(value[1:-1].split())
             settings[match.group(1)] = value
     return settings
+
+
+def spare_parts(name):
+    """Cluster, type and index of a spare cell's name (spare_d5_flop3), or None."""
+    match = SPARE_NAME.fullmatch(name)
+    return (match.group(1), match.group(2), int(match.group(3))) if match else None
+
+
+def spare_clocks(settings):
+    """Clock port of each unit cluster's gate. The grid and fill clusters are on core_clk."""
+    words = settings["spare_units"].split()
+    return {name: clock for name, clock in zip(words[0::3], words[2::3])}
 
 
 def read_lefs(paths):
@@ -421,8 +442,8 @@ class Netlist:
         signals = {name for name, pin in pins.items() if pin["direction"] != "INOUT"}
         return signals == {"A", "Y"}
 
-    def clock_port(self, inst):
-        pin = "CLK"
+    def clock_port(self, inst, pin="CLK"):
+        """The port behind a pin, through repeaters and clock gates."""
         for _ in range(64):
             net = self.pin_net.get((inst, pin))
             if net is None:
@@ -441,23 +462,28 @@ class Netlist:
                 return None
         return None
 
-    def next_scan_inputs(self, net):
-        """Scan inputs that a net reaches directly or through repeaters."""
-        found, ports, pending, seen = [], [], [net], set()
+    def fanout(self, net):
+        """Loads that a net reaches directly or through repeaters, the repeaters left out."""
+        ends, pending, seen = [], [net], set()
         while pending:
             current = pending.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in self.loads(current):
-                if inst == "PIN":
-                    ports.append(pin)
-                elif pin == "SI":
-                    found.append(inst)
-                elif self.is_repeater(inst) and pin == "A":
+                if inst != "PIN" and pin == "A" and self.is_repeater(inst):
                     out = self.pin_net.get((inst, "Y"))
                     if out is not None:
                         pending.append(out)
+                else:
+                    ends.append((inst, pin))
+        return ends
+
+    def next_scan_inputs(self, net):
+        """Scan inputs and output ports that a net reaches directly or through repeaters."""
+        ends = self.fanout(net)
+        found = [inst for inst, pin in ends if inst != "PIN" and pin == "SI"]
+        ports = [pin for inst, pin in ends if inst == "PIN"]
         return found, ports
 
 
@@ -470,7 +496,8 @@ def check_chains(problems, settings, design, macros):
     scan_flops = {name for name, component in design["components"].items()
                   if "SI" in macros.get(component["master"], {}).get("pins", {})}
     on_chain = {}
-    lengths = []
+    flop_clocks = {}
+    lengths = {}
     for chain in range(count):
         start = netlist.pin_net.get(("PIN", f"scan_in[{chain}]"))
         if start is None:
@@ -498,14 +525,15 @@ def check_chains(problems, settings, design, macros):
         clocks = defaultdict(int)
         for flop in flops:
             on_chain[flop] = chain
-            clocks[netlist.clock_port(flop)] += 1
+            flop_clocks[flop] = netlist.clock_port(flop)
+            clocks[flop_clocks[flop]] += 1
         if len(clocks) > 1:
             problems.add("chains", f"chain {chain} mixes clock domains {dict(clocks)}")
         if chain == cfg_chain and set(clocks) - {cfg_clock}:
             problems.add("chains", f"chain {chain} holds flops of {sorted(set(clocks) - {cfg_clock})}")
         if chain != cfg_chain and cfg_clock in clocks:
             problems.add("chains", f"chain {chain} holds {cfg_clock} flops")
-        lengths.append(len(flops))
+        lengths[chain] = len(flops)
     missing = sorted(scan_flops - set(on_chain))
     if missing:
         problems.add("chains", f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
@@ -516,25 +544,45 @@ def check_chains(problems, settings, design, macros):
             if name in scan_flops:
                 problems.add("chains", f"synchronizer flop {name} is a scan flop")
     enable = netlist.pin_net.get(("PIN", "scan_en"))
-    reached = set()
-    pending = [enable] if enable else []
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for inst, pin in netlist.loads(net):
-            if pin == "SE":
-                reached.add(inst)
-            elif inst != "PIN" and netlist.is_repeater(inst) and pin == "A":
-                out = netlist.pin_net.get((inst, "Y"))
-                if out:
-                    pending.append(out)
+    reached = {inst for inst, pin in netlist.fanout(enable) if pin == "SE"} if enable else set()
     unreached = sorted(scan_flops - reached)
     if unreached:
         problems.add("chains", f"{len(unreached)} scan flops have SE off scan_en, such as {unreached[0]}")
-    print(f"chains: {len(lengths)} of {count}, lengths {lengths}, {len(scan_flops)} scan flops")
+    print(f"chains: {len(lengths)} of {count}, lengths {list(lengths.values())}, {len(scan_flops)} scan flops")
+
+    # Spare flops
+    cfg_clusters = {name for name, clock in spare_clocks(settings).items() if clock == cfg_clock}
+    spares = 0
+    for name in design["components"]:
+        parts = spare_parts(name)
+        if parts is None or parts[1] != "flop":
+            continue
+        spares += 1
+        chain = on_chain.get(name)
+        if chain is None:
+            problems.add("spare chains", f"{name} is on no chain")
+        elif parts[0] in cfg_clusters and chain != cfg_chain:
+            problems.add("spare chains", f"{name} is on chain {chain}, not on the {cfg_clock} chain {cfg_chain}")
+        elif parts[0] not in cfg_clusters and (chain == cfg_chain or flop_clocks[name] != CORE_CLOCK):
+            problems.add("spare chains", f"{name} is on chain {chain} and clocked by {flop_clocks[name]}, "
+                         f"not on a {CORE_CLOCK} chain")
+    on_cfg = sum(1 for name, chain in on_chain.items() if chain == cfg_chain and spare_parts(name))
+    print(f"spare flops: {spares}, {on_cfg} of them on the {cfg_clock} chain {cfg_chain}")
+
+    # Chain balance
+    # At placement the core flops are cut west to east into strips of ceil(N / C) flops, so only the
+    # last chain differs, and it can be up to C - 1 flops shorter. After the clock stage the cuts fall
+    # at round(k N / C) in tree order, which keeps the lengths within one flop. A cut moves on past a
+    # flop that samples the other clock, and the 1.1 layout has no such flop. So C - 1 holds at both
+    # stages, and it still catches a strip or a tree branch that lands whole on one chain.
+    core_lengths = [length for chain, length in lengths.items() if chain != cfg_chain]
+    core_chains = count - 1
+    limit = core_chains - 1
+    if core_lengths:
+        shortest, longest = min(core_lengths), max(core_lengths)
+        if longest - shortest > limit:
+            problems.add("chain balance", f"core chains hold {shortest} to {longest} flops, more than {limit} apart")
+        print(f"chain balance: core chains of {shortest} to {longest} flops (at most {limit} apart)")
 
 
 def netlist_area(path, macros):

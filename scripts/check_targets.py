@@ -6,15 +6,20 @@ import re
 import sys
 from collections import defaultdict
 
-from check_floorplan import Problems, read_def, read_lefs, read_settings
+from check_floorplan import (CORE_CLOCK, Netlist, Problems, read_def, read_lefs, read_settings, spare_clocks,
+                             spare_parts)
 
 # Targets of the specification (Budgets)
 SLVT_SHARE_MAX = 28.0
 LANE_DENSITY_MAX = 75.0
 LANE_OVERFLOW_MAX = 0
 DENSITY_BIN_UM = 5.4
+SPARE_REACH_UM = 25.0
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+REGISTER = re.compile(r"^(DFF|SDF)")
+SPARE_CLUSTER = re.compile(r"[a-z]\d+|fill\d+")
+SHOWN = 3
 
 
 def logic_cells(design, macros):
@@ -108,6 +113,178 @@ def check_clock_slew(problems, sdc_paths):
     print("clock-path slew: no limit in " + ", ".join(sdc_paths))
 
 
+# Spare cells
+
+def add_several(problems, rule, texts):
+    for text in texts[:SHOWN]:
+        problems.add(rule, text)
+    if len(texts) > SHOWN:
+        problems.add(rule, f"and {len(texts) - SHOWN} more of this kind")
+
+
+def spare_mix(settings):
+    """{type: (master, count)} of one cluster, from the flop row and the gate row."""
+    words = (settings["spare_flop_row"] + " " + settings["spare_gate_row"]).split()
+    if not words or len(words) % 3:
+        raise SystemExit("the settings give no spare rows of type, master and count")
+    return {kind: (master, int(count)) for kind, master, count in zip(words[0::3], words[1::3], words[2::3])}
+
+
+def spare_clusters(problems, design, mix, units):
+    """{cluster: {instance: (type, index)}} of every spare in the layout, by its name."""
+    clusters = defaultdict(dict)
+    strange = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        parts = spare_parts(name)
+        if parts is None or parts[1] not in mix:
+            strange.append(f"{name} names no type of the mix")
+            continue
+        cluster, kind, index = parts
+        if not SPARE_CLUSTER.fullmatch(cluster) and cluster not in units:
+            strange.append(f"{name} is in {cluster}, which is no grid, unit or fill cluster")
+        clusters[cluster][name] = (kind, index)
+    add_several(problems, "spare names", strange)
+    return clusters
+
+
+def check_spare_cells(problems, design, clusters, mix):
+    """Every cluster holds the mix, each spare on its type's master and FIXED."""
+    short, masters, loose = [], [], []
+    for cluster, members in sorted(clusters.items()):
+        for kind, (master, count) in mix.items():
+            indices = sorted(index for member_kind, index in members.values() if member_kind == kind)
+            if indices != list(range(count)):
+                held = " ".join(f"{kind}{index}" for index in indices) or f"no {kind}"
+                wanted = " ".join(f"{kind}{index}" for index in range(count))
+                short.append(f"cluster {cluster} holds {held}, the mix {wanted}")
+        for name, (kind, _) in sorted(members.items()):
+            component = design["components"][name]
+            if component["master"] != mix[kind][0]:
+                masters.append(f"{name} is a {component['master']}, not a {mix[kind][0]}")
+            status = component["place"][3] if component["place"] else "unplaced"
+            if status != "FIXED":
+                loose.append(f"{name} is {status}")
+    add_several(problems, "spare mix", short)
+    add_several(problems, "spare master", masters)
+    add_several(problems, "spare fixed", loose)
+
+
+def check_spare_wiring(problems, netlist, clusters, settings):
+    """Tie cells on their cluster's nets, gates tied and open, flops on the chain, the clock gate closed."""
+    tied_high = settings["spare_tied_high"].split()
+    unit_clocks = spare_clocks(settings)
+    found = defaultdict(list)
+    for cluster, members in sorted(clusters.items()):
+        high, low, gated = (f"spare_{cluster}_{suffix}" for suffix in ("high", "low", "clock"))
+        for name, (kind, _) in sorted(members.items()):
+            pins = netlist.master(name)["pins"]
+            nets = {pin: netlist.pin_net.get((name, pin)) for pin in pins}
+            if kind == "tiehi" and nets.get("H") != high:
+                found["spare tie"].append(f"{name} drives {nets.get('H')}, not {high}")
+            elif kind == "tielo" and nets.get("L") != low:
+                found["spare tie"].append(f"{name} drives {nets.get('L')}, not {low}")
+            elif kind == "gate":
+                clock = unit_clocks.get(cluster, CORE_CLOCK)
+                source = netlist.clock_port(name)
+                if source != clock:
+                    found["spare clock gate"].append(f"{name}: CLK comes from {source}, not {clock}")
+                if nets.get("ENA") != low:
+                    found["spare clock gate"].append(f"{name}: ENA is on {nets.get('ENA')}, not {low}")
+                if netlist.clock_port(name, "SE") != "scan_en":
+                    found["spare clock gate"].append(f"{name}: SE does not come from scan_en")
+                # The tree builder may buffer the gated clock, so the flops are looked for through repeaters
+                flops = {(member, "CLK") for member, (member_kind, _) in members.items() if member_kind == "flop"}
+                ends = netlist.fanout(nets["GCLK"]) if nets.get("GCLK") else []
+                if nets.get("GCLK") != gated or sorted(ends) != sorted(flops):
+                    reached = ", ".join(f"{inst}/{pin}" for inst, pin in sorted(ends)[:3]) or "nothing"
+                    found["spare clock gate"].append(f"{name}: GCLK on {nets.get('GCLK')} reaches {reached}, "
+                                                     f"not just the flops of cluster {cluster}")
+            elif kind == "flop":
+                if nets.get("D") != low:
+                    found["spare flop"].append(f"{name}: D is on {nets.get('D')}, not {low}")
+                ends = netlist.fanout(nets["QN"]) if nets.get("QN") else []
+                scan = [(inst, pin) for inst, pin in ends
+                        if pin == "SI" and inst != "PIN" or inst == "PIN" and pin.startswith("scan_out[")]
+                if len(ends) != 1 or len(scan) != 1:
+                    reached = ", ".join(f"{inst}/{pin}" for inst, pin in ends[:3]) or "nothing"
+                    found["spare flop"].append(f"{name}: QN reaches {reached}, not just the next scan input")
+            elif kind not in ("tiehi", "tielo"):
+                tie = high if kind in tied_high else low
+                for pin, shape in pins.items():
+                    if shape["direction"] == "INPUT" and nets[pin] != tie:
+                        found["spare gate"].append(f"{name}: {pin} is on {nets[pin]}, not {tie}")
+                    if shape["direction"] == "OUTPUT" and len(netlist.net_pins.get(nets[pin], [])) > 1:
+                        found["spare gate"].append(f"{name}: output {pin} is on {nets[pin]}")
+
+        # The tie nets reach no other cell
+        for own in (high, low):
+            strangers = [f"{inst}/{pin}" for inst, pin in netlist.net_pins.get(own, []) if inst not in members]
+            if strangers:
+                found["spare nets"].append(f"{own} reaches {', '.join(strangers[:3])} outside cluster {cluster}")
+    for rule, texts in found.items():
+        add_several(problems, rule, texts)
+
+
+def check_spare_reach(problems, cells, clusters):
+    """Largest distance from a functional register to the nearest cluster centre."""
+    places = {name: (x, y) for name, _, x, y, _ in cells}
+    centres = {}
+    for cluster, members in clusters.items():
+        xs = [places[name][0] for name in members if name in places]
+        ys = [places[name][1] for name in members if name in places]
+        centres[cluster] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    worst = None
+    for name, master, x, y, _ in cells:
+        if not REGISTER.match(master) or spare_parts(name):
+            continue
+        distance, cluster = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5, cluster)
+                                for cluster, (cx, cy) in centres.items())
+        if worst is None or distance > worst[0]:
+            worst = (distance, name, cluster)
+    if worst is None:
+        problems.add("spare reach", "no functional register in the layout")
+        return
+    print(f"spare reach: {worst[0]:.1f} um from {worst[1]} to the centre of cluster {worst[2]} "
+          f"(at most {SPARE_REACH_UM:.0f} um)")
+    if worst[0] > SPARE_REACH_UM:
+        problems.add("spare reach", f"{worst[1]} is {worst[0]:.1f} um from the nearest cluster centre ({worst[2]})")
+
+
+def check_spares(problems, design, macros, cells, settings):
+    mix = spare_mix(settings)
+    units = spare_clocks(settings)
+    clusters = spare_clusters(problems, design, mix, units)
+    if not clusters:
+        problems.add("spares", "the layout holds no spare cells")
+        return
+
+    # Count and area by type
+    areas = {name: area for name, _, _, _, area in cells}
+    total = sum(areas.values())
+    counts, type_areas = defaultdict(int), defaultdict(float)
+    for members in clusters.values():
+        for name, (kind, _) in members.items():
+            counts[kind] += 1
+            type_areas[kind] += areas.get(name, 0.0)
+    spare_area = sum(type_areas.values())
+    groups = defaultdict(list)
+    for cluster in sorted(clusters, key=lambda name: [int(part) if part.isdigit() else part
+                                                      for part in re.split(r"(\d+)", name)]):
+        groups["unit" if cluster in units else "fill" if cluster.startswith("fill") else "grid"].append(cluster)
+    print(f"spares: {sum(counts.values())} cells in {len(clusters)} clusters, {spare_area:.1f} um^2 or "
+          f"{100 * spare_area / total:.2f}% of the standard-cell area")
+    for kind in mix:
+        print(f"  {kind:6} {counts[kind]:5} cells {type_areas[kind]:8.2f} um^2")
+    for group, names in groups.items():
+        print(f"  {group} clusters ({len(names)}): {' '.join(names)}")
+
+    check_spare_cells(problems, design, clusters, mix)
+    check_spare_wiring(problems, Netlist(design, macros), clusters, settings)
+    check_spare_reach(problems, cells, clusters)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="routed", required=True, help="routed DEF")
@@ -121,7 +298,8 @@ def main():
     settings = read_settings(args.settings)
     pattern = re.compile(settings["lane_pattern"].replace(".", r"\.").replace("*", ".*"))
     design = read_def(args.routed)
-    cells = logic_cells(design, read_lefs(args.lef))
+    macros = read_lefs(args.lef)
+    cells = logic_cells(design, macros)
     if settings["lane_region"] not in design["regions"]:
         raise SystemExit(f"{args.routed} has no region {settings['lane_region']}")
     problems = Problems()
@@ -130,6 +308,7 @@ def main():
     check_lane_density(problems, cells, pattern, design["regions"][settings["lane_region"]])
     check_lane_overflow(problems, cells, pattern, args.congestion)
     check_clock_slew(problems, args.sdc)
+    check_spares(problems, design, macros, cells, settings)
 
     failed = problems.report()
     print(f"targets check: {'FAIL' if failed else 'pass'} ({failed} problems)")

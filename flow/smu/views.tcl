@@ -217,6 +217,7 @@ proc describe {name} {
         $::design.v "netlist without taps and fillers, scan chains stitched" \
         ${::design}_physical.v "netlist with every cell and its supply connections" \
         scan_chains.txt "scan chains in shift order with each flop's inversion, traced from $::design.v" \
+        spare_cells.txt "spare cells for metal-only changes: type, cluster, place and clock" \
         ${::design}_func.sdc "functional mode, constraints/func.sdc as the timer read it" \
         ${::design}_shift.sdc "scan shift mode, constraints/shift.sdc as the timer read it" \
         pins.txt "signal pins by edge, with order, layer and position" \
@@ -232,7 +233,7 @@ proc describe {name} {
 proc write_index {file} {
     set written {}
     set missing {}
-    foreach name [list $::design.v ${::design}_physical.v scan_chains.txt ${::design}_func.sdc \
+    foreach name [list $::design.v ${::design}_physical.v scan_chains.txt spare_cells.txt ${::design}_func.sdc \
             ${::design}_shift.sdc pins.txt east_pins.txt $::design.lef ${::design}_ss.lib ${::design}_ff.lib \
             $::design.gds $::design.spef] {
         if {[file exists $::out/$name]} {
