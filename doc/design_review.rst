@@ -329,3 +329,85 @@ the case that failed and the run that covers the fix.
      - The bench, gate-level simulation and equivalence in sign-off; the
        clock gate check, which fails on a gate held open; runs r14 and r16
        (power at the workload 78.5 mW, against 102.0 mW in 1.0).
+
+
+Spare cell review
+-----------------
+
+Release 1.2 adds spare cells to the layout of 1.1 for metal-only changes.
+Their plan was reviewed once, from the requirements, the plan and the
+released design, and the specification (sections Spare cells and Metal-only
+changes) and the flow carry each fix. SR1 to SR5 come from that review. SR6
+was not found by the review but by the flow's constraint check, in the first
+placement run of 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - With every spare set dont_touch when it is made, the flow stops. The
+       scan stitch refuses to connect a scan input on a dont_touch instance,
+       the tree builder cannot move a dont_touch clock pin onto a new leaf
+       buffer, and the supplies of instances made before the global connect
+       stay open.
+     - serious
+     - Only the logic gates and tie cells are set dont_touch, after the
+       global connect. The flops and their clock gates are placed fixed
+       without it.
+     - The clean build to GDS in run r18 and in the release run. The target
+       check's spare gate and spare flop rules, each seen to fail once on an
+       edited layout (one spare NAND output joined to a functional net, one
+       flop's D moved to the high net).
+   * - SR2
+     - A spare clock gate that is joined to its clock only at the clock
+       stage leaves its flops on no clock when the chains are stitched at
+       placement.
+     - serious
+     - Each spare clock gate is made with CLK on its clock and SE on
+       ``scan_en``, before the stitch.
+     - The CI flow through placement (the constraint check, and the
+       floorplan and scan check).
+   * - SR3
+     - Allow entries for the spares' tied inputs and open outputs fail
+       sign-off. The structure check judges ports, so these entries match
+       nothing, and an entry that matches nothing fails.
+     - serious
+     - No allow entry for spares.
+     - The release run's sign-off.
+   * - SR4
+     - A [frozen] table for a metal-only change that lists the signal metals
+       under ``layers`` fails at the first rewired spare input, because
+       ``layers`` names what must stay unchanged.
+     - serious
+     - ``layers`` holds only V7, M8, V8 and M9, and ``keep`` holds
+       ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+       ``clock_tree``. The specification (section Metal-only changes) gives
+       the table.
+     - The first metal-only change, in a later release.
+   * - SR5
+     - With every spare flop on ``core_clk``, the register block on
+       ``cfg_clk`` has no spare flop it can use. AXI inputs arrive 890 ps
+       after the cfg edge, so a ``core_clk`` spare capturing one misses by
+       about 58 ps before any logic.
+     - minor
+     - The cluster at the register block (``regs``) has its clock gate on
+       ``cfg_clk`` and its flops on the cfg chain.
+     - The floorplan and scan check, whose spare chains rule holds the
+       ``regs`` flops on chain 15. Timing in both modes in sign-off.
+   * - SR6
+     - A spare clock gate has ENA tied low, so with ``scan_en`` low its
+       clock is constant, and its flops and the scan links through them go
+       unclocked and untimed. The flow's constraint check failed the first
+       placement run of 1.2 on 346 unconstrained endpoints.
+     - serious
+     - The functional constraints set ENA of every spare clock gate to 1 by
+       case analysis, so timing takes the gates as open. This adds checks
+       and removes none.
+     - The flow's constraint check at placement, and sign-off's constrained
+       check.

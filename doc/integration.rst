@@ -210,15 +210,16 @@ The block is full scan with 16 chains, from ``scan_in[i]`` to
 are off the chains, so both reset pins are held inactive during shift.
 
 =========  ========  =====================  ======================
-Chains     Clock     Flops a chain          Inversion, in to out
+Chains     Clock     Flops a chain (r18)    Inversion, in to out
 =========  ========  =====================  ======================
-0 to 14    core_clk  1,127 or 1,128         odd length inverts
-15         cfg_clk   65                     inverts
+0 to 14    core_clk  1,145 or 1,146         odd length inverts
+15         cfg_clk   69                     inverts
 =========  ========  =====================  ======================
 
-A full load or unload takes 1,128 shift cycles. ASAP7's scan flop has only a
-QN output, so every flop inverts the data that passes it, and the patterns
-must account for it. The chains are stitched in the order of the clock trees
+The spare flops are on the chains like every other flop, those of cluster
+``regs`` on chain 15. A full load or unload takes 1,146 shift cycles.
+ASAP7's scan flop has only a QN output, so every flop inverts the data that
+passes it, and the patterns must account for it. The chains are stitched in the order of the clock trees
 (the flops of one leaf buffer together), so neighbours on a chain are not
 always neighbours in the layout. ``scan_chains.txt`` gives each chain's pins,
 clock, length and the inversion from the scan-in pin, and every flop in
@@ -250,6 +251,7 @@ File                     Contents
 ``pins.txt``             Every signal pin by edge and order
 ``east_pins.txt``        East pin order, one pin a line from north to south
 ``scan_chains.txt``      Scan chains in shift order, with inversions
+``spare_cells.txt``      Spare cells with their places and clocks
 ``index.txt``            What was written, from which stage
 =======================  ==================================================
 
@@ -264,7 +266,8 @@ to the layout they came from:
   ``smu.spef`` under the same port constraints, port by port at SS and FF:
   setup and hold at every input, clock to output at every output, and every
   pin's capacitance;
-* the scan chain description to the chains of the scan shift simulation.
+* the scan chain description to the chains of the scan shift simulation;
+* the spare cell inventory to the final DEF.
 
 The tolerance on the timing models is per arc: a model may read at most 2 ps
 more slack than the block (a quarter of the 8 ps hold uncertainty, since an
@@ -281,3 +284,48 @@ The SRAM views of the platform are typical only (0.7 V, 25 C), so every path
 through a macro carries a 10% derate on typical data at both corners. Treat
 the models' arcs that end at or start from a macro, and the power and IR
 figures, as estimates.
+
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the block carries clusters of spare cells, placed so that
+every functional register has one within 25 um, for fixes made in the metal
+layers alone (68 clusters of 19 cells in run r18). The specification
+describes them in sections Spare cells and Metal-only changes.
+``spare_cells.txt`` lists every spare on a line of its own after a header
+line, sorted by cluster and type.
+
+================  ==========================================================
+Column            Contents
+================  ==========================================================
+instance          Instance name, ``spare_<cluster>_<type><n>``
+                  (``spare_d8_aoi0``)
+type              ``gate`` (the clock gate), ``flop``, ``tiehi``,
+                  ``tielo``, ``inv``, ``buf``, ``nand``, ``nor``, ``aoi``,
+                  ``oai``, ``xor`` or ``ao``
+cluster           Grid cluster ``a1`` to ``f9``, unit cluster (``regs``,
+                  ``intake`` and so on) or fill cluster (``fill1`` and so on)
+x, y              Lower-left corner in um
+orientation       Orientation as in the DEF
+clock             Clock port of a clock gate or flop (``core_clk`` or
+                  ``cfg_clk``), ``-`` for every other cell
+================  ==========================================================
+
+``make handoff`` writes the inventory from the final layout, and
+``make check-views`` holds it to the final DEF. Every spare must be listed
+once, with the type, cluster, orientation and clock of the layout, and with
+its lower-left corner within 0.001 um of the layout's.
+
+A metal-only change is made by a layout script on the released database. The
+script moves pins of the chosen spares and of the functional cells concerned
+from net to net and routes the changed nets again, on V1 and M2 to M7 with
+the vias between them only. It places, moves and resizes nothing. The change
+is signed off with its own sign-off configuration, which includes the same
+limits as the release, adds the [frozen] table given in the specification
+(section Metal-only changes) with start on the released final DEF, and gives
+the change's own targets. The frozen check then holds the change to the
+release's cells and places, ports, pins and their order, outline and clock
+tree, and to its V7, M8, V8 and M9. The pins and outline are those of the
+release, so the chip's floorplan and the LEF stay as they were, while the
+netlist, parasitics, timing models and GDS are delivered again.

@@ -327,14 +327,14 @@ it.
 Once the clock trees are built, the chains are stitched again in the order of
 the trees. We walk each clock tree depth first from its port, so all flops on
 one leaf buffer follow each other, and at each fork the branch with the later
-mean arrival comes first. The core flops in that order are cut into 15
-chains of equal length (1,127 or 1,128 flops), and no chain ends on a flop
-that samples the other clock. A shift link then shares its clock path with
-its neighbour up to the leaf buffer, except at the few places where the walk
-moves from one branch to the next. Stitched by location, neighbouring flops
-often hung on different clock gates, and the skew and derate of the clock
-paths that they did not share took about 4,700 hold buffers (run r07,
-sorted in run r08).
+mean arrival comes first. The core flops in that order are cut into 15 chains
+of equal length (1,145 or 1,146 flops in run r18, spare flops included), and
+no chain ends on a flop that samples the other clock. A shift link then
+shares its clock path with its neighbour up to the leaf buffer, except at the
+few places where the walk moves from one branch to the next. Stitched by
+location, neighbouring flops often hung on different clock gates, and the
+skew and derate of the clock paths that they did not share took about 4,700
+hold buffers (run r07, sorted in run r08).
 
 
 Floorplan
@@ -435,6 +435,220 @@ spread of each bump's current over them alone cost more than the 3% budget
 (17.2% in run r05, see the review table, LC3). Signals route on M2 to M7.
 
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds clusters of spare cells to the layout of 1.1. A fault found
+after the base layers are made can often be fixed with a few gates, and with
+spares already placed near every register such a fix needs new masks for the
+metal layers only (section Metal-only changes). The RTL, the bench and the
+limits are those of 1.1. The flow makes the clusters after global placement.
+
+A cluster takes two rows and is 6.37 um wide. The flop row holds one clock
+gate and the four scan flops behind it, and the gate row holds the tie cells
+and the logic gates. That is 19 cells and about 3.0 um^2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 40
+
+   * - Type
+     - Cell
+     - Count
+     - Inputs as made
+   * - ``gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - CLK on ``core_clk`` (``cfg_clk`` in cluster ``regs``), ENA on the
+       low net, SE on ``scan_en``
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - CLK on the clock gate's output, D on the low net, SE on ``scan_en``,
+       SI and QN on a scan chain
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - None. They drive the cluster's high and low nets.
+   * - ``inv``, ``buf``
+     - ``INVx2_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 2 each
+     - Low
+   * - ``nand``, ``nor``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - NAND low, NOR high
+   * - ``aoi``, ``oai``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - AOI low, OAI high
+   * - ``xor``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - Low
+   * - ``ao``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - Low
+
+The mix follows the fixes we expect to need late: a missing or wrong term in
+an enable, a ready or a select, a flipped polarity, and now and then a state
+bit or a one-cycle delay. NAND, NOR, AOI22 and OAI22 build most small terms,
+the inverters and buffers fix polarity and drive, and the XOR serves a
+compare or a toggle. The AO22, with one of the inverters on its select, is a
+2:1 select. The four flops behind their own clock gate give a few bits of
+state, with an enable if needed. All spares are RVT, the flavour with the
+lowest leakage of the three, so the spares do not add to the SLVT share
+either. They are x1 and x2 because the kit's fractional drives are kept out
+of the design.
+
+A spare helps only if it stands near the logic to be fixed, so every
+functional register must have a cluster centre within 25 um. A point is at
+most half the diagonal away from the centre of the rectangle it lies in, so
+a grid cell of up to 25 x sqrt 2 = 35.4 um on a side is covered by a cluster
+at its centre. The core then takes ceil(190.08 / 35.4) = 6 columns and
+ceil(304.56 / 35.4) = 9 rows, a pitch of 31.68 x 33.84 um, and every point
+of a grid cell is within 23.2 um of its centre. The grid sites are named a1
+to f9, with the column letter from west to east and the row number from
+south to north.
+
+We expect most late fixes in control logic, so each control unit gets one
+more cluster at the centroid of its registers.
+
+======================  ===========================================  ============
+Cluster                 Registers of                                 Clock
+======================  ===========================================  ============
+``regs``                register block (``u_regs``)                  ``cfg_clk``
+``intake``              update intake (``u_intake``)                 ``core_clk``
+``nodeport``            node port, fill and drain (``u_nodeport``)   ``core_clk``
+``walker``              trie walker (``u_walker``)                   ``core_clk``
+``hazard``              hazard scoreboard (``u_hazard``)             ``core_clk``
+``seq0``, ``seq1``      sequencers (``u_seq0``, ``u_seq1``)          ``core_clk``
+``context``             context control (``u_perm.g_context*``)      ``core_clk``
+======================  ===========================================  ============
+
+For each site the flow looks for a free block of two rows on the row grid.
+The block must be clear of fixed cells (taps, and the macros with their
+1.08 um halos) and of placement blockages (the soft blockages on the macros'
+pin sides and the half-density strap columns in the lane region), and it
+must stand wholly inside or wholly outside the permutation core's fence.
+Within 8 um of the site in each direction, or 16 um if that finds nothing,
+the block goes where the placed cells within 2.7 um around it take the least
+area, with a price on the distance from the site. The cells it covers move
+aside at the next legalization. The nine grid sites a1, a2, a5, a8, a9, b1,
+b2, b8 and b9 lie in the macro strip and find no room.
+
+Once every site has been tried, each functional register farther than 23 um
+from every cluster centre gets a fill cluster at its own place (``fill1``,
+``fill2`` and so on), one at a time, until no register is left that far
+away. The 2 um under the reach leave room for registers that move in
+legalization and repair, and the target check holds the final layout to
+25 um.
+
+============================================  ==========================================
+Figure (run r18)                              Value
+============================================  ==========================================
+Clusters                                      68 (45 grid, 8 unit, 15 fill)
+Spare cells                                   1,292 (205.2 um^2)
+Share of the standard-cell area               1.12%
+Largest distance, register to cluster centre  22.9 um (``u_hazard.pending[72]`` to ``d8``)
+============================================  ==========================================
+
+A spare is named ``spare_<cluster>_<type><n>`` with n counted from 0
+(``spare_d8_flop3``), and the nets of a cluster are
+``spare_<cluster>_high``, ``spare_<cluster>_low`` and
+``spare_<cluster>_clock`` (the gated clock).
+
+The logic gates have their inputs tied and their outputs open. NOR and OAI
+inputs are on the cluster's high net and all other inputs on its low net, so
+that the series transistors of each gate are off. Each cluster has its own tie
+cells, and they drive that cluster's spares and nothing else.
+
+The clock gate is made with CLK already on its clock, so the tree builder
+builds it into the tree like any other gate. With ENA on the low net it
+stays closed in functional mode, and ``scan_en`` opens it in shift. The flops
+are stitched into the chains by location at placement and again in the order
+of the clock trees, like the functional flops. The four flops of cluster
+``regs`` are on the cfg chain (chain 15), since a ``core_clk`` flop cannot
+capture an AXI input in time (Design review, section Spare cell review,
+SR5). All other spare flops are on the 15 core chains, which the stitch
+keeps equal. The cfg chain holds 69 flops in run r18.
+
+All spares are placed fixed. The logic gates and tie cells are also set
+dont_touch, after the global connect has joined their supplies, so repair,
+the threshold swap and the hold ECO never move, resize or use them. The
+flops and clock gates are not dont_touch, because the stitch connects their
+scan inputs and the tree builder their clock pins (Design review, section
+Spare cell review, SR1). The ECO stage locks, and
+later releases, only the cells whose status is placed, so the spares keep
+their fixed status through it.
+
+With ENA tied low and ``scan_en`` low, a spare clock gate's output is
+constant, so its flops and the scan links through them would be unclocked
+and untimed. The first placement run of 1.2 stopped at the flow's constraint
+check on 346 unconstrained endpoints for this reason. The functional
+constraints therefore set ENA of every spare clock gate to 1 by case
+analysis, and timing takes the gates as open, as a metal-only change that
+uses a spare flop will leave them. This adds checks and removes none. In
+shift mode ``scan_en`` opens the gates anyway (Design review, section Spare
+cell review, SR6).
+
+
+Metal-only changes
+------------------
+
+A metal-only change rewires the block with the cells it already has, so the
+masks of the base layers are kept and only metal masks are made again. In
+this kit the cells' pins are on M1 inside the cells, signals route on M2 to
+M7 through V1 to V6, and V7, M8, V8 and M9 carry only power.
+A change may therefore rewire on V1 and M2 to M7 with the vias between them.
+It keeps every cell and its place, the cells' own layers, the power grid, the
+pins and the outline, and the clock trees.
+
+The change carries this table in its own sign-off configuration. The start is
+the final DEF of the release, which make rebuilds from the released RTL and
+scripts, since these stay as they are::
+
+   [frozen]
+   start = "build/smu/final/smu.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["V7", "M8", "V8", "M9"]
+
+Sign-off's frozen check then compares the change's final layout with the
+release. ``base_layers`` asks for the same cells in the same places, fillers
+included, and ``clock_tree`` for the same tree cells, places and sinks. The
+netlist and logic kinds are left out, because the change alters connections
+on purpose. ``layers`` names the layers whose wires and vias must stay as
+they were, so it can hold only the power layers that no signal uses. With M2
+to M7 listed there, the first rewired spare input would fail the check
+(Design review, section Spare cell review, SR4). The
+straps on M5 to M7 share their layers with signals, so the table cannot hold
+them, and the change must leave them as they are.
+
+A spare flop is put to use by moving its clock gate's ENA from the low net to
+the wanted enable (or to the high net for a flop that loads every cycle) and
+its D to the new logic. Its clock pin, its place on the chain and the clock
+tree stay as they are. The four flops of a cluster share one clock gate, and
+so one enable. The flop has only a QN output, which also feeds the next scan
+input, so the new load takes QN as it is or through one of the cluster's
+inverters. The functional constraints hold the ENA pins of all spare clock
+gates at 1, so a change that puts ENA on a real enable must take that gate
+out of the case analysis, or the path into ENA is not timed.
+
+A spare gate is put to use by moving its inputs from the tie nets to the
+signals it needs and its output to the new load. An input that the new
+function does not need stays tied. Say a ready signal, driven as r, must
+also be high when c and d are both high. The nearest cluster's AOI22 takes
+A1 from the net of r, A2 from the cluster's high net, and B1 and B2 from c
+and d. Its output goes to one of the cluster's INVx2, and the inverter's
+output takes over the loads of r. The ready is then r | (c & d), made from
+two spare cells and new wires on M2 to M7, and no cell has moved.
+
+The change is then signed off on its own, with the specification's limits,
+the table above and its own targets (Integration notes, section Spare cells
+and metal-only changes).
+
+
 Budgets
 -------
 
@@ -491,6 +705,11 @@ of commit 91235fc, with extracted parasitics.
      - Routed order matches the written list
      - Pins placed from the list
      - routed DEF in the listed order (r07)
+   * - Spare cells
+     - A cluster centre within 25 um of every functional register
+     - Grid of 6 x 9 sites, one cluster for each control unit, fill
+       clusters at 23 um
+     - 22.9 um (r18)
 
 The workload run reports the cycles per compression, the largest walk step
 (``walk_step_cycles``) and the largest partial round
