@@ -27,3 +27,6 @@ r14,2026-12-26,commit f28293b (clean build; SRAM clock gates),ECO,6.8,0.0,11.1,1
 r14,2026-12-26,commit f28293b (clean build; SRAM clock gates),sign-off,13.5,0.0,10.9,,0,128646,18046,signoff --record: SIGNOFF PASS; 78.6 mW; IR 2.24% worst rail; own checks failed at the clock gate check (fixed in b4e2616) and the target check (lane overflow; fixed in 19e2a13)
 r15,2026-12-26,commit 6c2d4e7 (clean build; first release commit of 1.1, replaced by d74975c),sign-off,18.0,0.0,11.1,0,0,,,signoff --release stopped after electrical failed: 19 scan enable pins at up to 339 ps against 320 ps after the gcell spreading; fixed in 99a54ab
 r16,2026-12-26,commit d74975c (clean build; release 1.1),sign-off,17.2,0.0,11.1,0,0,128334,18018,signoff --release: SIGNOFF PASS with lock and record; 78.5 mW; IR 2.25% worst rail; own and view checks pass
+r17,2026-12-26,SRAM wrappers of commit d74975c against a6dc53b,wrapper proof,,,,,,,,make wrapper-equiv: both wrappers proved equal to their 1.0 wrappers and to the 1.1 RTL with the macro models built in (four jobs exit 0)
+r19,2026-12-26,work tree after 6e6afc5 (unit clusters by the unit's part of the floorplan; trial),ECO,9.4,0.0,10.7,2,0,,,flow timing; target check failed: lane network peak 87.1% (the second sequencer's cluster in the lane network) and 2 gcells over capacity; not taken
+r20,2026-12-26,work tree after 6e6afc5 (intake and node port clusters east of the fence, walker and scoreboard west; trial),ECO,2.0,0.0,11.0,0,0,,,flow timing; target check failed: lane network peak 75.0% at grid cluster e4; 3938 hold buffers; not taken
