@@ -204,12 +204,15 @@ def check_spare_wiring(problems, netlist, clusters, settings):
             elif kind == "flop":
                 if nets.get("D") != low:
                     found["spare flop"].append(f"{name}: D is on {nets.get('D')}, not {low}")
+                # Only the next scan input, and that of another spare flop or a scan output: sign-off's
+                # equivalence check cannot decide a spare flop that feeds a functional flop's scan input
                 ends = netlist.fanout(nets["QN"]) if nets.get("QN") else []
                 scan = [(inst, pin) for inst, pin in ends
-                        if pin == "SI" and inst != "PIN" or inst == "PIN" and pin.startswith("scan_out[")]
+                        if pin == "SI" and spare_parts(inst) or inst == "PIN" and pin.startswith("scan_out[")]
                 if len(ends) != 1 or len(scan) != 1:
                     reached = ", ".join(f"{inst}/{pin}" for inst, pin in ends[:3]) or "nothing"
-                    found["spare flop"].append(f"{name}: QN reaches {reached}, not just the next scan input")
+                    found["spare flop"].append(f"{name}: QN reaches {reached}, not just the next spare flop "
+                                               "or a scan output")
             elif kind not in ("tiehi", "tielo"):
                 tie = high if kind in tied_high else low
                 for pin, shape in pins.items():

@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-from check_floorplan import Netlist, read_def, read_lefs
+from check_floorplan import Netlist, read_def, read_lefs, spare_parts
 from spare_inventory import spare_rows
 
 # Model slack minus block slack, per port arc. An optimistic model can hide a violation at the chip,
@@ -444,7 +444,25 @@ def spread(differences):
             f"({high[1]} {high[2]})")
 
 
-def check_timing(report, views, constraints_path, work, platform):
+def spare_driven_outputs(def_path, lef_paths):
+    """Output ports that a spare flop drives, directly or through repeaters."""
+    if not lef_paths:
+        raise ViewError("the timing part needs the LEFs (--lef) to find the ports that spare flops drive")
+    try:
+        design = read_def(def_path)
+        netlist = Netlist(design, read_lefs(lef_paths))
+    except (OSError, ValueError) as error:
+        raise ViewError(f"{def_path}: {error}")
+    ports = set()
+    for name in design["components"]:
+        parts = spare_parts(name)
+        if parts and parts[1] == "flop":
+            net = netlist.pin_net.get((name, "QN"))
+            ports.update(pin for inst, pin in (netlist.fanout(net) if net else []) if inst == "PIN")
+    return ports
+
+
+def check_timing(report, views, constraints_path, work, platform, spare_outputs):
     work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     for corner in CORNERS:
@@ -496,6 +514,23 @@ def check_timing(report, views, constraints_path, work, platform):
         report.line(f"{name} untimed ports", problems, ", ".join(
             f"{len(names)} {status} ({names[0]}{', ...' if len(names) > 1 else ''})"
             for status, names in sorted(skipped.items())) or "none")
+
+        # A spare flop's clock gate has its enable tied low and held at 1 by case analysis, so every
+        # input of the gate is constant. The stand-alone timer then takes the gate's conditional arcs,
+        # and the kit's Liberty gives the enabled one for the falling clock edge only, so no path
+        # starts at a spare flop in the block. The model, written with the gate timed as open, times
+        # these ports. They are held to having no path in the block and arcs in the model, and their
+        # slacks are not compared.
+        spare = sorted(port for port in timed if port[0] in spare_outputs)
+        problems = [f"{port[0]} has a path in the block" for port in spare
+                    if any(slack is not None for slack in block[port][3])]
+        problems += [f"{port[0]} has no arc in the model" for port in spare
+                     if all(slack is None for slack in model[port][3])]
+        problems += [f"{name} is driven by a spare flop but is no timed output" for name in sorted(spare_outputs)
+                     if name not in {port[0] for port in spare}]
+        report.line(f"{name} scan outputs of spare flops", problems,
+                    f"{len(spare)} ports ({', '.join(port[0] for port in spare) or 'none'}), slacks not compared")
+        timed = [port for port in timed if port not in spare]
 
         inputs = [port for port in timed if block[port][0] == "input"]
         outputs = [port for port in timed if block[port][0] == "output"]
@@ -710,7 +745,8 @@ def main():
     report = Report()
     steps = {
         "pins": lambda: check_pins(report, arguments.views, arguments.layout, arguments.east_pins),
-        "timing": lambda: check_timing(report, arguments.views, arguments.sdc, arguments.work, arguments.platform),
+        "timing": lambda: check_timing(report, arguments.views, arguments.sdc, arguments.work, arguments.platform,
+                                       spare_driven_outputs(arguments.layout, arguments.lef)),
         "scan": lambda: check_scan(report, arguments.views, arguments.scan_order, arguments.scan_log),
         "spares": lambda: check_spares(report, arguments.views, arguments.layout, arguments.lef),
     }

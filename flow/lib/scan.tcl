@@ -161,10 +161,11 @@ proc clock_arrival {inst} {
     get_property [get_pins [$inst getName]/CLK] arrival_min_rise
 }
 
-# Scan flops of a clock tree in shift order. A depth-first walk from the clock port gives every run
-# of flops on one leaf net together, and neighbouring leaves share the deepest buffer that they
-# can, so the clock path that a shift link does not share stays short. At each fork the later
-# branch goes first, so that most links between branches shift from a later clock to an earlier one.
+# Scan flops of a clock tree in shift order, the spare clusters left out. A depth-first walk from the
+# clock port gives every run of flops on one leaf net together, and neighbouring leaves share the
+# deepest buffer that they can, so the clock path that a shift link does not share stays short. At
+# each fork the later branch goes first, so that most links between branches shift from a later
+# clock to an earlier one.
 proc clock_tree_order {net} {
     set leaf {}
     set groups {}
@@ -181,6 +182,8 @@ proc clock_tree_order {net} {
             if {$pin eq "CLK"} {
                 lappend leaf $inst
             }
+        } elseif {[string match spare_* [$inst getName]]} {
+            continue
         } elseif {[string match ICG* [[$inst getMaster] getName]] && $pin eq "CLK" || [is_buffer_cell $inst]} {
             set next [[output_term $inst] getNet]
             if {$next ne "NULL"} {
@@ -209,12 +212,22 @@ proc clock_tree_order {net} {
     return $order
 }
 
-# A short path through the flops of one leaf net, from the west end
-proc nearest_neighbour_path {insts} {
+# A short path through the flops of one leaf net, from the west end or from the one nearest to a
+# given instance
+proc nearest_neighbour_path {insts {from ""}} {
     set left [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[inst_center $inst]}]]
     set path {}
     set current [lindex $left 0]
     set left [lrange $left 1 end]
+    if {$from ne ""} {
+        set left [linsert $left 0 $current]
+        lassign [inst_center $from] x y
+        set nearest [lindex [lsort -integer -index 0 [lmap item $left {
+            list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] [lsearch -exact $left $item]
+        }]] 0 1]
+        set current [lindex $left $nearest]
+        set left [lreplace $left $nearest $nearest]
+    }
     while {1} {
         lappend path [lindex $current 0]
         if {$left eq ""} {
@@ -359,4 +372,30 @@ proc link_chain {flops head tail} {
     }
     $tail disconnect
     $tail connect $previous
+}
+
+# The spare flops go at the end of the shift order, cluster after cluster along a short path from
+# the last functional flop, so that no functional flop's scan input comes from a spare flop.
+# Sign-off's equivalence check cannot decide a spare flop that feeds a functional flop's scan input:
+# 43 of the 44 such flops were left undecided in run r18, whether or not repair had buffered the
+# link, while every spare flop that fed another spare flop or a scan output was decided.
+proc append_spare_flops {order clock} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach gate [instances_matching spare_*_gate0] {
+        if {[clock_source [$gate findITerm CLK]] eq $clock} {
+            lappend gates $gate
+        }
+    }
+    if {$gates eq ""} {
+        return $order
+    }
+    set path [nearest_neighbour_path $gates [lindex $order end]]
+    foreach gate $path {
+        set cluster [string range [$gate getName] 0 end-[string length _gate0]]
+        for {set flop 0} {[set inst [$block findInst ${cluster}_flop$flop]] ne "NULL"} {incr flop} {
+            lappend order $inst
+        }
+    }
+    return $order
 }

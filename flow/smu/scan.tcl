@@ -89,8 +89,8 @@ proc restitch_scan_chains {} {
         }
     }
 
-    set core [clock_tree_order [[$block findBTerm core_clk] getNet]]
-    set cfg [clock_tree_order [[$block findBTerm $::scan_cfg_clock] getNet]]
+    set core [append_spare_flops [clock_tree_order [[$block findBTerm core_clk] getNet]] core_clk]
+    set cfg [append_spare_flops [clock_tree_order [[$block findBTerm $::scan_cfg_clock] getNet]] $::scan_cfg_clock]
     if {[llength $core] + [llength $cfg] != [dict size $::scan_arrival]} {
         error "the clock trees reach [expr {[llength $core] + [llength $cfg]}] of [dict size $::scan_arrival] scan flops"
     }
