@@ -339,7 +339,7 @@ Their plan was reviewed once, from the requirements, the plan and the
 released design, and the specification (sections Spare cells and Metal-only
 changes) and the flow carry each fix. SR1 to SR5 come from that review. SR6
 was not found by the review but by the flow's constraint check, in the first
-placement run of 1.2.
+placement run of 1.2, and SR7 by sign-off's equivalence check in run r18.
 
 .. list-table::
    :header-rows: 1
@@ -411,3 +411,21 @@ placement run of 1.2.
        and removes none.
      - The flow's constraint check at placement, and sign-off's constrained
        check.
+   * - SR7
+     - The chains were stitched again in the order of the clock trees, with
+       each cluster's four flops among the functional flops of its tree
+       net, so the last flop of 44 clusters fed a functional flop's scan
+       input. Sign-off's equivalence check left 43 of those 44 spare flops'
+       next states undecided (run r18), whether or not repair had buffered
+       the link, while every spare flop that fed another spare flop or a
+       scan output was decided.
+     - serious
+     - The spare flops go at the end of the shift order, cluster after
+       cluster along a short path, so no functional flop takes its scan
+       input from a spare flop. The target check fails a spare flop that
+       feeds anything but another spare flop or a scan output. Putting each
+       cluster next to a functional flop of its own tree net, with its links
+       set dont_touch, left the clock stage with two hold misses and did not
+       touch the cause (run r21).
+     - Sign-off's equivalence check in the release run; the target check,
+       which fails on the layout of run r18.

@@ -567,12 +567,19 @@ cells, and they drive that cluster's spares and nothing else.
 The clock gate is made with CLK already on its clock, so the tree builder
 builds it into the tree like any other gate. With ENA on the low net it
 stays closed in functional mode, and ``scan_en`` opens it in shift. The flops
-are stitched into the chains by location at placement and again in the order
-of the clock trees, like the functional flops. The four flops of cluster
+are stitched into the chains by location at placement. When the chains are
+stitched again in the order of the clock trees, the spare flops go at the end
+of the order, cluster after cluster along a short path from the last
+functional flop, so that they fill the end of the last core chain and of the
+cfg chain. No functional flop then takes its scan input from a spare flop.
+Sign-off's equivalence check cannot decide a spare flop that feeds a
+functional flop's scan input, and it left 43 of the 44 such flops of run r18
+undecided, while every spare flop that fed another spare flop or a scan
+output was decided (Design review, section Spare cell review, SR7). The four flops of cluster
 ``regs`` are on the cfg chain (chain 15), since a ``core_clk`` flop cannot
 capture an AXI input in time (Design review, section Spare cell review,
-SR5). All other spare flops are on the 15 core chains, which the stitch
-keeps equal. The cfg chain holds 69 flops in run r18.
+SR5). All other spare flops are on the core chains, which the stitch keeps
+equal. The cfg chain holds 69 flops.
 
 All spares are placed fixed. The logic gates and tie cells are also set
 dont_touch, after the global connect has joined their supplies, so repair,

@@ -30,3 +30,5 @@ r16,2026-12-26,commit d74975c (clean build; release 1.1),sign-off,17.2,0.0,11.1,
 r17,2026-12-26,SRAM wrappers of commit d74975c against a6dc53b,wrapper proof,,,,,,,,make wrapper-equiv: both wrappers proved equal to their 1.0 wrappers and to the 1.1 RTL with the macro models built in (four jobs exit 0)
 r19,2026-12-26,work tree after 6e6afc5 (unit clusters by the unit's part of the floorplan; trial),ECO,9.4,0.0,10.7,2,0,,,flow timing; target check failed: lane network peak 87.1% (the second sequencer's cluster in the lane network) and 2 gcells over capacity; not taken
 r20,2026-12-26,work tree after 6e6afc5 (intake and node port clusters east of the fence, walker and scoreboard west; trial),ECO,2.0,0.0,11.0,0,0,,,flow timing; target check failed: lane network peak 75.0% at grid cluster e4; 3938 hold buffers; not taken
+r18,2026-12-26,commit 6e6afc5 (clean checkout; spare cells),sign-off,17.5,0.0,10.3,0,0,,18309,signoff --record: SIGNOFF FAIL on equiv (43 spare flops behind buffered scan links undecided); 75.1 mW; IR 1.94% worst rail; own checks pass; view check failed on scan_out[15] (cfg chain ended on a spare flop); fixed in run r21
+r21,2026-12-26,work tree after e2554e5 (spare flops at the end of the scan order; four trials),ECO,18.1,0.0,9.1,0,0,,,flow timing; signoff --only equiv: PASS; earlier trials (spares beside a functional flop of their tree net; links set dont_touch) left hold buffers or clock-stage hold misses on the spare links
