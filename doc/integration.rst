@@ -210,14 +210,14 @@ The block is full scan with 16 chains, from ``scan_in[i]`` to
 are off the chains, so both reset pins are held inactive during shift.
 
 =========  ========  =====================  ======================
-Chains     Clock     Flops a chain (r18)    Inversion, in to out
+Chains     Clock     Flops a chain (r22)    Inversion, in to out
 =========  ========  =====================  ======================
 0 to 14    core_clk  1,145 or 1,146         odd length inverts
 15         cfg_clk   69                     inverts
 =========  ========  =====================  ======================
 
-The spare flops are on the chains like every other flop, those of cluster
-``regs`` on chain 15. A full load or unload takes 1,146 shift cycles.
+The spare flops are on the chains, at their ends: those of cluster
+``regs`` end chain 15, and all others end chain 14. A full load or unload takes 1,146 shift cycles.
 ASAP7's scan flop has only a QN output, so every flop inverts the data that
 passes it, and the patterns must account for it. The chains are stitched in the order of the clock trees
 (the flops of one leaf buffer together), so neighbours on a chain are not

@@ -1,6 +1,197 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Sweetgrass-SMU 1.2 is release 1.1 with spare cells for metal-only changes:
+68 clusters of 19 cells each, placed near every register, tied off, clocked
+and on the scan chains, so that a fix of a few gates after the base layers
+are made needs new metal masks only. The RTL, the locked limits, the bench
+and its workload, the clock, the outline, the pins and the targets are those
+of 1.1, and every 1.1 target still holds. The release is the commit that sets
+``VERSION`` to 1.2, and the release run is the one that the README names,
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean checkout of it
+with an empty build folder. The recorded figures in ``runs/signoff.csv``
+come from run r18, the ``--record`` sign-off of the same flow files in a
+clean checkout of commit 6e6afc5. Releases 1.0 (commit a6dc53b) and 1.1
+(commit d74975c) still build from their own checkouts.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 had no spare cells, so any change of function after the base
+layers were made would have needed every mask again.
+
+* Placement makes the clusters after global placement and before the scan
+  stitch (specification, section Spare cells). A grid of 6 x 9 sites keeps
+  every register within 25 um of a cluster, one more cluster stands at each
+  control unit, and a fill cluster goes wherever a register is still left
+  farther than 23 um. Each cluster finds free room by query and is placed
+  fixed. Each has one ``ICGx1`` clock gate, four scan flops behind it,
+  tie-high and tie-low cells, two inverters, two buffers, two NAND2, two
+  NOR2, an AOI22, an OAI22, an XOR2 and an AO22 for a 2:1 select, all RVT.
+* The clock gate is made on its clock (``cfg_clk`` for the cluster by the
+  register block, whose flops are on the cfg chain), with its enable tied
+  low and its test enable on ``scan_en``. The tree builds it in, and its
+  flops draw no clock power while it is closed. The flops have D tied low
+  and are stitched into the chains like the functional flops.
+* The logic gates and tie cells are dont_touch after the global connect, so
+  repair, the threshold swap and the hold ECO leave them as placed.
+* The functional constraints set the spare clock gates' enable to 1 by case
+  analysis. With the enable tied low, timing saw the spare flops'
+  clocks as constant, and the constraint check of the first placement
+  failed on 346 unconstrained endpoints (review table, section Spare cell review, SR6).
+* When the chains are stitched again after the clock trees, the spare flops
+  go at the end of the shift order, so no functional flop takes its scan
+  input from a spare flop. Sign-off's equivalence check cannot decide a spare
+  flop that does, and it left 43 such flops undecided in run r18 (review
+  table, section Spare cell review, SR7; run r21).
+* The target check counts the spares and holds the reach, the tie-off and
+  the wiring of every spare. The floorplan and scan check holds the spare
+  flops' chains and the balance of the core chains. ``make handoff`` writes
+  a spare cell inventory (``views/spare_cells.txt``), which
+  ``make check-views`` compares with the final layout.
+* The specification gains the derivation of the clusters and a section on
+  metal-only changes, with the [frozen] table such a change carries. The
+  integration notes say how a change is made and signed off.
+
+Carried over from 1.1, ``make wrapper-equiv`` now proves each 1.1 SRAM
+wrapper equal to its 1.0 wrapper with the macro's simulation model built
+in, so the clock gate is proved as the macro's enable (run r17). The top
+level differs between the two releases only by the eight test enable
+connections.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Spares in run r18 (target check, and the per-instance power of sign-off):
+
+======================  =====  ============  ======================================
+Type                    Count  Area, um^2    Cell
+======================  =====  ============  ======================================
+Clock gate              68     17.85         ``ICGx1_ASAP7_75t_R``
+Scan flop               272    99.14         ``SDFHx1_ASAP7_75t_R``
+Tie-high, tie-low       136    5.94          ``TIEHIx1``, ``TIELOx1``
+Inverter, buffer        272    17.84         ``INVx2``, ``BUFx2``
+NAND2, NOR2             272    23.80         ``NAND2x1``, ``NOR2x1``
+AOI22, OAI22            136    19.82         ``AOI22x1``, ``OAI22x1``
+XOR2                    68     11.90         ``XOR2x1``
+AO22 (2:1 select)       68     8.92          ``AO22x1``
+All                     1,292  205.2         1.12% of the standard-cell area
+======================  =====  ============  ======================================
+
+The 68 clusters are 45 of the grid's 54 sites (nine lie in the macro strip
+and find no room), 8 unit clusters and 15 fill clusters. The farthest
+functional register is 22.9 um from a cluster centre. The spares leak
+0.2 uW in all, and their 68 clock gates draw 26 uW on their clock pins,
+while the 272 flops behind them draw none.
+
+Timing, layout, power and IR (sign-off, ``make hold-buffers`` and the floorplan
+and scan check):
+
+=====================================  ===============  ===============
+Figure                                 1.1 (r16)        1.2 (r18)
+=====================================  ===============  ===============
+Setup WNS at SS / TT / FF, func        +17.2/+133.2/    +17.5/+107.6/
+                                       +160.3 ps        +126.7 ps
+Hold WNS at FF / TT / SS, both modes   +11.1/+17.1/     +10.3/+15.8/
+                                       +33.4 ps         +26.6 ps
+Clock latency at SS, core_clk          427.3 ps         458.0 ps
+Clock skew at SS                       60.3 ps          65.3 ps
+Clock tree buffers                     1,970            1,452
+Synthesized / placed cells             110,167/128,334  110,167/131,512
+Cell area                              18,018 um^2      18,309 um^2
+Wire length                            1,615,384 um     1,628,387 um
+SLVT share                             14.6%            15.4%
+Lane network peak density              66.3%            70.0%
+Global-route overflow, lane network    0 gcells         0 gcells
+Power at the workload, TT              78.5 mW          75.1 mW
+Instances, without the 30 mW for IR    48.5 mW          45.1 mW
+Static drop, VSS / VDD                 2.25/2.07%       1.94/1.46%
+Scan chains, core / cfg                1,127-1,128/65   1,145-1,146/69
+Hold buffers                           2,146            3,386
+  scan shift links                     26               34
+  port inputs and outputs              1,234            1,577
+  functional, one clock                642              1,347
+  functional, across the clocks        144              189
+  SRAM inputs                          100              239
+=====================================  ===============  ===============
+
+Setup at SS stays on the partial-round loop from the lane network's
+external layer into a context lane (+17.5 ps, 1.1: +18.4 ps). The
+``drain_ready`` input, 1.1's worst path at +17.2 ps, now keeps +32.0 ps. At TT and FF the worst path is still the node-structure macro's read
+data into the walker, and it lost 25 to 34 ps. That path crosses the block
+from ``u_str0`` at the north end to a walker gate at (68.6, 30.0) um by the
+south bank. The gates on the path stand where they stood in 1.1, the
+macro's clock arrives 6 ps later, and the long wire's route came out slower
+(476 ps to the first gate at FF, against 428 ps).
+
+The global route began with worse timing on the paths from the lane network
+into the contexts (-54.2 ps against -34.6 ps before repair, flow timing),
+most likely because the clusters inside the permutation core's fence took
+room that the lane network's cells had used, and the repair resized more
+cells. It then padded 1,208 narrowly met hold endpoints
+against 671 in 1.1, which gave most of the 1,240 extra hold buffers. The
+tree builder, with 68 more gates, made 518 fewer buffers, so the clock tree
+and the whole block draw less. Two trials that placed the unit clusters
+differently (runs r19 and r20) failed the lane network's density target,
+which shows how close to it the spares bring that region.
+
+What was run
+~~~~~~~~~~~~
+
+In the release run, ``make signoff`` rebuilt every stage from the committed
+files and ran the whole sign-off in both modes at SS, TT and FF with
+extracted parasitics and the release bars, then the project's own checks
+and the view check on the same layout. Run r18 ran the same on the layout
+before the scan order of the spare flops was changed (run r21), and failed
+only sign-off's equivalence check and four items of the view check.
+
+What was not run, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No metal-only change has been made on the spares yet, so the [frozen]
+  table of the specification has not been run through sign-off's frozen
+  check.
+* The spare gates' function after a change is not simulated. Their wiring
+  is held by the target check, and the flops are shifted in the scan
+  simulation.
+* The power and IR figures rest on the typical-only SRAM views and on fixed
+  SRAM figures for IR, and leave out glitch power, so they are estimates.
+* The wrapper proof holds for the project's simulation models of the
+  macros, which were not checked against the macros' own views, and covers
+  functional mode (test enable held low).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The intake's and node port's clusters stand at the centroid of their
+  registers, inside the permutation core's fence, and not by the east edge
+  as the plan put them. The east column's spares are the grid's column f
+  and five fill clusters. The two trials that moved them (runs r19 and r20)
+  failed the lane network's density target.
+* A spare cluster in the lane network leaves its 5.4 um bin about 10 points
+  above its neighbours, and the peak there ranged from 70.0% to 87.1% over
+  three placements that differed only in the clusters' places. The release
+  layout has 70.0%. A room search that keeps the clusters off the lane
+  network's bins would be the first change before the spares are placed
+  again.
+* The view check's stand-alone timer finds no path from a spare flop, whose
+  clock gate has only constant inputs, so the scan outputs that spare flops
+  drive (the ends of chain 14 and of the cfg chain) are checked for an arc
+  in the model only, and their slacks are not compared with the block's.
+* The spare flops fill the end of chain 14, so a metal-only change that uses
+  one puts it on that chain, or on the cfg chain for cluster ``regs``,
+  whatever its place.
+* The block carries 3,386 hold buffers (1.1: 2,146), 1,577 of them at ports.
+* The timing constraints take the spare clock gates as open, so a change
+  that puts a spare gate's enable on a real signal must also take that gate
+  out of the case analysis.
+* The weaknesses of 1.1 and 1.0 below stand as they were, except that the
+  1.1 RTL is now proved equal to the 1.0 RTL at the SRAM wrappers, with the
+  figures of 1.2 in the README.
+
 Release 1.1
 -----------
 

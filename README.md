@@ -14,42 +14,43 @@ in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Release 1.1 (`VERSION`, release notes in `doc/release_notes.rst`) is release 1.0 with the clock of
-every SRAM macro gated by its chip enable, which takes the power at the workload from 102.0 mW to
-78.5 mW. Figures are from run r16, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean
-checkout of the release commit d74975c with an empty build folder, which ended in SIGNOFF PASS with
-the release bars, and the project's own checks and the view check passed on the same layout. Its
-record check held the run to the figures that run r14, the `--record` sign-off of commit f28293b,
-wrote to `runs/signoff.csv`. Records are in `runs/`. The block is flat, so there is no partition,
-and no flat timing across a hierarchy to run. Release 1.0 (commit a6dc53b) still builds from its
-own checkout.
+Release 1.2 (`VERSION`, release notes in `doc/release_notes.rst`) is release 1.1 with 68 clusters of
+spare cells for metal-only changes (specification, sections Spare cells and Metal-only changes).
+The RTL, the bench, the locked limits and the targets are those of 1.1. The figures below are from
+run r18, the first sign-off of the spare cells, which failed only the equivalence check on spare
+flops that fed functional scan inputs; the release run of the commit that sets `VERSION` to 1.2
+follows the fix of that (run r21). Records are in `runs/`. The block is flat, so there is no
+partition, and no flat timing across a hierarchy to run. Releases 1.0 (commit a6dc53b) and 1.1
+(commit d74975c) still build from their own checkouts.
 
 | Item | Target | Measured | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +17.2 ps, TNS 0, both modes, extracted | sign-off |
-| Hold, every corner | met | +11.1 ps at FF, +17.1 ps at TT, +33.4 ps at SS, both modes | sign-off |
+| core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +17.5 ps, TNS 0, both modes, extracted | sign-off |
+| Hold, every corner | met | +10.3 ps at FF, +15.8 ps at TT, +26.6 ps at SS, both modes | sign-off |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
 | Starting utilization | 46% | 45.9%; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | sign-off goals |
-| SLVT | at most 28% of cells | 14.6% of the placed cells | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 66.3% peak, no gcell over capacity | target check |
-| Static IR drop | 3% per rail | 2.25% on VSS, 2.07% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
-| Power at the sustained workload | at most 88.0 mW (release 1.1 goal) | 78.5 mW at TT (an estimate: typical-only SRAM views); 1.0: 102.0 mW | sign-off goals |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 138,915 nets open | sign-off |
+| SLVT | at most 28% of cells | 15.4% of the placed cells | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 70.0% peak, no gcell over capacity | target check |
+| Static IR drop | 3% per rail | 1.94% on VSS, 1.46% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
+| Power at the sustained workload | at most 88.0 mW (release 1.1 goal) | 75.1 mW at TT (an estimate: typical-only SRAM views); 1.1: 78.5 mW, 1.0: 102.0 mW | sign-off goals |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 141,260 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
 | Cycles per node compression | at most 140 | 135.06 | bench, workload run |
 | East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF | floorplan and view checks |
 | Coverage | 90% of lines and branches | 99.6% and 99.2% | sign-off |
-| Cells | about 50,000 (estimate) | 110,167 synthesized, 128,334 placed | sign-off |
+| Cells | about 50,000 (estimate) | 110,167 synthesized, 131,512 placed | sign-off |
+| Spare cells (release 1.2) | a cluster within 25 um of every register, tied off, clocked, on the chains | 68 clusters, 1,292 cells, 205.2 um2 (1.12% of the cell area); farthest register 22.9 um; every spare unused and tied | target check, floorplan and scan check |
 
 ## Status
 
-The block is signed off and released as 1.1 (commit d74975c, run r16), and nothing is pending.
+Release 1.2 is being signed off from the commit that sets `VERSION` to 1.2; release 1.1 (commit
+d74975c, run r16) is the signed-off release until then.
 RTL freeze holds since run r07: the outline is fixed, and an RTL change needs a reason from a report,
-a review or a failing test. The one change since, the SRAM clock gates, came from the power
-breakdown of run r13 and is entry LC7 of the review table.
+a review or a failing test. Release 1.1 gated the SRAM clocks (review table, LC7), and release 1.2
+changed only the layout, the constraints and the checks.
 
 Closed:
 
@@ -57,34 +58,54 @@ Closed:
   the ordering rules model-checked in Murphi (`model/murphi/`, `make model`);
 - the reference model and the bench cases it writes (`model/`, `tests/cases/`);
 - the RTL of every unit at full size, with `SBOX_UNITS` = 2 (`doc/spec.rst`, Sizing), frozen;
-- the self-checking bench with coverage (the five unreached points are unreachable, see
-  `doc/spec.rst`, Coverage), mutants (29 of 30 and 20 of 20 caught), gate-level simulation, runs from
-  random starts and the clock gate check;
+- the self-checking bench with coverage (the unreached points are unreachable, see `doc/spec.rst`,
+  Coverage), mutants (29 of 30 and 20 of 20 caught), gate-level simulation, runs from random starts
+  and the clock gate check;
 - constraints for the functional and scan shift modes, and the flow from synthesis through the routed
   ECO to the merged GDS (`make final`), with the scan chains stitched in clock tree order;
+- the spare cell clusters, placed after global placement, tied off, clocked through their own closed
+  clock gates and on the scan chains, with the [frozen] table that a metal-only change on them will
+  carry (specification, section Metal-only changes; review table, section Spare cell review);
 - the whole sign-off of the routed block in both modes at SS, TT and FF (`make signoff`);
 - the project's own checks on the routed layout (`make own-checks`): the four-state reset check on
   the RTL and the routed netlist, the random-start runs, the clock gate check, the scan shift through
-  all 16 chains, the floorplan, pin-order and scan check, and the target check (SLVT share, lane
-  network density and global-routing overflow);
-- the hand-off views (`make handoff`) and their check against the layout (`make check-views`);
+  all 16 chains, the floorplan, pin-order and scan check (spare flops on the right chains, core chains
+  balanced), and the target check (SLVT share, lane network density and global-routing overflow, and
+  the spare cells' count, reach, tie-off and wiring);
+- the hand-off views (`make handoff`), among them the spare cell inventory, and their check against
+  the layout (`make check-views`);
 - the power breakdown at the workload (run r13, `scripts/power_breakdown.py`) and the SRAM clock
-  gates that it led to (runs r14 to r16).
+  gates that it led to (runs r14 to r16);
+- the proof of each 1.1 SRAM wrapper against its 1.0 wrapper with the macro models built in
+  (`make wrapper-equiv`, run r17).
 
-Not taken in 1.1, with their figures from the breakdown (release notes, Release 1.1): clock gates
-for the 7,467 ungated registers that load in under 5% of cycles (9.9 mW and their share of the
-tree), finer sequencer gates, datapath isolation and a change of threshold flavour.
+Not taken, with their figures from the breakdown (release notes, Release 1.1): clock gates for the
+7,467 ungated registers that load in under 5% of cycles, finer sequencer gates, datapath isolation and
+a change of threshold flavour.
 
-The block carries 2,146 hold buffers (run r16 layout, `make hold-buffers`): 1,234 at inputs whose
-minimum delay is 0 ps at the mean clock arrival, 786 on functional paths (144 of them between the
-clocks), 100 at SRAM inputs and 26 on scan shift paths.
+The block carries 3,386 hold buffers (run r18 layout, `make hold-buffers`): 1,577 at ports, 1,347
+on functional paths in one clock, 189 between the clocks, 239 at SRAM inputs and 34 on scan shift
+paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (35.0 ps).
+clock check holds the clock pins to 60 ps at TT (56.8 ps).
 
-Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks or
-by reading the design:
+Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks,
+the layout trials or by reading the design:
 
+- The intake's and node port's spare clusters stand at the centroid of their registers, inside the
+  permutation core's fence, and not by the east edge as the plan put them. The east column's spares
+  are the grid's column f and five fill clusters. Two trials that moved them (runs r19 and r20)
+  failed the lane network's density target.
+- A spare cluster in the lane network leaves its 5.4 um bin about 10 points above its neighbours, and
+  the peak there ranged from 70.0% to 87.1% over three placements that differed only in the
+  clusters' places. The release layout has 70.0%.
+- The constraints time the spare clock gates as open, so a metal-only change that puts a spare gate's
+  enable on a real signal must take that gate out of the case analysis. No metal-only change has been
+  made yet, so the [frozen] table has not been through sign-off's frozen check.
+- The view check's stand-alone timer finds no path from a spare flop, whose clock gate has only
+  constant inputs, so the scan outputs that spare flops drive (chain 14 and the cfg chain) are
+  checked for an arc in the model only, and their slacks are not compared.
 - A clock gate held open changes power only, so sign-off's mutant runs, which strip assertions and
   let the bench see only the ports, still count the S-box gate's mutant as a survivor (29 of 30).
   The clock gate check (`make gate-check`) catches it, and catches an SRAM gate held open too.
@@ -92,22 +113,18 @@ by reading the design:
   with unrelated edits to the bench text. At this revision the builds tried all gave 135.06, and no
   race was found in the bench or the ICG model, so the cause is not known and the spread may come
   back.
-- Most hold buffers sit at the east and AXI inputs, whose minimum delay is 0 ps at the mean clock
-  arrival while some of their registers are clocked up to 50 ps after that mean at FF.
-- Setup at SS holds +17.2 ps of margin (1.0: +21.8 ps), on the `drain_ready` input into the drain
-  skid buffer and, at +18.4 ps, on the partial-round loop from the lane network's external layer into
-  a context register. The loop's stages share one budget, so the tree can only move slack between
-  them; a deeper margin needs another pipeline stage in the frozen RTL.
-- The worst static drop rose from 1.96% to 2.25% while the power fell, because the SRAMs count at
-  fixed figures in the IR analysis and the worst point, at S-box unit 0, has more cell power near it
-  in the new placement.
+- The spares raised the hold buffers from 2,146 to 3,386, most of them at the east and AXI inputs
+  and on functional paths, through the extra repair on the global route (release notes, Release 1.2).
+- Setup at SS holds +17.5 ps of margin, on the partial-round loop from the lane network's external
+  layer into a context register. The loop's stages share one budget, so the tree can only move slack
+  between them; a deeper margin needs another pipeline stage in the frozen RTL.
 - The SRAM Liberty views are typical only, so their timing carries a 10% derate, and the power and
   IR figures that rest on them are estimates. The IR figures also rest on the bump array that the
   integration notes require of the chip (43.2 um pitch, 16 um pads).
-- The 1.1 RTL was not proved equal to the 1.0 RTL, since the macros' clock pins differ by design
-  (release notes, Release 1.1).
 - Sign-off's DRC deck ran on 124 of the die's 620 windows, and its comparison of the netlist with the
-  RTL rests 33 of 52,756 compare points on random cycles rather than a proof.
+  RTL rests 76 of 52,799 compare points on random cycles rather than a proof.
+- The wrapper proof holds for the project's simulation models of the macros, which were not checked
+  against the macros' own views.
 - The timing models were checked against the block only at the slew and load of the constraints. They
   read up to 11.4 ps less slack than the block on some AXI inputs, and the reset pins' setup arcs
   cannot carry the block's latency-free bound (see the integration notes).
@@ -133,10 +150,11 @@ Other targets:
 | `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, then fill and the merged GDS under `build/smu/final/` |
 | `make handoff` | the final layout and every hand-off view under `build/smu/views/` (`make views` writes the views of the latest stage) |
 | `make signoff` | the whole sign-off of the routed block, then `make own-checks`, the views and `make check-views` |
-| `make check-views` | the LEF, the timing models and the scan chain description against the final layout and the shift simulation |
+| `make check-views` | the LEF, the timing models, the scan chain description and the spare cell inventory against the final layout and the shift simulation |
 | `make hold-buffers` | the ECO stage's hold buffers by path class, into `build/smu/reports/eco/` |
 | `make stage-power STAGE=clock ACTIVITY=FILE` | a stage's power at the workload activity of a sign-off run, to judge a change before routing |
-| `make check-targets` | the SLVT, lane network density and overflow targets on the routed layout |
+| `make check-targets` | the SLVT, lane network density and overflow targets and the spare cells on the routed layout |
+| `make wrapper-equiv` | proves each SRAM wrapper against its release 1.0 wrapper with the macro model built in |
 | `make picture` | draws the routed layout into `runs/layout.png` |
 | `make xcheck` | four-state check that no control output is unknown after reset |
 | `make random-start` | the bench's register, crossing and core reset tests on the RTL from random starts |
