@@ -50,7 +50,16 @@ analysis, test enable at 0), so the timer takes the gate's conditional arcs, and
 gives the enabled one for the falling clock edge only. The model, written in the layout tool with
 the gate timed as open, times the scan outputs that spare flops drive. The view check now holds
 those outputs to having no path in the block and an arc in the model, and leaves their slacks
-uncompared. On r18's views it then passes with ``scan_out[15]`` listed as such.
+uncompared. On r18's views it then passes with ``scan_out[15]`` listed as such, and it fails when
+a functional scan output is put among them::
+
+    FAIL timing ss scan outputs of spare flops: 2 ports (scan_out[0], scan_out[15]), slacks not
+         compared: scan_out[0] has a path in the block
+
+On the layout with the new order ``make check-views`` passed all 26 checks, with ``scan_out[14]``
+and ``scan_out[15]`` as the scan outputs of spare flops, and ``signoff run --only equiv,rtl``
+passed both checks. The release run r22 rebuilt the same layout: its final DEF and netlist are
+the same byte for byte as this trial's.
 
 The target check now fails a spare flop that feeds anything but another spare flop or a scan
 output. On r18's final layout it fails, as it should::
