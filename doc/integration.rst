@@ -291,7 +291,7 @@ Spare cells and metal-only changes
 
 From release 1.2 the block carries clusters of spare cells, placed so that
 every functional register has one within 25 um, for fixes made in the metal
-layers alone (68 clusters of 19 cells in run r18). The specification
+layers alone (68 clusters of 19 cells in run r22). The specification
 describes them in sections Spare cells and Metal-only changes.
 ``spare_cells.txt`` lists every spare on a line of its own after a header
 line, sorted by cluster and type.

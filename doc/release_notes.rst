@@ -10,11 +10,14 @@ and on the scan chains, so that a fix of a few gates after the base layers
 are made needs new metal masks only. The RTL, the locked limits, the bench
 and its workload, the clock, the outline, the pins and the targets are those
 of 1.1, and every 1.1 target still holds. The release is the commit that sets
-``VERSION`` to 1.2, and the release run is the one that the README names,
+``VERSION`` to 1.2 (b4d4fdb), and the release run is r22,
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean checkout of it
-with an empty build folder. The recorded figures in ``runs/signoff.csv``
-come from run r18, the ``--record`` sign-off of the same flow files in a
-clean checkout of commit 6e6afc5. Releases 1.0 (commit a6dc53b) and 1.1
+with an empty build folder. It ended in SIGNOFF PASS with the release bars,
+and the project's own checks and the view check passed. The recorded
+figures in ``runs/signoff.csv`` come from run r18, the ``--record``
+sign-off of the first layout with spares (commit 6e6afc5), which differs
+from the release only in the scan order of the spare flops, and r22's record
+check held its own figures to them. Releases 1.0 (commit a6dc53b) and 1.1
 (commit d74975c) still build from their own checkouts.
 
 What changed and why
@@ -65,7 +68,7 @@ connections.
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Spares in run r18 (target check, and the per-instance power of sign-off):
+Spares in run r22 (target check, and the per-instance power of sign-off):
 
 ======================  =====  ============  ======================================
 Type                    Count  Area, um^2    Cell
@@ -83,7 +86,7 @@ All                     1,292  205.2         1.12% of the standard-cell area
 
 The 68 clusters are 45 of the grid's 54 sites (nine lie in the macro strip
 and find no room), 8 unit clusters and 15 fill clusters. The farthest
-functional register is 22.9 um from a cluster centre. The spares leak
+functional register is 22.5 um from a cluster centre. The spares leak
 0.2 uW in all, and their 68 clock gates draw 26 uW on their clock pins,
 while the 272 flops behind them draw none.
 
@@ -91,52 +94,56 @@ Timing, layout, power and IR (sign-off, ``make hold-buffers`` and the floorplan
 and scan check):
 
 =====================================  ===============  ===============
-Figure                                 1.1 (r16)        1.2 (r18)
+Figure                                 1.1 (r16)        1.2 (r22)
 =====================================  ===============  ===============
-Setup WNS at SS / TT / FF, func        +17.2/+133.2/    +17.5/+107.6/
-                                       +160.3 ps        +126.7 ps
-Hold WNS at FF / TT / SS, both modes   +11.1/+17.1/     +10.3/+15.8/
-                                       +33.4 ps         +26.6 ps
-Clock latency at SS, core_clk          427.3 ps         458.0 ps
-Clock skew at SS                       60.3 ps          65.3 ps
+Setup WNS at SS / TT / FF, func        +17.2/+133.2/    +27.3/+112.1/
+                                       +160.3 ps        +131.1 ps
+Hold WNS at FF / TT / SS, both modes   +11.1/+17.1/     +8.9/+13.7/
+                                       +33.4 ps         +26.2 ps
+Clock latency at SS, core_clk          427.3 ps         456.5 ps
+Clock skew at SS / clock-pin slew TT   60.3 / 35.0 ps   70.3 / 34.4 ps
 Clock tree buffers                     1,970            1,452
-Synthesized / placed cells             110,167/128,334  110,167/131,512
-Cell area                              18,018 um^2      18,309 um^2
-Wire length                            1,615,384 um     1,628,387 um
-SLVT share                             14.6%            15.4%
-Lane network peak density              66.3%            70.0%
+Synthesized / placed cells             110,167/128,334  110,167/130,905
+Cell area                              18,018 um^2      18,289 um^2
+Wire length                            1,615,384 um     1,598,366 um
+SLVT share                             14.6%            16.0%
+Lane network peak density              66.3%            72.4%
 Global-route overflow, lane network    0 gcells         0 gcells
-Power at the workload, TT              78.5 mW          75.1 mW
-Instances, without the 30 mW for IR    48.5 mW          45.1 mW
-Static drop, VSS / VDD                 2.25/2.07%       1.94/1.46%
+Power at the workload, TT              78.5 mW          74.9 mW
+Instances, without the 30 mW for IR    48.5 mW          44.9 mW
+Clock tree, power                      15.8 mW          12.2 mW
+Static drop, VSS / VDD                 2.25/2.07%       1.95/1.43%
 Scan chains, core / cfg                1,127-1,128/65   1,145-1,146/69
-Hold buffers                           2,146            3,386
-  scan shift links                     26               34
-  port inputs and outputs              1,234            1,577
-  functional, one clock                642              1,347
-  functional, across the clocks        144              189
-  SRAM inputs                          100              239
+Hold buffers                           2,146            3,287
+  scan shift links                     26               36
+  port inputs and outputs              1,234            1,560
+  functional, one clock                642              1,291
+  functional, across the clocks        144              183
+  SRAM inputs                          100              217
 =====================================  ===============  ===============
 
-Setup at SS stays on the partial-round loop from the lane network's
-external layer into a context lane (+17.5 ps, 1.1: +18.4 ps). The
-``drain_ready`` input, 1.1's worst path at +17.2 ps, now keeps +32.0 ps. At TT and FF the worst path is still the node-structure macro's read
-data into the walker, and it lost 25 to 34 ps. That path crosses the block
-from ``u_str0`` at the north end to a walker gate at (68.6, 30.0) um by the
-south bank. The gates on the path stand where they stood in 1.1, the
-macro's clock arrives 6 ps later, and the long wire's route came out slower
-(476 ps to the first gate at FF, against 428 ps).
+Setup at SS now ends on the lane sum of the partial round inside the lane
+network (``rest_pair`` into ``rest_sum``, +27.3 ps). The partial-round loop
+into a context lane (1.1: +18.4 ps) and the ``drain_ready`` input (1.1's
+worst path, +17.2 ps, now +42.5 ps) keep more. At TT and FF the worst path
+is still the node-structure macro's read data into the walker, and it lost
+21 and 29 ps. That path crosses the block from ``u_str0`` at the north end
+to a walker gate at (68.6, 30.0) um by the south bank. The gates on the
+path stand where they stood in 1.1, and in run r18, which had the same
+spare placement, the macro's clock arrived 6 ps later and the long wire's
+route came out slower (476 ps to the first gate at FF, against 428 ps).
 
-The global route began with worse timing on the paths from the lane network
-into the contexts (-54.2 ps against -34.6 ps before repair, flow timing),
-most likely because the clusters inside the permutation core's fence took
-room that the lane network's cells had used, and the repair resized more
-cells. It then padded 1,208 narrowly met hold endpoints
-against 671 in 1.1, which gave most of the 1,240 extra hold buffers. The
-tree builder, with 68 more gates, made 518 fewer buffers, so the clock tree
-and the whole block draw less. Two trials that placed the unit clusters
-differently (runs r19 and r20) failed the lane network's density target,
-which shows how close to it the spares bring that region.
+The global route of run r18 began with worse timing on the paths from the
+lane network into the contexts (-54.2 ps against -34.6 ps before repair,
+flow timing), most likely because the clusters inside the permutation
+core's fence took room that the lane network's cells had used. The repair
+then resized more cells and padded more narrowly met hold endpoints
+(1,208 against 671 in 1.1), which gave most of the extra hold buffers; the
+release layout's route stage added 1,969 against 876 in 1.1. The tree
+builder, with 68 more gates, made 518 fewer buffers (1,452 against 1,970),
+so the clock tree and the whole block draw less. Two trials that placed the
+unit clusters differently (runs r19 and r20) failed the lane network's
+density target, which shows how close to it the spares bring that region.
 
 What was run
 ~~~~~~~~~~~~
@@ -146,7 +153,13 @@ files and ran the whole sign-off in both modes at SS, TT and FF with
 extracted parasitics and the release bars, then the project's own checks
 and the view check on the same layout. Run r18 ran the same on the layout
 before the scan order of the spare flops was changed (run r21), and failed
-only sign-off's equivalence check and four items of the view check.
+only sign-off's equivalence check and four items of the view check. In r22
+sign-off ended in SIGNOFF PASS with 29 checks passed, the lock, the record
+and the power goal among them. The bench, the gate-level simulations, the
+mutant runs (29 of 30 and 20 of 20, the same survivor as in 1.1) and the
+equivalence of the final netlist with the synthesized netlist and with the
+RTL passed on the release layout, as did the project's own checks and the
+view check.
 
 What was not run, or rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,8 +186,7 @@ Known weaknesses
   failed the lane network's density target.
 * A spare cluster in the lane network leaves its 5.4 um bin about 10 points
   above its neighbours, and the peak there ranged from 70.0% to 87.1% over
-  three placements that differed only in the clusters' places. The release
-  layout has 70.0%. A room search that keeps the clusters off the lane
+  the layouts of runs r18 to r22. The release layout has 72.4%. A room search that keeps the clusters off the lane
   network's bins would be the first change before the spares are placed
   again.
 * The view check's stand-alone timer finds no path from a spare flop, whose
@@ -184,7 +196,7 @@ Known weaknesses
 * The spare flops fill the end of chain 14, so a metal-only change that uses
   one puts it on that chain, or on the cfg chain for cluster ``regs``,
   whatever its place.
-* The block carries 3,386 hold buffers (1.1: 2,146), 1,577 of them at ports.
+* The block carries 3,287 hold buffers (1.1: 2,146), 1,560 of them at ports.
 * The timing constraints take the spare clock gates as open, so a change
   that puts a spare gate's enable on a real signal must also take that gate
   out of the case analysis.

@@ -328,7 +328,7 @@ Once the clock trees are built, the chains are stitched again in the order of
 the trees. We walk each clock tree depth first from its port, so all flops on
 one leaf buffer follow each other, and at each fork the branch with the later
 mean arrival comes first. The core flops in that order are cut into 15 chains
-of equal length (1,145 or 1,146 flops in run r18, spare flops included), and
+of equal length (1,145 or 1,146 flops in run r22, spare flops included), and
 no chain ends on a flop that samples the other clock. A shift link then
 shares its clock path with its neighbour up to the leaf buffer, except at the
 few places where the walk moves from one branch to the next. Stitched by
@@ -546,12 +546,12 @@ legalization and repair, and the target check holds the final layout to
 25 um.
 
 ============================================  ==========================================
-Figure (run r18)                              Value
+Figure (run r22)                              Value
 ============================================  ==========================================
 Clusters                                      68 (45 grid, 8 unit, 15 fill)
 Spare cells                                   1,292 (205.2 um^2)
 Share of the standard-cell area               1.12%
-Largest distance, register to cluster centre  22.9 um (``u_hazard.pending[72]`` to ``d8``)
+Largest distance, register to cluster centre  22.5 um (``u_hazard.pending[72]`` to ``e7``)
 ============================================  ==========================================
 
 A spare is named ``spare_<cluster>_<type><n>`` with n counted from 0
@@ -716,7 +716,7 @@ of commit 91235fc, with extracted parasitics.
      - A cluster centre within 25 um of every functional register
      - Grid of 6 x 9 sites, one cluster for each control unit, fill
        clusters at 23 um
-     - 22.9 um (r18)
+     - 22.5 um (r22)
 
 The workload run reports the cycles per compression, the largest walk step
 (``walk_step_cycles``) and the largest partial round

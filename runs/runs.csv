@@ -32,3 +32,4 @@ r19,2026-12-26,work tree after 6e6afc5 (unit clusters by the unit's part of the 
 r20,2026-12-26,work tree after 6e6afc5 (intake and node port clusters east of the fence, walker and scoreboard west; trial),ECO,2.0,0.0,11.0,0,0,,,flow timing; target check failed: lane network peak 75.0% at grid cluster e4; 3938 hold buffers; not taken
 r18,2026-12-26,commit 6e6afc5 (clean checkout; spare cells),sign-off,17.5,0.0,10.3,0,0,,18309,signoff --record: SIGNOFF FAIL on equiv (43 spare flops behind buffered scan links undecided); 75.1 mW; IR 1.94% worst rail; own checks pass; view check failed on scan_out[15] (cfg chain ended on a spare flop); fixed in run r21
 r21,2026-12-26,work tree after e2554e5 (spare flops at the end of the scan order; four trials),ECO,18.1,0.0,9.1,0,0,,,flow timing; signoff --only equiv: PASS; earlier trials (spares beside a functional flop of their tree net; links set dont_touch) left hold buffers or clock-stage hold misses on the spare links
+r22,2026-12-26,commit b4d4fdb (clean build; release 1.2),sign-off,27.3,0.0,8.9,0,0,130905,18289,signoff --release: SIGNOFF PASS with lock and record; 74.9 mW; IR 1.95% worst rail; 1292 spare cells in 68 clusters; own and view checks pass

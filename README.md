@@ -16,38 +16,39 @@ in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 Release 1.2 (`VERSION`, release notes in `doc/release_notes.rst`) is release 1.1 with 68 clusters of
 spare cells for metal-only changes (specification, sections Spare cells and Metal-only changes).
-The RTL, the bench, the locked limits and the targets are those of 1.1. The figures below are from
-run r18, the first sign-off of the spare cells, which failed only the equivalence check on spare
-flops that fed functional scan inputs; the release run of the commit that sets `VERSION` to 1.2
-follows the fix of that (run r21). Records are in `runs/`. The block is flat, so there is no
-partition, and no flat timing across a hierarchy to run. Releases 1.0 (commit a6dc53b) and 1.1
-(commit d74975c) still build from their own checkouts.
+The RTL, the bench, the locked limits and the targets are those of 1.1. Figures are from run r22,
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit b4d4fdb
+with an empty build folder, which ended in SIGNOFF PASS with the release bars, and the project's own
+checks and the view check passed on the same layout. Its record check held the run to the figures
+that run r18, the `--record` sign-off of the first layout with spares, wrote to `runs/signoff.csv`.
+Records are in `runs/`. The block is flat, so there is no partition, and no flat timing across a
+hierarchy to run. Releases 1.0 (commit a6dc53b) and 1.1 (commit d74975c) still build from their own
+checkouts.
 
 | Item | Target | Measured | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +17.5 ps, TNS 0, both modes, extracted | sign-off |
-| Hold, every corner | met | +10.3 ps at FF, +15.8 ps at TT, +26.6 ps at SS, both modes | sign-off |
+| core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +27.3 ps, TNS 0, both modes, extracted | sign-off |
+| Hold, every corner | met | +8.9 ps at FF, +13.7 ps at TT, +26.2 ps at SS, both modes | sign-off |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
 | Starting utilization | 46% | 45.9%; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | sign-off goals |
-| SLVT | at most 28% of cells | 15.4% of the placed cells | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 70.0% peak, no gcell over capacity | target check |
-| Static IR drop | 3% per rail | 1.94% on VSS, 1.46% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
-| Power at the sustained workload | at most 88.0 mW (release 1.1 goal) | 75.1 mW at TT (an estimate: typical-only SRAM views); 1.1: 78.5 mW, 1.0: 102.0 mW | sign-off goals |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 141,260 nets open | sign-off |
+| SLVT | at most 28% of cells | 16.0% of the placed cells | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 72.4% peak, no gcell over capacity | target check |
+| Static IR drop | 3% per rail | 1.95% on VSS, 1.43% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
+| Power at the sustained workload | at most 88.0 mW (release 1.1 goal) | 74.9 mW at TT (an estimate: typical-only SRAM views); 1.1: 78.5 mW, 1.0: 102.0 mW | sign-off goals |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 140,653 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
 | Cycles per node compression | at most 140 | 135.06 | bench, workload run |
 | East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF | floorplan and view checks |
 | Coverage | 90% of lines and branches | 99.6% and 99.2% | sign-off |
-| Cells | about 50,000 (estimate) | 110,167 synthesized, 131,512 placed | sign-off |
-| Spare cells (release 1.2) | a cluster within 25 um of every register, tied off, clocked, on the chains | 68 clusters, 1,292 cells, 205.2 um2 (1.12% of the cell area); farthest register 22.9 um; every spare unused and tied | target check, floorplan and scan check |
+| Cells | about 50,000 (estimate) | 110,167 synthesized, 130,905 placed | sign-off |
+| Spare cells (release 1.2) | a cluster within 25 um of every register, tied off, clocked, on the chains | 68 clusters, 1,292 cells, 205.2 um2 (1.12% of the cell area); farthest register 22.5 um; every spare unused and tied | target check, floorplan and scan check |
 
 ## Status
 
-Release 1.2 is being signed off from the commit that sets `VERSION` to 1.2; release 1.1 (commit
-d74975c, run r16) is the signed-off release until then.
+The block is signed off and released as 1.2 (commit b4d4fdb, run r22), and nothing is pending.
 RTL freeze holds since run r07: the outline is fixed, and an RTL change needs a reason from a report,
 a review or a failing test. Release 1.1 gated the SRAM clocks (review table, LC7), and release 1.2
 changed only the layout, the constraints and the checks.
@@ -83,12 +84,12 @@ Not taken, with their figures from the breakdown (release notes, Release 1.1): c
 7,467 ungated registers that load in under 5% of cycles, finer sequencer gates, datapath isolation and
 a change of threshold flavour.
 
-The block carries 3,386 hold buffers (run r18 layout, `make hold-buffers`): 1,577 at ports, 1,347
-on functional paths in one clock, 189 between the clocks, 239 at SRAM inputs and 34 on scan shift
+The block carries 3,287 hold buffers (run r22 layout, `make hold-buffers`): 1,560 at ports, 1,291
+on functional paths in one clock, 183 between the clocks, 217 at SRAM inputs and 36 on scan shift
 paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (56.8 ps).
+clock check holds the clock pins to 60 ps at TT (34.4 ps).
 
 Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks,
 the layout trials or by reading the design:
@@ -98,8 +99,8 @@ the layout trials or by reading the design:
   are the grid's column f and five fill clusters. Two trials that moved them (runs r19 and r20)
   failed the lane network's density target.
 - A spare cluster in the lane network leaves its 5.4 um bin about 10 points above its neighbours, and
-  the peak there ranged from 70.0% to 87.1% over three placements that differed only in the
-  clusters' places. The release layout has 70.0%.
+  the peak there ranged from 70.0% to 87.1% over the layouts of runs r18 to r22. The release layout
+  has 72.4%.
 - The constraints time the spare clock gates as open, so a metal-only change that puts a spare gate's
   enable on a real signal must take that gate out of the case analysis. No metal-only change has been
   made yet, so the [frozen] table has not been through sign-off's frozen check.
@@ -113,20 +114,20 @@ the layout trials or by reading the design:
   with unrelated edits to the bench text. At this revision the builds tried all gave 135.06, and no
   race was found in the bench or the ICG model, so the cause is not known and the spread may come
   back.
-- The spares raised the hold buffers from 2,146 to 3,386, most of them at the east and AXI inputs
+- The spares raised the hold buffers from 2,146 to 3,287, most of them at the east and AXI inputs
   and on functional paths, through the extra repair on the global route (release notes, Release 1.2).
-- Setup at SS holds +17.5 ps of margin, on the partial-round loop from the lane network's external
-  layer into a context register. The loop's stages share one budget, so the tree can only move slack
+- Setup at SS holds +27.3 ps of margin, on the lane sum of the partial round inside the lane network
+  (1.1: +17.2 ps on the `drain_ready` input and +18.4 ps on the loop into a context register). The loop's stages share one budget, so the tree can only move slack
   between them; a deeper margin needs another pipeline stage in the frozen RTL.
 - The SRAM Liberty views are typical only, so their timing carries a 10% derate, and the power and
   IR figures that rest on them are estimates. The IR figures also rest on the bump array that the
   integration notes require of the chip (43.2 um pitch, 16 um pads).
 - Sign-off's DRC deck ran on 124 of the die's 620 windows, and its comparison of the netlist with the
-  RTL rests 76 of 52,799 compare points on random cycles rather than a proof.
+  RTL rests 33 of 52,756 compare points on random cycles rather than a proof.
 - The wrapper proof holds for the project's simulation models of the macros, which were not checked
   against the macros' own views.
 - The timing models were checked against the block only at the slew and load of the constraints. They
-  read up to 11.4 ps less slack than the block on some AXI inputs, and the reset pins' setup arcs
+  read up to 9.8 ps less slack than the block on some AXI inputs (run r22), and the reset pins' setup arcs
   cannot carry the block's latency-free bound (see the integration notes).
 
 ## Building and testing
