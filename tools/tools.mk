@@ -10,9 +10,10 @@ EQUIV_BUDGET_S ?= 3600
 comma := ,
 space := $(subst ,, )
 
-# Packages first, the constants package ahead of the others
-RTL_PACKAGES := rtl/smu_consts_pkg.sv $(filter-out rtl/smu_consts_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
-RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+# Packages first, the constants package ahead of the others. RTL_DIR names a patched copy for an ECO.
+RTL_DIR ?= rtl
+RTL_PACKAGES := $(RTL_DIR)/smu_consts_pkg.sv $(filter-out $(RTL_DIR)/smu_consts_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*_pkg.sv)))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl)) flow/smu/setup.tcl flow/smu/cells.tcl flow/smu/scan.tcl
 HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
