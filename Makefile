@@ -93,6 +93,26 @@ ci: test-model function mutants xcheck random-start place-ci equiv early check-f
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
+# Release 1.3: the FULL interrupt as a metal-only change of the 1.2 layout. The RTL and bench
+# changes are patches, applied to copies in the change's build folder.
+ECO_NAME := smu_eco1
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_BUILD)/src.sum: FORCE
+	$(call write_sum,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) design.json eco/rtl.patch eco/bench.patch,)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/bench.patch
+	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' design.json > $@
+
 # Layout picture of the routed stage, before fill, for the README
 PICTURE_STAGE ?= eco
 picture: $(BUILD)/$(PICTURE_STAGE).odb

@@ -500,7 +500,9 @@ Code    Name          Meaning
 ======  ============  ==================================================
 
 Codes 0x80 and above are errors. They count in the ERRORS register and set
-IRQ_STATUS.ERROR when the result is taken.
+IRQ_STATUS.ERROR when the result is taken. Code 0x81 also sets IRQ_STATUS.FULL
+(release 1.3), because a full working set makes every later insert of the
+batch fail too.
 
 
 Batch phases
@@ -568,8 +570,8 @@ Offset  Name               Access  Contents
                                    busy, bit 3 core in reset
 0x00C   ROOT_INDEX         RW      [8:0] root index. A write is taken only in
                                    LOAD. A read returns the core's current value.
-0x010   IRQ_ENABLE         RW      Bit 0 DRAIN_DONE, bit 1 ERROR
-0x014   IRQ_STATUS         RW1C    Bit 0 DRAIN_DONE, bit 1 ERROR
+0x010   IRQ_ENABLE         RW      Bit 0 DRAIN_DONE, bit 1 ERROR, bit 2 FULL
+0x014   IRQ_STATUS         RW1C    Bit 0 DRAIN_DONE, bit 1 ERROR, bit 2 FULL
 0x020   UPDATES            RO      Results taken
 0x024   COMPRESSIONS       RO      Permutations of updates that changed the
                                    tree (see below)
@@ -646,12 +648,22 @@ Interrupt
 ~~~~~~~~~
 
 IRQ_STATUS.DRAIN_DONE is set when a drain completes, and IRQ_STATUS.ERROR
-when a result with status 0x80 or above is taken. Each bit is set no later
-than 4 ``cfg_clk`` cycles after its event and stays set until software writes
-1 to it.
+when a result with status 0x80 or above is taken. IRQ_STATUS.FULL is set when
+a result with status 0x81 is taken, so such a result sets both ERROR and FULL.
+Results with status 0x80 or 0x82 and successful results leave FULL alone.
+Each bit is set no later than 4 ``cfg_clk`` cycles after its event and stays
+set until software writes 1 to it. Two results with status 0x81 taken back to
+back leave FULL set once, as for ERROR.
 
-``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered in the cfg domain, so it
-follows a change of either register by one ``cfg_clk`` cycle.
+``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` over bits 2 to 0, registered in the
+cfg domain, so it follows a change of either register by one ``cfg_clk``
+cycle. The host can enable FULL alone to stop its update stream and drain
+early, since every later insert of the batch would end with 0x81 as well.
+
+FULL was added in release 1.3. Software tells 1.3 from earlier releases by
+writing 1 to IRQ_ENABLE bit 2 and reading it back after the write's B
+response: release 1.2 and earlier read 0 there. ID is the same in all
+releases.
 
 
 Resets
@@ -698,7 +710,8 @@ cfg_rst_n alone   The register block: IRQ_ENABLE,   The core domain: phase, mask
                   write not yet taken by the core   progress, which carry on
 ================  ================================  ================================
 
-A core reset raises no interrupt event. A core reset in DRAIN abandons the
+A core reset raises no interrupt event, and drops a drain, error or full event that
+the cfg domain has not yet taken. A core reset in DRAIN abandons the
 drain. The dirty nodes not yet sent are lost. ``drain_done`` is low while the
 reset lasts, like every ready and valid output, and rises with ``fill_ready``
 after it. The DMA must then drop a partial drain record, refill the working
@@ -759,11 +772,13 @@ node or resource, or says that the order is free.
    * - ROOT_INDEX write outside LOAD
      - Ignored, response OKAY, and the value read is unchanged.
    * - AXI write and read arriving in the same cycle
-     - The write is served first. A read of IRQ_ENABLE or IRQ_STATUS returns
-       the value that the write leaves. A read of a register fed by the core
-       is not held for the core, so it may return the value from before or
-       after the core takes a CTRL or ROOT_INDEX write. To see that effect,
-       read after the B response.
+     - The read is served at once and the write one cycle later, so a read
+       of IRQ_ENABLE or IRQ_STATUS returns the value from before the write.
+       The same holds for a read whose AR is taken in the cycle after the
+       later of the write's AW and W. A read of a register fed by the core
+       may return the value from before or after the core takes a CTRL or
+       ROOT_INDEX write. To see any write's effect, read after its B
+       response.
    * - Write of 1 to an IRQ_STATUS bit in the cycle its event sets it
      - The bit stays set, so no event is lost.
    * - CLEAR_STATS in the cycle of a counted event
@@ -779,8 +794,8 @@ node or resource, or says that the order is free.
        response is sent.
    * - Both resets during such a write
      - The cfg reset drops it if the core has not taken it.
-   * - Core event (drain done, error result) while the cfg domain is in
-       reset
+   * - Core event (drain done, error or full result) while the cfg domain
+       is in reset
      - The order is free. The IRQ_STATUS bit may be set after the reset
        ends, or the event may be lost. The core's counters are exact either
        way.
