@@ -94,7 +94,8 @@ clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
 # Release 1.3: the FULL interrupt as a metal-only change of the 1.2 layout. The RTL and bench
-# changes are patches, applied to copies in the change's build folder.
+# changes are patches, applied to copies in the change's build folder (the bench's patch covers its
+# test list in design.json too).
 ECO_NAME := smu_eco1
 ECO_BUILD := build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
@@ -108,10 +109,10 @@ $(ECO_BUILD)/src.sum: FORCE
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r rtl tb design.json $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
 	patch -s -p1 -d $(ECO_SRC) < eco/bench.patch
-	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' design.json > $@
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $@
 
 # Layout picture of the routed stage, before fill, for the README
 PICTURE_STAGE ?= eco
