@@ -9,14 +9,20 @@ SIGNOFF_OUT ?= build/signoff
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model cases test-model function mutants picture signoff own-checks check-targets gate-check handoff clean
+.PHONY: all ci model cases test-model function mutants eco-function picture signoff own-checks check-targets gate-check handoff clean
 
 all: place
+
+# Release 1.3: the FULL interrupt as a metal-only change of the 1.2 layout, built in its own folder
+ECO_NAME := smu_eco1
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
 
 # Flow recipes (synthesis, floorplan, placement, clock trees, routing, views, equivalence)
 include tools/tools.mk
 include tools/route.mk
 include tools/views.mk
+include tools/eco.mk
 
 # Murphi models of the update ordering, run outside CI
 include model/murphi/model.mk
@@ -24,6 +30,22 @@ include model/murphi/model.mk
 # Reset and scan simulations
 include tools/sim.mk
 include tools/wrapper_equiv.mk
+
+# Release 1.3 sources: the RTL and bench changes are patches, applied to copies in the change's build
+# folder (the bench's patch covers its test list in design.json too)
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_BUILD)/src.sum: FORCE
+	$(call write_sum,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) design.json eco/rtl.patch eco/bench.patch,)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/bench.patch
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $@
 
 # Reference model and the files it generates
 cases:
@@ -42,14 +64,24 @@ function:
 mutants:
 	signoff run signoff/smu.toml --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
 
-# Whole sign-off of the routed block, then the project's own checks and the check of the hand-off views
-# on the same layout
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+eco-function: eco-src
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function -j $(THREADS)
+
+# Whole sign-off of release 1.2 and of the release 1.3 change side by side, then the project's own
+# checks and the check of the hand-off views on both layouts
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: final
-	status=0; signoff run signoff/smu.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
+signoff: final eco-final eco-synth
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/smu.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/smu.log 2>&1 & release_1_2=$$!; \
+	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$(ECO_NAME).log 2>&1 & change=$$!; \
+	wait $$release_1_2 || status=1; wait $$change || status=1; \
+	cat $(SIGNOFF_OUT)/smu.log $(SIGNOFF_OUT)/$(ECO_NAME).log; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) views VIEWS=all && $(MAKE) check-views || status=1; exit $$status
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) views VIEWS=all && $(MAKE) check-views || status=1; \
+	$(MAKE) eco-views || status=1; exit $$status
 
 # Every hand-off view, from the final layout
 handoff: final
@@ -63,6 +95,27 @@ own-checks: final
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/smu.v
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/smu.def
 	$(MAKE) check-targets
+
+# The own checks on the layout of the change: four-state reset and scan shift on its netlist, the
+# floorplan and scan check, and the targets with each used spare held to the change's list
+ECO_CHECK_BUILD := build/checks_$(ECO_NAME)
+.PHONY: eco-own-checks eco-views
+eco-own-checks: eco-final
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_BUILD)/final/smu.v CHECK_BUILD=$(ECO_CHECK_BUILD)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final/smu.v CHECK_BUILD=$(ECO_CHECK_BUILD)
+	$(MAKE) check-floorplan CHECK_DEF=$(ECO_BUILD)/final/smu.def
+	$(PYTHON) scripts/check_targets.py --def $(ECO_BUILD)/final/smu.def --used-spares eco/spares_used.txt \
+	    --settings flow/smu/setup.tcl --congestion $(ECO_BUILD)/route/congestion.rpt \
+	    --sdc constraints/func.sdc --sdc constraints/shift.sdc $(LEF_ARGS)
+
+# Hand-off views of release 1.3 from the change's layout, held to it like those of 1.2. The change
+# leaves the outline and pins alone, so its LEF and pin list equal those of 1.2.
+eco-views: eco-final
+	$(MAKE) views VIEWS=all BUILD=$(ECO_BUILD)
+	$(MAKE) check-views BUILD=$(ECO_BUILD) CHECK_BUILD=$(ECO_CHECK_BUILD)
+	for view in smu.lef pins.txt east_pins.txt; do \
+	    cmp $(BUILD)/views/$$view $(ECO_BUILD)/views/$$view || { echo "eco-views: $$view differs from 1.2"; exit 1; }; \
+	done
 
 # Layout targets that sign-off does not measure: SLVT share, lane network density and overflow, spare cells
 LEF_DIR = $(PLATFORM_DIR)/lef
@@ -87,32 +140,11 @@ check-views:
 gate-check:
 	THREADS=$(THREADS) BUILD_DIR=$(CHECK_BUILD)/gates tests/unit/run_gates.sh
 
-# What CI runs on every landing
-ci: test-model function mutants xcheck random-start place-ci equiv early check-floorplan
+# What CI runs on every landing, release 1.3's patched design and bench included
+ci: test-model function mutants eco-function xcheck random-start place-ci equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
-
-# Release 1.3: the FULL interrupt as a metal-only change of the 1.2 layout. The RTL and bench
-# changes are patches, applied to copies in the change's build folder (the bench's patch covers its
-# test list in design.json too).
-ECO_NAME := smu_eco1
-ECO_BUILD := build/$(ECO_NAME)
-ECO_SRC := $(ECO_BUILD)/src
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_BUILD)/src.sum: FORCE
-	$(call write_sum,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) design.json eco/rtl.patch eco/bench.patch,)
-
-$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
-	patch -s -p1 -d $(ECO_SRC) < eco/bench.patch
-	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $@
 
 # Layout picture of the routed stage, before fill, for the README
 PICTURE_STAGE ?= eco

@@ -656,6 +656,129 @@ the table above and its own targets (Integration notes, section Spare cells
 and metal-only changes).
 
 
+Release 1.3: the FULL interrupt
+-------------------------------
+
+Release 1.3 is the first metal-only change. It adds bit 2, FULL, to
+IRQ_ENABLE and IRQ_STATUS (Interface, section Interrupt), so that the host
+can tell a full working set from the other errors and stop its stream early.
+The 1.2 RTL, constraints, scripts and bench stay as they are, and make
+rebuilds the 1.2 layout from them. The change is three files in ``eco/``.
+``rtl.patch`` and ``bench.patch`` are applied to copies of the RTL and the
+bench in the change's build folder, and ``full_irq.tcl`` rewires spare cells
+on the final 1.2 database. The router then routes only the nets that changed.
+
+The logic
+~~~~~~~~~
+
+The new state is four flops. The RTL patch writes each of them on the free
+clock, with its reset and hold in its D logic, because that is how a spare
+flop behind a clock gate with ENA on the high net behaves. The layout then
+matches the patched RTL register for register, and equivalence needs no
+invariant. Each flop holds its value as the RTL names it, and only QN leaves
+the cell, so the gates below take the inverse of every register.
+
+==============================  ============  ======  ===========================================
+Register (RTL)                  Spare flop    Clock   Next value
+==============================  ============  ======  ===========================================
+``u_result.sent_full``          hazard flop0  core    status bits 7 and 0 of the result register
+``u_bridge.full_pending``       hazard flop1  core    !rst & (sent & sent_full | full_pending
+                                                      & !cfg_edge_next)
+``u_regs.full_enable``          regs flop0    cfg     !rst & (IRQ_ENABLE write ? wdata[2] :
+                                                      full_enable)
+``u_regs.full_status``          regs flop1    cfg     !rst & (full_status & !(IRQ_STATUS write &
+                                                      wdata[2]) | full_pending)
+==============================  ============  ======  ===========================================
+
+Status 0x81 is the only code with bits 7 and 0 both set, so ``sent_full``
+needs no comparator. It has no reset, because it counts only together with
+``sent``, which has one. ``full_pending`` copies the hold of the bridge's
+``error_pending``, so a FULL event waits for the next ``cfg_clk`` edge exactly
+as an ERROR event does, and a core reset drops it in the same way. The two
+existing registers that the change extends keep their clocks and gain an OR
+term in front of their D pins: ``irq`` takes
+``full_status_next & full_enable_next``, and bit 2 of the read data takes the
+FULL bit of the register being read, whenever a read is accepted.
+
+The gates use only signals that 1.2 already has as nets. The write selects of
+IRQ_ENABLE and IRQ_STATUS, the read decodes and the read strobe are the nets
+that serve bit 1, and the bridge's ``cfg_edge_next`` is the hold term of
+``error_pending``. Each reset is taken from the copy of its synchronizer's
+output that is nearest to the cluster. The script finds each of them by
+query, starting from the named registers.
+
+=================  =====  ===============================================
+Spare gate         Kind   Function
+=================  =====  ===============================================
+hazard nor0        NOR2   next ``sent_full``
+hazard oai0, inv0  OAI22  ``full_pending`` hold, then its inverse
+hazard nor1        NOR2   next ``full_pending`` with the core reset
+regs ao0, nor0     AO22   next ``full_enable``: write mux, then the reset
+regs inv0          INV    inverse of the IRQ_STATUS write select
+d9 nor0            NOR2   clear of FULL: write select and ``wdata[2]``
+d9 oai0, inv0      OAI22  ``full_status`` hold and set, then its inverse
+d9 nor1            NOR2   next ``full_status`` with the cfg reset
+d9 ao0             AO22   ``irq`` next value with the FULL term
+regs oai0          OAI22  FULL bit of the word that is read
+regs nand0, nor1   NAND2  taken only on an accepted read of words 0x004
+                          and 0x005
+regs aoi0, inv1    AOI22  read data bit 2 with the FULL term
+=================  =====  ===============================================
+
+Why these spares
+~~~~~~~~~~~~~~~~
+
+The two cfg flops must be on ``cfg_clk``, and only cluster ``regs`` has its
+clock gate on that clock. Its flops 0 and 1 are the first two spares of the
+cfg chain, after the functional flop ``u_regs.toggle``, so each used flop
+takes its scan input from a functional or a used flop, and no unused spare
+feeds a used one (Design review, section Metal-only change review, EC2). The
+core chains end with all the core spare flops, and only cluster ``hazard``
+comes first, after a functional flop of the permutation context. Its flops 0
+and 1 are used for the same reason, and no scan net is relinked. Every
+other spare cluster would need its flops moved on the chain in metal.
+
+Cluster ``hazard`` lies at (104, 181) um, 34 um from the status bit 7
+register, 83 um from bit 0 and 52 um from the nearest copy of ``sent``. The
+bridge's ``cfg_edge_next`` comes 120 um from the north edge, and
+``full_pending`` goes 125 um back to it. At 889 ps these wires cost a few
+tens of ps, and each path passes through at most three gates. The cfg logic
+sits in clusters ``regs`` and ``d9``, within 15 um of the register block's
+decode and of the ``irq`` flop. Cluster ``regs`` has one AO22, so the
+``irq`` term takes the AO22 of ``d9``, next to the ``irq`` flop.
+
+Both clock gates have ENA moved from the low net to the high net, so their
+flops load at every edge. No clock net changes. The case analysis of the
+functional constraints holds every spare ENA at 1, which is now the true
+value for these two, so the constraints stay as they are.
+
+Nets that change
+~~~~~~~~~~~~~~~~
+
+The change uses 23 spare cells: 17 gates, four flops and two clock gates.
+``eco/spares_used.txt`` lists every pin of each with its net, and the target
+check holds the layout to that list and every other spare to the tie rules.
+43 nets change. Each loses its 1.2 wiring and is routed again, with every
+other net held as it is.
+
+==========================================  =====  =============================================
+Nets                                        Count  Change
+==========================================  =====  =============================================
+New nets (``eco_*``)                        17     driven by a used spare gate
+Spare flop outputs (``spare_*_flop*_QN``)   4      the scan link gains the new loads
+Spare tie nets (high and low)               6      used inputs leave them, and ENA and the
+                                                   constant inputs of the OR terms move
+                                                   between them
+Register outputs, decodes and strobes       12     gain a spare input
+Old next values of ``irq`` and ``r_data``   2      move from the register's D to the OR term
+Resets                                      2      one copy of each gains spare inputs
+==========================================  =====  =============================================
+
+The change's own targets are goals of its sign-off configuration: no cell
+added, removed, moved or resized, and at most 43 nets rerouted. Every limit
+of the specification holds on its layout as on that of 1.2.
+
+
 Budgets
 -------
 

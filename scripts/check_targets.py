@@ -171,17 +171,49 @@ def check_spare_cells(problems, design, clusters, mix):
     add_several(problems, "spare fixed", loose)
 
 
-def check_spare_wiring(problems, netlist, clusters, settings):
-    """Tie cells on their cluster's nets, gates tied and open, flops on the chain, the clock gate closed."""
+def read_used_spares(path):
+    """{instance: {pin: net}} of the spares that a metal-only change uses, as its list gives them."""
+    used = defaultdict(dict)
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise SystemExit(f"{path}:{number}: expected instance, pin and net, got: {line.strip()}")
+            used[words[0]][words[1]] = None if words[2] == "-" else words[2]
+    return used
+
+
+def check_used_spare(found, name, pins, nets, listed):
+    """A used spare has exactly the connections that the change's list gives it (supplies aside)."""
+    signals = {pin for pin, shape in pins.items() if shape["direction"] != "INOUT"}
+    for pin in sorted(signals | set(listed)):
+        if pin not in signals:
+            found["used spare"].append(f"{name}: the list names pin {pin}, which its master lacks")
+        elif pin not in listed:
+            found["used spare"].append(f"{name}: pin {pin} is not in the list")
+        elif nets[pin] != listed[pin]:
+            found["used spare"].append(f"{name}: {pin} is on {nets[pin]}, the list gives {listed[pin]}")
+
+
+def check_spare_wiring(problems, netlist, clusters, settings, used):
+    """Tie cells on their cluster's nets, gates tied and open, flops on the chain, the clock gate closed.
+    A spare that a metal-only change uses is held to that change's list instead."""
     tied_high = settings["spare_tied_high"].split()
     unit_clocks = spare_clocks(settings)
     found = defaultdict(list)
+    names = {name for members in clusters.values() for name in members}
+    for name in sorted(set(used) - names):
+        found["used spare"].append(f"{name} is listed as used but is not a spare of the layout")
     for cluster, members in sorted(clusters.items()):
         high, low, gated = (f"spare_{cluster}_{suffix}" for suffix in ("high", "low", "clock"))
         for name, (kind, _) in sorted(members.items()):
             pins = netlist.master(name)["pins"]
             nets = {pin: netlist.pin_net.get((name, pin)) for pin in pins}
-            if kind == "tiehi" and nets.get("H") != high:
+            if name in used:
+                check_used_spare(found, name, pins, nets, used[name])
+            elif kind == "tiehi" and nets.get("H") != high:
                 found["spare tie"].append(f"{name} drives {nets.get('H')}, not {high}")
             elif kind == "tielo" and nets.get("L") != low:
                 found["spare tie"].append(f"{name} drives {nets.get('L')}, not {low}")
@@ -255,7 +287,7 @@ def check_spare_reach(problems, cells, clusters):
         problems.add("spare reach", f"{worst[1]} is {worst[0]:.1f} um from the nearest cluster centre ({worst[2]})")
 
 
-def check_spares(problems, design, macros, cells, settings):
+def check_spares(problems, design, macros, cells, settings, used):
     mix = spare_mix(settings)
     units = spare_clocks(settings)
     clusters = spare_clusters(problems, design, mix, units)
@@ -284,7 +316,9 @@ def check_spares(problems, design, macros, cells, settings):
         print(f"  {group} clusters ({len(names)}): {' '.join(names)}")
 
     check_spare_cells(problems, design, clusters, mix)
-    check_spare_wiring(problems, Netlist(design, macros), clusters, settings)
+    check_spare_wiring(problems, Netlist(design, macros), clusters, settings, used)
+    if used:
+        print(f"spares: {len(used)} used by the metal-only change, each held to its list")
     check_spare_reach(problems, cells, clusters)
 
 
@@ -296,6 +330,7 @@ def main():
     parser.add_argument("--congestion", required=True,
                         help="global router's congestion report after repair (empty for none)")
     parser.add_argument("--sdc", action="append", required=True)
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only change uses: instance, pin, net")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -311,7 +346,8 @@ def main():
     check_lane_density(problems, cells, pattern, design["regions"][settings["lane_region"]])
     check_lane_overflow(problems, cells, pattern, args.congestion)
     check_clock_slew(problems, args.sdc)
-    check_spares(problems, design, macros, cells, settings)
+    used = read_used_spares(args.used_spares) if args.used_spares else {}
+    check_spares(problems, design, macros, cells, settings, used)
 
     failed = problems.report()
     print(f"targets check: {'FAIL' if failed else 'pass'} ({failed} problems)")
