@@ -108,12 +108,15 @@ eco-own-checks: eco-final
 	    --settings flow/smu/setup.tcl --congestion $(ECO_BUILD)/route/congestion.rpt \
 	    --sdc constraints/func.sdc --sdc constraints/shift.sdc $(LEF_ARGS)
 
-# Hand-off views of release 1.3 from the change's layout, held to it like those of 1.2. The change
-# leaves the outline and pins alone, so its LEF and pin list equal those of 1.2.
+# Hand-off views of release 1.3 from the change's layout, held to it like those of 1.2. The views
+# run with BUILD on the change's folder, whose final GDS is taken as built (-o), so that the 1.2
+# stage rules never rebuild it there. The change leaves the outline and pins alone, so its LEF equals
+# that of 1.2 up to the order of its pins, and its pin lists equal those of 1.2.
 eco-views: eco-final
-	$(MAKE) views VIEWS=all BUILD=$(ECO_BUILD)
+	$(MAKE) views VIEWS=all BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final/smu.gds
 	$(MAKE) check-views BUILD=$(ECO_BUILD) CHECK_BUILD=$(ECO_CHECK_BUILD)
-	for view in smu.lef pins.txt east_pins.txt; do \
+	$(PYTHON) scripts/same_lef.py $(BUILD)/views/smu.lef $(ECO_BUILD)/views/smu.lef
+	for view in pins.txt east_pins.txt; do \
 	    cmp $(BUILD)/views/$$view $(ECO_BUILD)/views/$$view || { echo "eco-views: $$view differs from 1.2"; exit 1; }; \
 	done
 

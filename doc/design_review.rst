@@ -429,3 +429,84 @@ placement run of 1.2, and SR7 by sign-off's equivalence check in run r18.
        touch the cause (run r21).
      - Sign-off's equivalence check in the release run; the target check,
        which fails on the layout of run r18.
+
+
+Metal-only change review
+------------------------
+
+Release 1.3 adds the FULL interrupt to the routed 1.2 layout as a metal-only
+change on the spare cells (specification, section Release 1.3: the FULL
+interrupt). Its plan was reviewed once before the change was made, and the
+specification, the interface, the change's script and its sign-off
+configuration carry each fix. The runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC1
+     - The 1.2 target check holds every spare to its tie-off, so it fails
+       each spare that the change uses. Dropping those rules for the change
+       would also pass a spare rewired by mistake, or one that the change
+       forgot to wire.
+     - serious
+     - ``eco/spares_used.txt`` lists each used spare with every signal pin
+       and its net. The target check holds a listed spare to the list and
+       every other spare to the 1.2 rules, so a rewired spare that is not
+       listed fails on its tie-off.
+     - The target check on the change's layout in run r23 and in the
+       release run. It failed in r23 with ``spare_d9_ao0`` left out of the
+       list, and with one listed net of ``spare_regs_nor0`` changed.
+   * - EC2
+     - A used spare flop that takes its scan input from an unused spare flop
+       leaves sign-off's equivalence check undecided, as 43 of 44 such flops
+       were in run r18. The core chains end with all the core spare flops,
+       so most clusters' flops follow an unused spare.
+     - serious
+     - The used flops are chosen by their place on the chains: flops 0 and
+       1 of cluster ``hazard``, the first spares of core chain 14 after a
+       functional flop, and flops 0 and 1 of cluster ``regs``, the first
+       spares of the cfg chain. Each used flop then follows a functional or
+       a used flop, and no scan net is relinked.
+     - Sign-off's equivalence check on the rewired netlist before routing
+       and on the routed change (run r23), and in the release run. The scan
+       shift simulation on the change's netlist.
+   * - EC3
+     - An incremental route of the whole database also moves neighbours and
+       clock trunks. Release 1.2 has +8.9 ps of hold at FF, and the change
+       may add no cell to repair a detour.
+     - serious
+     - Only the changed nets are routed, in a session of their own in which
+       every other net is held as special wiring, shape for shape. Their
+       wiring is then spliced into the rewired DEF, whose other lines stay
+       byte for byte. No clock net is among the changed nets.
+     - Sign-off's frozen check and the goal on rerouted nets (45 of 45
+       changed), and hold at every corner in the change's sign-off (run r23
+       and the release run).
+   * - EC4
+     - The interface's row on a write and a read arriving in the same cycle
+       promised that the read returns the value that the write leaves. The
+       RTL of every release takes the read at once while the write waits a
+       cycle in its buffer, so the read returns the old value.
+     - minor
+     - The row is corrected to what the hardware does, with no RTL change,
+       and the release notes list it as a documentation fix for every
+       release.
+     - The change's bench case for the same-cycle write and read of
+       IRQ_ENABLE.
+   * - EC5
+     - The spare gates and tie cells are dont_touch. A change that clears it
+       on all of them leaves the rest open to later repair, and one that
+       forgets to set it again leaves the used gates open.
+     - minor
+     - The change's script clears dont_touch on the gates it uses, and only
+       those, before rewiring, sets it again after, and stops if any spare
+       gate or tie cell is left without it. A DEF carries no dont_touch, so
+       the change's database sets it again on every spare gate and tie cell.
+     - The change's script and database step in run r23 and in the release
+       run (952 gates and tie cells dont_touch, as in 1.2).

@@ -310,6 +310,8 @@ x, y              Lower-left corner in um
 orientation       Orientation as in the DEF
 clock             Clock port of a clock gate or flop (``core_clk`` or
                   ``cfg_clk``), ``-`` for every other cell
+use               ``free``, or ``used`` by a metal-only change (``-`` for a
+                  tie cell, which serves its whole cluster)
 ================  ==========================================================
 
 ``make handoff`` writes the inventory from the final layout, and
@@ -329,3 +331,27 @@ release's cells and places, ports, pins and their order, outline and clock
 tree, and to its V7, M8, V8 and M9. The pins and outline are those of the
 release, so the chip's floorplan and the LEF stay as they were, while the
 netlist, parasitics, timing models and GDS are delivered again.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with bit 2, FULL, in IRQ_ENABLE and IRQ_STATUS,
+made as a metal-only change on 25 of the 1.2 spare cells. Its GDS differs
+from that of 1.2 only in the signal wiring of 45 nets on V1 and M2 to M7, so
+only those masks are made again. The LEF, the pin list, the outline and the
+clock tree are those of 1.2, and the timing views come from the changed
+layout. In ``spare_cells.txt`` the 25 spares that the change uses are marked
+``used``.
+
+IRQ_STATUS.FULL is set by a result with status 0x81, which also sets ERROR.
+The DMA host can enable FULL alone on ``irq`` and stop its update stream when
+it rises, since every later insert of that batch would also end with 0x81.
+Software tells 1.3 from 1.2 by writing 1 to IRQ_ENABLE bit 2 and reading
+IRQ_ENABLE after the write's B response: 1.3 returns the bit set, and 1.2 and
+earlier return 0 there. ID reads 0x534D5501 in every release.
+
+A read of IRQ_ENABLE or IRQ_STATUS that arrives with a write of the same
+register, or one cycle after it, returns the value from before the write, in
+every release. Read after the B response to see the write (Interface,
+section Requests that meet).

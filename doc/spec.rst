@@ -722,6 +722,7 @@ d9 ao0             AO22   ``irq`` next value with the FULL term
 regs oai0          OAI22  FULL bit of the word that is read
 regs nand0, nor1   NAND2  taken only on an accepted read of words 0x004
                           and 0x005
+regs buf0, buf1    BUFx2  hold delay of the read term
 regs aoi0, inv1    AOI22  read data bit 2 with the FULL term
 =================  =====  ===============================================
 
@@ -755,16 +756,24 @@ value for these two, so the constraints stay as they are.
 Nets that change
 ~~~~~~~~~~~~~~~~
 
-The change uses 23 spare cells: 17 gates, four flops and two clock gates.
+The 1.2 hold repair put two buffers on the D path of ``r_data[2]``. The new
+read term joins that path after them, and without a delay of its own it made
+the shortest path from the AXI read address to ``r_data[2]`` 21 ps faster.
+Sign-off's hold check still passed, but the timing model then read the hold
+of ``s_axi_araddr`` up to 3.9 ps easier than the block at SS, against the view
+check's limit of 2 ps (run r23). The two buffers of cluster ``regs`` now
+carry the term, and the model is again within 1.3 ps.
+
+The change uses 25 spare cells: 19 gates, four flops and two clock gates.
 ``eco/spares_used.txt`` lists every pin of each with its net, and the target
 check holds the layout to that list and every other spare to the tie rules.
-43 nets change. Each loses its 1.2 wiring and is routed again, with every
+45 nets change. Each loses its 1.2 wiring and is routed again, with every
 other net held as it is.
 
 ==========================================  =====  =============================================
 Nets                                        Count  Change
 ==========================================  =====  =============================================
-New nets (``eco_*``)                        17     driven by a used spare gate
+New nets (``eco_*``)                        19     driven by a used spare gate
 Spare flop outputs (``spare_*_flop*_QN``)   4      the scan link gains the new loads
 Spare tie nets (high and low)               6      used inputs leave them, and ENA and the
                                                    constant inputs of the OR terms move
@@ -775,7 +784,7 @@ Resets                                      2      one copy of each gains spare 
 ==========================================  =====  =============================================
 
 The change's own targets are goals of its sign-off configuration: no cell
-added, removed, moved or resized, and at most 43 nets rerouted. Every limit
+added, removed, moved or resized, and at most 45 nets rerouted. Every limit
 of the specification holds on its layout as on that of 1.2.
 
 

@@ -52,9 +52,13 @@ spare_regs_ao0 B2 spare_regs_flop0_QN
 spare_regs_ao0 Y eco_not_full_enable_hold
 spare_regs_aoi0 A1 net32723
 spare_regs_aoi0 A2 spare_regs_high
-spare_regs_aoi0 B1 eco_read_full
+spare_regs_aoi0 B1 eco_read_full_late
 spare_regs_aoi0 B2 spare_regs_high
 spare_regs_aoi0 Y eco_not_read_next
+spare_regs_buf0 A eco_read_full
+spare_regs_buf0 Y eco_read_full_delayed
+spare_regs_buf1 A eco_read_full_delayed
+spare_regs_buf1 Y eco_read_full_late
 spare_regs_flop0 CLK clknet_0_spare_regs_clock
 spare_regs_flop0 D eco_full_enable_next
 spare_regs_flop0 QN spare_regs_flop0_QN
