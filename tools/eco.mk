@@ -3,6 +3,9 @@
 
 ECO_ENV = $(LAYOUT_ENV) ECO_BUILD=$(ECO_BUILD)
 
+# A make run on the change's folder itself (its views) finds the change's files built
+ifneq ($(BUILD),$(ECO_BUILD))
+
 .PHONY: eco-synth eco-rewire eco-route eco-final
 
 # Synthesis of the patched RTL, the reference of the change's equivalence check
@@ -54,3 +57,4 @@ $(ECO_BUILD)/final/$(DESIGN_TOP).gds: $(ECO_BUILD)/final.sum
 	$(LAYOUT_ENV) BUILD=$(ECO_BUILD) $(LAYPNR) --allow $(ROUTE_ALLOW) flow/smu/finish.tcl > $(ECO_BUILD)/logs/finish.log 2>&1 \
 	    || { grep -E 'ERROR|Error|merge_gds' $(ECO_BUILD)/logs/finish.log; exit 1; }
 	grep -h -E 'DPL-0001|^merge_gds:' $(ECO_BUILD)/logs/finish.log || true
+endif
