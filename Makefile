@@ -149,6 +149,15 @@ ci: test-model function mutants eco-function xcheck random-start place-ci equiv 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
+# Layout picture of the release 1.3 change: the final layout with the changed nets' wiring alone
+.PHONY: eco-picture
+eco-picture: eco-final
+	mkdir -p $(ECO_BUILD)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_BUILD)/final/smu.def PICTURE_NETS=$(ECO_BUILD)/changed_nets.txt \
+	    PICTURE_PNG=$(ECO_BUILD)/final/changed_nets.png PICTURE_UM_PER_PIXEL=0.16 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/eco_picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+	convert $(ECO_BUILD)/final/changed_nets.png -resize 300x480 -colors 64 runs/layout_eco1.png
+
 # Layout picture of the routed stage, before fill, for the README
 PICTURE_STAGE ?= eco
 picture: $(BUILD)/$(PICTURE_STAGE).odb
