@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Sweetgrass-SMU 1.3 is release 1.2 with one more interrupt bit, FULL, made as
+a metal-only change on the 1.2 spare cells. IRQ_STATUS.FULL is set by a
+result with status 0x81, so the host can tell a full working set from the
+other errors without reading every result, and stop its stream early
+(Interface, section Interrupt). Every cell of 1.2 and its place, the clock
+trees, the pins, the outline and the power layers stay as they are, and only
+signal wiring on V1 and M2 to M7 changes. The release is the commit that
+sets ``VERSION`` to 1.3 (@RELEASE@), and the release run is @RUN@,
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean checkout of it
+with an empty build folder, which rebuilt 1.2 to GDS, then the change, and
+signed off both. @RESULT@ Releases 1.0 (a6dc53b), 1.1 (d74975c) and 1.2
+(b4d4fdb) still build from their own checkouts.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* The interface gains bit 2 of IRQ_ENABLE and IRQ_STATUS. FULL is set by
+  status 0x81 only, follows the rules of the other bits for resets,
+  collisions and the order of events, and ORs into ``irq`` through
+  IRQ_ENABLE. ID stays 0x534D5501, and software finds 1.3 by writing 1 to
+  IRQ_ENABLE bit 2 and reading it back after the B response.
+* The RTL change is ``eco/rtl.patch``. It adds four flops, written on the free
+  clock with their reset and hold in the D logic as the spare flops build
+  them, and OR terms in front of ``irq`` and bit 2 of the read data. The
+  1.2 RTL stays as it is, and make applies the patch to a copy.
+* ``eco/full_irq.tcl`` builds that logic from 30 spares on the final 1.2 database: four flops, both
+  clusters' clock gates opened, and 24 gates, five of them
+  repeaters on the longest wires. It finds every net by query
+  from the named registers. The specification derives the logic and the
+  choice of spares (section Release 1.3: the FULL interrupt).
+* Only the 54 nets that change are routed again, with every other net held
+  as special wiring in a session of their own (``eco/route_changed.tcl``),
+  and their wiring is spliced into the rewired DEF (``eco/splice_def.py``).
+  The release's own finishing stage then writes the final database and GDS.
+* The change has its own sign-off configuration, ``signoff/smu_eco1.toml``,
+  with the locked limits, the modes, corners and goals of 1.2, a [frozen]
+  table on the 1.2 final DEF and its own targets: no cell added, removed,
+  moved or resized, and at most 54 nets rerouted. The settings that both
+  configurations share moved to ``signoff/smu.common.toml``.
+* The bench change is ``eco/bench.patch``: a new test, ``+test=full``, from
+  the interface, and the bit-2 expectations of the two registers in the
+  existing checks.
+* The target check holds each used spare to ``eco/spares_used.txt`` and every
+  other spare to the 1.2 tie-off rules. The spare inventory marks the used
+  spares.
+
+Documentation fix for every release: the interface's row on an AXI write
+and read arriving in the same cycle said that a read of IRQ_ENABLE or
+IRQ_STATUS returns the value that the write leaves. The RTL of 1.0 to 1.3
+takes the read at once and the write a cycle later, so the read returns the
+value from before the write. The row now says so, and the change's bench
+tests it (review table, section Metal-only change review, EC4).
+
+@FIGURES@
 Release 1.2
 -----------
 

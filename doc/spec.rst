@@ -724,6 +724,10 @@ regs nand0, nor1   NAND2  taken only on an accepted read of words 0x004
                           and 0x005
 regs buf0, buf1    BUFx2  hold delay of the read term
 regs aoi0, inv1    AOI22  read data bit 2 with the FULL term
+f5 buf0, e5 buf0   BUFx2  repeaters of status bit 0 to cluster ``hazard``
+fill4 buf0,        BUFx2  repeaters of ``cfg_edge_next`` to cluster
+d7 buf0                   ``hazard``
+hazard buf0        BUFx2  repeater of ``full_pending`` to cluster ``d9``
 =================  =====  ===============================================
 
 Why these spares
@@ -743,7 +747,13 @@ Cluster ``hazard`` lies at (104, 181) um, 34 um from the status bit 7
 register, 83 um from bit 0 and 52 um from the nearest copy of ``sent``. The
 bridge's ``cfg_edge_next`` comes 120 um from the north edge, and
 ``full_pending`` goes 125 um back to it. At 889 ps these wires cost a few
-tens of ps, and each path passes through at most three gates. The cfg logic
+tens of ps, and each path passes through at most three gates besides its
+repeaters. Driven by the register's own QN or by the bridge's NOR2, the three
+longest wires left 0.35 to 0.51 ns of slew at SS against the limit of
+0.32 ns (run r24), so each now passes spare buffers that stand on its way:
+status bit 0 those of clusters ``f5`` (by the register) and ``e5``,
+``cfg_edge_next`` those of ``fill4`` and ``d7``, and ``full_pending`` that of
+``hazard`` itself. The cfg logic
 sits in clusters ``regs`` and ``d9``, within 15 um of the register block's
 decode and of the ``irq`` flop. Cluster ``regs`` has one AO22, so the
 ``irq`` term takes the AO22 of ``d9``, next to the ``irq`` flop.
@@ -764,18 +774,18 @@ of ``s_axi_araddr`` up to 3.9 ps easier than the block at SS, against the view
 check's limit of 2 ps (run r23). The two buffers of cluster ``regs`` now
 carry the term, and the model is again within 1.3 ps.
 
-The change uses 25 spare cells: 19 gates, four flops and two clock gates.
+The change uses 30 spare cells: 24 gates, four flops and two clock gates.
 ``eco/spares_used.txt`` lists every pin of each with its net, and the target
 check holds the layout to that list and every other spare to the tie rules.
-45 nets change. Each loses its 1.2 wiring and is routed again, with every
+54 nets change. Each loses its 1.2 wiring and is routed again, with every
 other net held as it is.
 
 ==========================================  =====  =============================================
 Nets                                        Count  Change
 ==========================================  =====  =============================================
-New nets (``eco_*``)                        19     driven by a used spare gate
+New nets (``eco_*``)                        24     driven by a used spare gate
 Spare flop outputs (``spare_*_flop*_QN``)   4      the scan link gains the new loads
-Spare tie nets (high and low)               6      used inputs leave them, and ENA and the
+Spare tie nets (high and low)               10     used inputs leave them, and ENA and the
                                                    constant inputs of the OR terms move
                                                    between them
 Register outputs, decodes and strobes       12     gain a spare input
@@ -784,7 +794,7 @@ Resets                                      2      one copy of each gains spare 
 ==========================================  =====  =============================================
 
 The change's own targets are goals of its sign-off configuration: no cell
-added, removed, moved or resized, and at most 45 nets rerouted. Every limit
+added, removed, moved or resized, and at most 54 nets rerouted. Every limit
 of the specification holds on its layout as on that of 1.2.
 
 

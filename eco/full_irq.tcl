@@ -172,6 +172,7 @@ foreach name {
     spare_regs_nor0 spare_regs_nor1 spare_regs_ao0 spare_regs_inv0 spare_regs_inv1 spare_regs_oai0
     spare_regs_nand0 spare_regs_aoi0 spare_regs_buf0 spare_regs_buf1
     spare_d9_nor0 spare_d9_nor1 spare_d9_oai0 spare_d9_inv0 spare_d9_ao0
+    spare_f5_buf0 spare_e5_buf0 spare_fill4_buf0 spare_d7_buf0 spare_hazard_buf0
 } {
     [instance $name] setDoNotTouch 0
 }
@@ -180,10 +181,27 @@ foreach name {
 connect spare_hazard_gate0 ENA [pin_net spare_hazard_tiehi0 H]
 connect spare_regs_gate0 ENA [pin_net spare_regs_tiehi0 H]
 
+# Long wires
+# Three signals cross the block to reach the new logic, and their own drivers left 0.35 to 0.51 ns
+# of slew at SS against the limit of 0.32 ns (run r24). Each now goes through spare buffers that
+# stand on its way: status bit 0 and the bridge's cfg edge through two, full_pending through one.
+proc repeat {net buffers name} {
+    set index 0
+    foreach buffer $buffers {
+        set out [drive $buffer Y ${name}_[incr index]]
+        connect $buffer A $net
+        set net $out
+    }
+    return $net
+}
+set status_256_far [repeat $not_status_256 {spare_f5_buf0 spare_e5_buf0} eco_not_status_256]
+set cfg_edge_far [repeat $cfg_edge_next {spare_fill4_buf0 spare_d7_buf0} eco_cfg_edge_next]
+set full_pending_far [repeat $not_full_pending spare_hazard_buf0 eco_not_full_pending]
+
 # Core: sent_full <= status bits 7 and 0 of the result register
 set sent_full_next [drive spare_hazard_nor0 Y eco_sent_full_next]
 connect spare_hazard_nor0 A $not_status_263
-connect spare_hazard_nor0 B $not_status_256
+connect spare_hazard_nor0 B $status_256_far
 connect spare_hazard_flop0 D $sent_full_next
 
 # Core: full_pending <= !rst && (sent && sent_full || full_pending && !cfg_edge_next)
@@ -191,7 +209,7 @@ set full_pending_hold [drive spare_hazard_oai0 Y eco_full_pending_hold]
 connect spare_hazard_oai0 A1 $not_sent
 connect spare_hazard_oai0 A2 $not_sent_full
 connect spare_hazard_oai0 B1 $not_full_pending
-connect spare_hazard_oai0 B2 $cfg_edge_next
+connect spare_hazard_oai0 B2 $cfg_edge_far
 set not_full_pending_hold [drive spare_hazard_inv0 Y eco_not_full_pending_hold]
 connect spare_hazard_inv0 A $full_pending_hold
 set full_pending_next [drive spare_hazard_nor1 Y eco_full_pending_next]
@@ -219,7 +237,7 @@ connect spare_d9_nor0 B $not_w_data_2
 set status_hold [drive spare_d9_oai0 Y eco_full_status_hold]
 connect spare_d9_oai0 A1 $not_full_status
 connect spare_d9_oai0 A2 $status_clear
-connect spare_d9_oai0 B1 $not_full_pending
+connect spare_d9_oai0 B1 $full_pending_far
 connect spare_d9_oai0 B2 [pin_net spare_d9_tielo0 L]
 set not_status_hold [drive spare_d9_inv0 Y eco_not_full_status_hold]
 connect spare_d9_inv0 A $status_hold

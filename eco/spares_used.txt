@@ -1,5 +1,7 @@
 # Spare cells that the release 1.3 change uses, with every signal pin and its net. Copied from the list
 # that eco/full_irq.tcl writes in the change's build folder; the target check holds the layout to it.
+spare_d7_buf0 A eco_cfg_edge_next_1
+spare_d7_buf0 Y eco_cfg_edge_next_2
 spare_d9_ao0 A1 net32687
 spare_d9_ao0 A2 spare_d9_high
 spare_d9_ao0 B1 eco_full_status_next
@@ -15,9 +17,17 @@ spare_d9_nor1 B eco_not_full_status_hold
 spare_d9_nor1 Y eco_full_status_next
 spare_d9_oai0 A1 spare_regs_flop1_QN
 spare_d9_oai0 A2 eco_full_status_clear
-spare_d9_oai0 B1 spare_hazard_flop1_QN
+spare_d9_oai0 B1 eco_not_full_pending_1
 spare_d9_oai0 B2 spare_d9_low
 spare_d9_oai0 Y eco_full_status_hold
+spare_e5_buf0 A eco_not_status_256_1
+spare_e5_buf0 Y eco_not_status_256_2
+spare_f5_buf0 A _00257_
+spare_f5_buf0 Y eco_not_status_256_1
+spare_fill4_buf0 A u_bridge._007_
+spare_fill4_buf0 Y eco_cfg_edge_next_1
+spare_hazard_buf0 A spare_hazard_flop1_QN
+spare_hazard_buf0 Y eco_not_full_pending_1
 spare_hazard_flop0 CLK spare_hazard_clock
 spare_hazard_flop0 D eco_sent_full_next
 spare_hazard_flop0 QN spare_hazard_flop0_QN
@@ -35,7 +45,7 @@ spare_hazard_gate0 SE net19266
 spare_hazard_inv0 A eco_full_pending_hold
 spare_hazard_inv0 Y eco_not_full_pending_hold
 spare_hazard_nor0 A _00264_
-spare_hazard_nor0 B _00257_
+spare_hazard_nor0 B eco_not_status_256_2
 spare_hazard_nor0 Y eco_sent_full_next
 spare_hazard_nor1 A net7761
 spare_hazard_nor1 B eco_not_full_pending_hold
@@ -43,7 +53,7 @@ spare_hazard_nor1 Y eco_full_pending_next
 spare_hazard_oai0 A1 net1751
 spare_hazard_oai0 A2 spare_hazard_flop0_QN
 spare_hazard_oai0 B1 spare_hazard_flop1_QN
-spare_hazard_oai0 B2 u_bridge._007_
+spare_hazard_oai0 B2 eco_cfg_edge_next_2
 spare_hazard_oai0 Y eco_full_pending_hold
 spare_regs_ao0 A1 u_regs._234_
 spare_regs_ao0 A2 _07287_
