@@ -485,7 +485,7 @@ configuration carry each fix. The runs are recorded in ``runs/``.
        every other net is held as special wiring, shape for shape. Their
        wiring is then spliced into the rewired DEF, whose other lines stay
        byte for byte. No clock net is among the changed nets.
-     - Sign-off's frozen check and the goal on rerouted nets (54 of 54
+     - Sign-off's frozen check and the goal on rerouted nets (56 of 56
        changed), and hold at every corner in the change's sign-off (run r23
        and the release run).
    * - EC4

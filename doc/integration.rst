@@ -337,11 +337,11 @@ Release 1.3
 -----------
 
 Release 1.3 is release 1.2 with bit 2, FULL, in IRQ_ENABLE and IRQ_STATUS,
-made as a metal-only change on 30 of the 1.2 spare cells. Its GDS differs
-from that of 1.2 only in the signal wiring of 54 nets on V1 and M2 to M7, so
+made as a metal-only change on 32 of the 1.2 spare cells. Its GDS differs
+from that of 1.2 only in the signal wiring of 56 nets on V1 and M2 to M7, so
 only those masks are made again. The LEF, the pin list, the outline and the
 clock tree are those of 1.2, and the timing views come from the changed
-layout. In ``spare_cells.txt`` the 30 spares that the change uses are marked
+layout. In ``spare_cells.txt`` the 32 spares that the change uses are marked
 ``used``.
 
 IRQ_STATUS.FULL is set by a result with status 0x81, which also sets ERROR.

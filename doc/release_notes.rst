@@ -11,11 +11,13 @@ other errors without reading every result, and stop its stream early
 (Interface, section Interrupt). Every cell of 1.2 and its place, the clock
 trees, the pins, the outline and the power layers stay as they are, and only
 signal wiring on V1 and M2 to M7 changes. The release is the commit that
-sets ``VERSION`` to 1.3 (@RELEASE@), and the release run is @RUN@,
+sets ``VERSION`` to 1.3, and its release run, run r25, is
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean checkout of it
-with an empty build folder, which rebuilt 1.2 to GDS, then the change, and
-signed off both. @RESULT@ Releases 1.0 (a6dc53b), 1.1 (d74975c) and 1.2
-(b4d4fdb) still build from their own checkouts.
+with an empty build folder, which rebuilds 1.2 to GDS, then the change, and
+signs off both. The change's recorded figures in ``runs/signoff.csv`` come
+from run r24, the ``--record`` sign-off of the change's first routed layout.
+Releases 1.0 (a6dc53b), 1.1 (d74975c) and 1.2 (b4d4fdb) still build from
+their own checkouts.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -29,23 +31,26 @@ What changed and why
   clock with their reset and hold in the D logic as the spare flops build
   them, and OR terms in front of ``irq`` and bit 2 of the read data. The
   1.2 RTL stays as it is, and make applies the patch to a copy.
-* ``eco/full_irq.tcl`` builds that logic from 30 spares on the final 1.2 database: four flops, both
-  clusters' clock gates opened, and 24 gates, five of them
-  repeaters on the longest wires. It finds every net by query
-  from the named registers. The specification derives the logic and the
-  choice of spares (section Release 1.3: the FULL interrupt).
-* Only the 54 nets that change are routed again, with every other net held
+* ``eco/full_irq.tcl`` builds that logic from 32 spares on the final 1.2
+  database: four flops, two clock gates opened, and 26 gates, nine of them
+  buffers that repeat the longest wires or delay the new read term. It
+  finds every net by query from the named registers. The specification
+  derives the logic and the choice of spares (section Release 1.3: the FULL
+  interrupt).
+* Only the 56 nets that change are routed again, with every other net held
   as special wiring in a session of their own (``eco/route_changed.tcl``),
   and their wiring is spliced into the rewired DEF (``eco/splice_def.py``).
   The release's own finishing stage then writes the final database and GDS.
 * The change has its own sign-off configuration, ``signoff/smu_eco1.toml``,
   with the locked limits, the modes, corners and goals of 1.2, a [frozen]
   table on the 1.2 final DEF and its own targets: no cell added, removed,
-  moved or resized, and at most 54 nets rerouted. The settings that both
+  moved or resized, and at most 56 nets rerouted. The settings that both
   configurations share moved to ``signoff/smu.common.toml``.
-* The bench change is ``eco/bench.patch``: a new test, ``+test=full``, from
-  the interface, and the bit-2 expectations of the two registers in the
-  existing checks.
+* The bench change is ``eco/bench.patch``: a test of FULL from the
+  interface, and the bit-2 expectations of the two registers in the
+  existing checks. Sign-off holds the bench to twelve runs, so the FULL test
+  runs in ``+test=regs`` after the register test, from both resets again,
+  and every run of the locked bench stays.
 * The target check holds each used spare to ``eco/spares_used.txt`` and every
   other spare to the 1.2 tie-off rules. The spare inventory marks the used
   spares.
@@ -57,7 +62,29 @@ takes the read at once and the write a cycle later, so the read returns the
 value from before the write. The row now says so, and the change's bench
 tests it (review table, section Metal-only change review, EC4).
 
-@FIGURES@
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off of 1.2 (run r22) against the change: its whole sign-off on the
+first routed layout (run r24) and the sign-off of timing, electrical rules,
+equivalence and the frozen check on the final layout, which differs from
+the first only by the nine spare buffers.
+
+=====================================  =============  =============  =============
+Figure                                 1.2 (r22)      1.3 first      1.3 final
+                                                      (r24)          (r24 check)
+=====================================  =============  =============  =============
+Setup WNS at SS / TT / FF, func        +27.3/+112.1/  +27.3/+112.1/  +27.3/+112.1/
+                                       +131.1 ps      +131.1 ps      +131.1 ps
+Hold WNS at FF / TT / SS               +8.9/+13.7/    +10.4/+15.8/   +10.4/+15.9/
+                                       +26.2 ps       +26.2 ps       +26.2 ps
+Slew over the limit at SS              0 pins         12 pins        0 pins
+Cells added, removed, moved, resized   -              0, 0, 0, 0     0, 0, 0, 0
+Nets rerouted                          -              45             56
+Power at the workload, TT              74.92 mW       74.94 mW       not run
+Static drop, worst rail                1.95%          1.95%          not run
+Wire length                            1,598,366 um   1,599,115 um   not run
+=====================================  =============  =============  =============
 Release 1.2
 -----------
 

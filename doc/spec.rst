@@ -722,7 +722,8 @@ d9 ao0             AO22   ``irq`` next value with the FULL term
 regs oai0          OAI22  FULL bit of the word that is read
 regs nand0, nor1   NAND2  taken only on an accepted read of words 0x004
                           and 0x005
-regs buf0, buf1    BUFx2  hold delay of the read term
+regs buf0, buf1,   BUFx2  hold delay of the read term
+d9 buf0, buf1
 regs aoi0, inv1    AOI22  read data bit 2 with the FULL term
 f5 buf0, e5 buf0   BUFx2  repeaters of status bit 0 to cluster ``hazard``
 fill4 buf0,        BUFx2  repeaters of ``cfg_edge_next`` to cluster
@@ -771,19 +772,21 @@ read term joins that path after them, and without a delay of its own it made
 the shortest path from the AXI read address to ``r_data[2]`` 21 ps faster.
 Sign-off's hold check still passed, but the timing model then read the hold
 of ``s_axi_araddr`` up to 3.9 ps easier than the block at SS, against the view
-check's limit of 2 ps (run r23). The two buffers of cluster ``regs`` now
-carry the term, and the model is again within 1.3 ps.
+check's limit of 2 ps (run r23). With the two buffers of cluster ``regs`` on
+the term the new path was still 3 ps faster than the old one, and the model
+2.6 ps too easy (run r24). The term now passes the four buffers of clusters
+``regs`` and ``d9``, so the old path is again the shortest.
 
-The change uses 30 spare cells: 24 gates, four flops and two clock gates.
+The change uses 32 spare cells: 26 gates, four flops and two clock gates.
 ``eco/spares_used.txt`` lists every pin of each with its net, and the target
 check holds the layout to that list and every other spare to the tie rules.
-54 nets change. Each loses its 1.2 wiring and is routed again, with every
+56 nets change. Each loses its 1.2 wiring and is routed again, with every
 other net held as it is.
 
 ==========================================  =====  =============================================
 Nets                                        Count  Change
 ==========================================  =====  =============================================
-New nets (``eco_*``)                        24     driven by a used spare gate
+New nets (``eco_*``)                        26     driven by a used spare gate
 Spare flop outputs (``spare_*_flop*_QN``)   4      the scan link gains the new loads
 Spare tie nets (high and low)               10     used inputs leave them, and ENA and the
                                                    constant inputs of the OR terms move
@@ -794,7 +797,7 @@ Resets                                      2      one copy of each gains spare 
 ==========================================  =====  =============================================
 
 The change's own targets are goals of its sign-off configuration: no cell
-added, removed, moved or resized, and at most 54 nets rerouted. Every limit
+added, removed, moved or resized, and at most 56 nets rerouted. Every limit
 of the specification holds on its layout as on that of 1.2.
 
 

@@ -1,23 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -65,7 +65,6 @@
-     "plusargs": [
-       "+test=workload",
-       "+test=random +seed=1",
--      "+test=random +seed=2",
-       "+test=directed",
-       "+test=errors +seed=3",
-       "+test=fill_drain",
-@@ -74,7 +73,8 @@
-       "+test=both_resets +seed=6",
-       "+test=crossing",
-       "+test=regs",
--      "+test=offsets"
-+      "+test=offsets",
-+      "+test=full +seed=7"
-     ]
-   },
-   "spec": "doc/spec.rst",
 --- a/tb/smu_tb.sv
 +++ b/tb/smu_tb.sv
 @@ -446,6 +446,16 @@
@@ -172,7 +152,7 @@
      reg_write(REG_IRQ_ENABLE, 32'h2);
      reg_expect(REG_IRQ_ENABLE, 32'h2, "regs: IRQ_ENABLE bit 1");
      reg_write(REG_IRQ_STATUS, 32'hffff_ffff);
-@@ -2052,6 +2088,560 @@
+@@ -2052,6 +2088,595 @@
      reg_expect(REG_FREE_NODES, 32'd511, "regs: FREE_NODES after CLEAR_STATS");
    endtask
  
@@ -212,6 +192,14 @@
 +    level = |(irq_expected & irq_enabled);
 +    if (irq_seen !== level)
 +      fail($sformatf("%s: irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", what, irq_seen, irq_expected, irq_enabled));
++  endtask
++
++  task automatic reg_write_strobe(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
++    bit done;
++
++    do
++      axi.write(addr, data, done, 1'b0, strobe);
++    while (!done);
 +  endtask
 +
 +  task automatic clear_irq(input logic [31:0] bits, input string what);
@@ -264,8 +252,10 @@
 +  endtask
 +
 +  // Lets the next count results through and reads IRQ_STATUS with its AR taken at the first cfg
-+  // edge that lies more than 4 cfg cycles after the last of them
-+  task automatic take_results(input int count, input string what, output longint first_edge,
++  // edge that lies more than 4 cfg cycles after the last of them. A quiet step first judges irq
++  // 5 cfg cycles after the result with the register port idle all along, so that no access of the
++  // bench can help the interrupt along.
++  task automatic take_results(input int count, input bit quiet, input string what, output longint first_edge,
 +                              output longint last_edge);
 +    logic [31:0] value;
 +    logic [7:0]  code;
@@ -288,19 +278,28 @@
 +        irq_expected |= IRQ_FULL;
 +    end
 +
++    if (quiet) begin
++      do
++        after_edge(1'b1);
++      while (core_cycle < last_edge + 9);
++      if (irq !== |(irq_expected & irq_enabled))
++        fail($sformatf("%s: irq %b 5 cfg cycles after the result, with no register access, IRQ_STATUS %h and IRQ_ENABLE %h",
++                       what, irq, irq_expected, irq_enabled));
++    end
++
 +    do
 +      after_edge(1'b1);
 +    while (core_cycle < last_edge + 7);
 +    axi.read(REG_IRQ_STATUS, value, done, 1'b1);
-+    if (!done || ar_cycle - last_edge > 10)
++    if (!done || (!quiet && ar_cycle - last_edge > 10))
 +      fail($sformatf("%s: bench timing, IRQ_STATUS read %0d core cycles after the result", what, ar_cycle - last_edge));
 +    else if (value !== irq_expected)
-+      fail($sformatf("%s: IRQ_STATUS reads %h 4 cfg cycles after the result was taken, expected %h", what, value,
-+                     irq_expected));
++      fail($sformatf("%s: IRQ_STATUS reads %h with its AR %0d core cycles after the result was taken, expected %h", what,
++                     value, ar_cycle - last_edge, irq_expected));
 +
 +    // A bit that an event must not set stays clear later too
 +    wait_core(16);
-+    irq_status_expect({what, ", 12 cfg cycles after the result"});
++    irq_status_expect({what, ", read again 8 cfg cycles later"});
 +    irq_pin_expect(what);
 +  endtask
 +
@@ -321,32 +320,41 @@
 +    reg_expect(REG_IRQ_ENABLE, 32'h4, "full: IRQ_ENABLE written with bits 31 to 2");
 +    reg_write(REG_IRQ_ENABLE, 32'hffff_fffb);
 +    reg_expect(REG_IRQ_ENABLE, 32'h3, "full: IRQ_ENABLE written with all but bit 2");
++    reg_write_strobe(REG_IRQ_ENABLE, IRQ_FULL, 4'he);
++    reg_expect(REG_IRQ_ENABLE, 32'h3, "full: IRQ_ENABLE written with wstrb[0] low");
 +    irq_enabled = 32'h3;
 +    if (irq_seen !== 1'b0)
 +      fail("full: irq high with IRQ_STATUS clear");
 +  endtask
 +
-+  // A read that arrives with the write, or one cycle behind it, returns the value from before it
++  // A read that arrives with the write, one cycle behind it, or while its data is still on the way
++  // returns the value from before the write. Before the last case the previous write carries bit 2,
++  // so a register that took stale data would show it.
 +  task automatic full_same_cycle();
++    int unsigned data_lag [3] = '{0, 0, 3};
++    int unsigned read_lag [3] = '{0, 1, 2};
++    logic [31:0] written [3] = '{32'h4, 32'hffff_fffb, 32'h1};
 +    logic [31:0] value;
-+    logic [31:0] written;
 +    int unsigned write_cycles;
 +    int unsigned read_cycles;
 +    bit done;
++    string what;
 +
 +    set_irq_enable(32'h3);
-+    for (int lag = 0; lag < 2; lag++) begin
-+      written = lag == 0 ? 32'h4 : 32'hffff_fffb;
++    for (int i = 0; i < 3; i++) begin
++      what = $sformatf("full: IRQ_ENABLE written with W %0d and AR %0d cycles after AW", data_lag[i], read_lag[i]);
++      if (i == 2)
++        reg_write(REG_IRQ_STATUS, IRQ_FULL);
 +      after_edge(1'b1);
-+      axi.write_with_read(REG_IRQ_ENABLE, written, REG_IRQ_ENABLE, lag, value, write_cycles, read_cycles, done);
-+      if (!done || write_cycles != 1 || read_cycles != lag + 1)
-+        fail($sformatf("full: bench timing, AW and W taken after %0d cycles and AR after %0d", write_cycles,
++      axi.write_with_read(REG_IRQ_ENABLE, written[i], REG_IRQ_ENABLE, data_lag[i], read_lag[i], value, write_cycles,
++                          read_cycles, done);
++      if (!done || write_cycles != data_lag[i] + 1 || read_cycles != read_lag[i] + 1)
++        fail($sformatf("%s: bench timing, AW and W taken after %0d cycles and AR after %0d", what, write_cycles,
 +                       read_cycles));
 +      else if (value !== irq_enabled)
-+        fail($sformatf("full: IRQ_ENABLE read with its AR %0d cycles after the write's AW and W returns %h, expected the value before the write %h",
-+                       lag, value, irq_enabled));
-+      irq_enabled = written & 32'h7;
-+      reg_expect(REG_IRQ_ENABLE, irq_enabled, $sformatf("full: IRQ_ENABLE read after the B response (lag %0d)", lag));
++        fail($sformatf("%s: the read returns %h, expected the value before the write %h", what, value, irq_enabled));
++      irq_enabled = written[i] & 32'h7;
++      reg_expect(REG_IRQ_ENABLE, irq_enabled, {what, ", read after the B response"});
 +    end
 +  endtask
 +
@@ -402,7 +410,7 @@
 +            wait (updates_sent >= index + 2);
 +            wait_core(400);
 +          end
-+          take_results(count, what, first_edge, last_edge);
++          take_results(count, 1'b0, what, first_edge, last_edge);
 +          if (count == 2) begin
 +            $display("%s: taken %0d core cycles apart", what, last_edge - first_edge);
 +            clear_irq(IRQ_FULL, what);
@@ -412,6 +420,8 @@
 +          end else if (index == last_full) begin
 +            // FULL alone set, then enabled and masked
 +            clear_irq(IRQ_ERROR, what);
++            reg_write_strobe(REG_IRQ_STATUS, IRQ_FULL, 4'he);
++            irq_status_expect({what, ", FULL written with wstrb[0] low"});
 +            set_irq_enable(IRQ_DRAIN_DONE | IRQ_ERROR);
 +            irq_pin_expect({what, ", FULL set but not enabled"});
 +            set_irq_enable(IRQ_FULL);
@@ -533,7 +543,7 @@
 +            // Clear with a read beside the write
 +            lag = (phase * READS + j) % LAGS;
 +            after_edge(1'b1);
-+            axi.write_with_read(REG_IRQ_STATUS, IRQ_ERROR | IRQ_FULL, REG_IRQ_STATUS, lag, value, write_cycles,
++            axi.write_with_read(REG_IRQ_STATUS, IRQ_ERROR | IRQ_FULL, REG_IRQ_STATUS, 0, lag, value, write_cycles,
 +                                read_cycles, done);
 +            what = $sformatf("full: IRQ_STATUS cleared with a read %0d cycles behind the write", lag);
 +            if (!done || write_cycles != 1 || read_cycles != lag + 1)
@@ -572,8 +582,9 @@
 +
 +              // The write acts 2 * shift core edges after the edge that sets FULL
 +              access_delay = (result_delay + set_offset[phase] - write_offset) / 2 + shift;
-+              what = $sformatf("full: write of 1 to IRQ_STATUS.FULL acting %0d cfg cycles after its result sets it (cfg phase %0d)",
-+                               shift, phase);
++              what = $sformatf("full: write of 1 to IRQ_STATUS.FULL acting %s its result sets the bit (cfg phase %0d)",
++                               shift < 0 ? "one cfg cycle before" : shift == 0 ? "in the cycle" : "one cfg cycle after",
++                               phase);
 +              full_trial(result_delay, access_delay, 1'b1, value, result_edge, access_edge, what);
 +              if (shift > 0)
 +                irq_expected &= ~IRQ_FULL;
@@ -618,9 +629,13 @@
 +      run_loaded_batch(completed);
 +      begin
 +        wait (batch_stage == STAGE_RUN);
-+        take_results(1, {what, ", result before the reset"}, first_edge, last_edge);
++        take_results(1, 1'b1, {what, ", result before the reset"}, first_edge, last_edge);
 +        wait (res_valid_seen === 1'b1);
 +        wait_core(20);
++
++        // The last write before a cfg reset sets IRQ_ENABLE.FULL, which the reset must clear
++        if (cfg)
++          set_irq_enable(IRQ_FULL);
 +        reset_busy = 1'b1;
 +        axi.reserved = cfg;
 +        $display("%t %s: reset with result %0d waiting", $realtime, what, results_seen);
@@ -680,7 +695,7 @@
 +          irq_status_expect({what, ": IRQ_STATUS after the reset"});
 +          irq_pin_expect({what, ", after the reset"});
 +          set_irq_enable(IRQ_FULL);
-+          take_results(1, {what, ", result after the reset"}, first_edge, last_edge);
++          take_results(1, 1'b1, {what, ", result after the reset"}, first_edge, last_edge);
 +          end_stepped_batch();
 +        end
 +      end
@@ -733,9 +748,21 @@
    // Main sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2082,6 +2672,7 @@
+@@ -2080,8 +2705,18 @@
+       "cfg_reset":   test_resets(1'b0, 1'b1);
+       "both_resets": test_resets(1'b1, 1'b1);
        "crossing":    test_crossing();
-       "regs":        test_regs();
+-      "regs":        test_regs();
++      // The FULL test runs after the register test, from both resets again, because the bench
++      // is held to its twelve runs
++      "regs": begin
++        test_regs();
++        pulse_resets(1'b1, 1'b1, 1'b0);
++        wait (!core_in_reset && !cfg_in_reset);
++        @(core_tick);
++        core_abort = 1'b0;
++        test_full();
++      end
        "offsets":     test_offsets();
 +      "full":        test_full();
        default:       fail($sformatf("unknown test %s", test_name));
@@ -743,17 +770,36 @@
      wait_core(20);
 --- a/tb/smu_tb_axi.sv
 +++ b/tb/smu_tb_axi.sv
-@@ -238,6 +238,106 @@
+@@ -128,7 +128,7 @@
+ 
+   // done is 0 when the reset pin cut the transfer short
+   task automatic write(input logic [11:0] addr, input logic [31:0] data, output bit done,
+-                       input bit urgent = 1'b0);
++                       input bit urgent = 1'b0, input logic [3:0] strobe = 4'hf);
+     bit aborted;
+     int unsigned aw_delay;
+     int unsigned w_delay;
+@@ -159,7 +159,7 @@
+         repeat (w_delay) @(tick);
+         wvalid <= 1'b1;
+         wdata  <= data;
+-        wstrb  <= 4'hf;
++        wstrb  <= strobe;
+         do begin
+           @(tick);
+           if (resets_seen != resets_at_start)
+@@ -237,6 +237,112 @@
+     release_port();
      done = !aborted;
    endtask
- 
-+  // Write with a read beside it. AW and W are offered together and AR read_lag cycles later, with
-+  // no random delay. The cycle counts give the tick at which each address was taken, so the caller
-+  // can check that the two met as planned.
++
++  // Write with a read beside it. AW is offered first, W data_lag cycles later and AR read_lag
++  // cycles later, with no random delay. The cycle counts give the tick at which the write and the
++  // read were taken, so the caller can check that they met as planned.
 +  task automatic write_with_read(input logic [11:0] addr, input logic [31:0] data, input logic [11:0] read_addr,
-+                                 input int unsigned read_lag, output logic [31:0] read_data,
-+                                 output int unsigned write_cycles, output int unsigned read_cycles,
-+                                 output bit done);
++                                 input int unsigned data_lag, input int unsigned read_lag,
++                                 output logic [31:0] read_data, output int unsigned write_cycles,
++                                 output int unsigned read_cycles, output bit done);
 +    bit aborted;
 +    bit aw_taken;
 +    bit w_taken;
@@ -772,9 +818,11 @@
 +        awvalid <= 1'b1;
 +        awaddr  <= addr;
 +        awprot  <= 3'b000;
-+        wvalid  <= 1'b1;
-+        wdata   <= data;
-+        wstrb   <= 4'hf;
++        if (data_lag == 0) begin
++          wvalid <= 1'b1;
++          wdata  <= data;
++          wstrb  <= 4'hf;
++        end
 +        aw_taken = 1'b0;
 +        w_taken = 1'b0;
 +        do begin
@@ -786,9 +834,13 @@
 +            aw_taken = 1'b1;
 +            awvalid <= 1'b0;
 +          end
-+          if (!w_taken && wready_seen === 1'b1) begin
++          if (!w_taken && write_cycles > data_lag && wready_seen === 1'b1) begin
 +            w_taken = 1'b1;
 +            wvalid <= 1'b0;
++          end else if (!w_taken && write_cycles == data_lag) begin
++            wvalid <= 1'b1;
++            wdata  <= data;
++            wstrb  <= 4'hf;
 +          end
 +        end while (!aborted && !(aw_taken && w_taken));
 +        awvalid <= 1'b0;
@@ -846,7 +898,6 @@
 +    release_port();
 +    done = !aborted;
 +  endtask
-+
+ 
    // Responses nobody asked for
    always @(negedge sample_clk) begin
-     if (!clk) begin

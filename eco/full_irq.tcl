@@ -170,7 +170,7 @@ proc drive {inst_name pin name} {
 foreach name {
     spare_hazard_nor0 spare_hazard_nor1 spare_hazard_oai0 spare_hazard_inv0
     spare_regs_nor0 spare_regs_nor1 spare_regs_ao0 spare_regs_inv0 spare_regs_inv1 spare_regs_oai0
-    spare_regs_nand0 spare_regs_aoi0 spare_regs_buf0 spare_regs_buf1
+    spare_regs_nand0 spare_regs_aoi0 spare_regs_buf0 spare_regs_buf1 spare_d9_buf0 spare_d9_buf1
     spare_d9_nor0 spare_d9_nor1 spare_d9_oai0 spare_d9_inv0 spare_d9_ao0
     spare_f5_buf0 spare_e5_buf0 spare_fill4_buf0 spare_d7_buf0 spare_hazard_buf0
 } {
@@ -268,12 +268,10 @@ connect spare_regs_nor1 A $not_read_full_taken
 connect spare_regs_nor1 B $not_irq_words
 
 # The 1.2 hold repair put two buffers on the D path of r_data[2]. The new term would pass them by
-# and make the shortest path from the AXI read address 21 ps faster (run r23), so it goes through the
-# cluster's two buffers.
-set read_full_delayed [drive spare_regs_buf0 Y eco_read_full_delayed]
-connect spare_regs_buf0 A $read_full
-set read_full_late [drive spare_regs_buf1 Y eco_read_full_late]
-connect spare_regs_buf1 A $read_full_delayed
+# and make the shortest path from the AXI read address 21 ps faster (run r23), and with two buffers
+# of its own it was still 3 ps faster and the timing model read that address's hold too easy (run
+# r24). It goes through four, those of clusters regs and d9, and so stays longer than the old path.
+set read_full_late [repeat $read_full {spare_regs_buf0 spare_regs_buf1 spare_d9_buf0 spare_d9_buf1} eco_read_full]
 set not_read_with_full [drive spare_regs_aoi0 Y eco_not_read_next]
 connect spare_regs_aoi0 A1 $read_next
 connect spare_regs_aoi0 A2 [pin_net spare_regs_tiehi0 H]

@@ -7,6 +7,10 @@ spare_d9_ao0 A2 spare_d9_high
 spare_d9_ao0 B1 eco_full_status_next
 spare_d9_ao0 B2 eco_full_enable_next
 spare_d9_ao0 Y eco_irq_next
+spare_d9_buf0 A eco_read_full_2
+spare_d9_buf0 Y eco_read_full_3
+spare_d9_buf1 A eco_read_full_3
+spare_d9_buf1 Y eco_read_full_4
 spare_d9_inv0 A eco_full_status_hold
 spare_d9_inv0 Y eco_not_full_status_hold
 spare_d9_nor0 A eco_not_full_status_write
@@ -62,13 +66,13 @@ spare_regs_ao0 B2 spare_regs_flop0_QN
 spare_regs_ao0 Y eco_not_full_enable_hold
 spare_regs_aoi0 A1 net32723
 spare_regs_aoi0 A2 spare_regs_high
-spare_regs_aoi0 B1 eco_read_full_late
+spare_regs_aoi0 B1 eco_read_full_4
 spare_regs_aoi0 B2 spare_regs_high
 spare_regs_aoi0 Y eco_not_read_next
 spare_regs_buf0 A eco_read_full
-spare_regs_buf0 Y eco_read_full_delayed
-spare_regs_buf1 A eco_read_full_delayed
-spare_regs_buf1 Y eco_read_full_late
+spare_regs_buf0 Y eco_read_full_1
+spare_regs_buf1 A eco_read_full_1
+spare_regs_buf1 Y eco_read_full_2
 spare_regs_flop0 CLK clknet_0_spare_regs_clock
 spare_regs_flop0 D eco_full_enable_next
 spare_regs_flop0 QN spare_regs_flop0_QN

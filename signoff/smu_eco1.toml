@@ -42,4 +42,4 @@ max = 0
 # Nets whose wiring changes, as listed in the specification (Metal-only changes)
 [[goal]]
 figure = "nets_rerouted"
-max = 54
+max = 56

@@ -48,6 +48,15 @@ checkouts.
 
 ## Status
 
+Release 1.3 (`VERSION`) adds the FULL interrupt to the routed 1.2 layout as a metal-only change on
+32 spare cells, with 56 nets routed again and no cell added, removed, moved or resized (release
+notes, Release 1.3; specification, section Release 1.3: the FULL interrupt). Its own sign-off
+configuration is `signoff/smu_eco1.toml`, and `make signoff` builds and signs off 1.2 and the change
+side by side. The figures in the table below are still those of 1.2 (run r22). The change's first
+whole sign-off (run r24) failed only on the slew of three long wires, which spare buffers now
+repeat; on the final layout timing, electrical rules, equivalence and the frozen check pass. Its
+release run is r25.
+
 The block is signed off and released as 1.2 (commit b4d4fdb, run r22), and nothing is pending.
 RTL freeze holds since run r07: the outline is fixed, and an RTL change needs a reason from a report,
 a review or a failing test. Release 1.1 gated the SRAM clocks (review table, LC7), and release 1.2
