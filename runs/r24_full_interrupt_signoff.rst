@@ -40,7 +40,7 @@ The first net also carries the output path of ``res_data[256]``, so its own repa
 port path took the slow edge too. Each wire now passes spare BUFx2 cells of clusters on its way:
 ``f5`` (5 um from the register) and ``e5`` for status bit 0, ``fill4`` and ``d7`` for
 ``cfg_edge_next``, and ``hazard`` for ``full_pending``. The short stub from the register to the
-first buffer keeps the port path as it was in 1.2.
+first buffer keeps the load of the port path near that of 1.2.
 
 Timing model
 ------------
