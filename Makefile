@@ -67,17 +67,17 @@ mutants:
 eco-function: eco-src
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function -j $(THREADS)
 
-# Whole sign-off of release 1.2 and of the release 1.3 change side by side, then the project's own
-# checks and the check of the hand-off views on both layouts
+# Whole sign-off of the release 1.3 change and of release 1.2, then the project's own checks and the
+# check of the hand-off views on both layouts. The two sign-offs run one after the other: side by
+# side, each holding some 15 GB at its peak, they ran out of memory on a 47 GB machine (run r25).
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: final eco-final eco-synth
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/smu.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/smu.log 2>&1 & release_1_2=$$!; \
-	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$(ECO_NAME).log 2>&1 & change=$$!; \
-	wait $$release_1_2 || status=1; wait $$change || status=1; \
-	cat $(SIGNOFF_OUT)/smu.log $(SIGNOFF_OUT)/$(ECO_NAME).log; \
+	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$(ECO_NAME).log 2>&1 || status=1; \
+	signoff run signoff/smu.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/smu.log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/$(ECO_NAME).log $(SIGNOFF_OUT)/smu.log; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) views VIEWS=all && $(MAKE) check-views || status=1; \
