@@ -65,26 +65,91 @@ tests it (review table, section Metal-only change review, EC4).
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Sign-off of 1.2 (run r22) against the change: its whole sign-off on the
-first routed layout (run r24) and the sign-off of timing, electrical rules,
-equivalence and the frozen check on the final layout, which differs from
-the first only by the nine spare buffers.
+Sign-off of 1.2 (run r22) against that of the change in the release run
+(r25). Run r24, the change's first whole sign-off, had 45 changed nets and
+failed on slew (runs r23 and r24).
 
-=====================================  =============  =============  =============
-Figure                                 1.2 (r22)      1.3 first      1.3 final
-                                                      (r24)          (r24 check)
-=====================================  =============  =============  =============
-Setup WNS at SS / TT / FF, func        +27.3/+112.1/  +27.3/+112.1/  +27.3/+112.1/
-                                       +131.1 ps      +131.1 ps      +131.1 ps
-Hold WNS at FF / TT / SS               +8.9/+13.7/    +10.4/+15.8/   +10.4/+15.9/
-                                       +26.2 ps       +26.2 ps       +26.2 ps
-Slew over the limit at SS              0 pins         12 pins        0 pins
-Cells added, removed, moved, resized   -              0, 0, 0, 0     0, 0, 0, 0
-Nets rerouted                          -              45             56
-Power at the workload, TT              74.92 mW       74.94 mW       not run
-Static drop, worst rail                1.95%          1.95%          not run
-Wire length                            1,598,366 um   1,599,115 um   not run
-=====================================  =============  =============  =============
+=====================================  ===============  ===============
+Figure                                 1.2 (r22)        1.3 (r25)
+=====================================  ===============  ===============
+Setup WNS at SS / TT / FF, func        +27.3/+112.1/    +27.3/+112.1/
+                                       +131.1 ps        +131.1 ps
+Hold WNS at FF / TT / SS, func         +8.9/+13.7/      +10.4/+15.9/
+                                       +26.2 ps         +26.2 ps
+Slew and capacitance                   within limits    within limits
+Cells added, removed, moved, resized   none             0, 0, 0, 0
+Nets rerouted                          none             56 of 56
+Spare cells used                       0 of 1,292       32 of 1,292
+Synthesized cells (reference)          110,167          110,588
+Placed cells                           130,905          130,905
+Wire length                            1,598,366 um     1,599,186 um
+Power at the workload, TT              74.92 mW         74.94 mW
+Clock tree, power                      12.22 mW         12.23 mW
+Static drop, VSS / VDD                 1.95/1.43%       1.95/1.43%
+Mutants, all / control                 29 of 30,        29 of 30,
+                                       20 of 20         20 of 20
+Coverage, lines / branches             99.6/99.2%       99.6/99.2%
+=====================================  ===============  ===============
+
+Hold at FF rose by 1.5 ps. The worst 1.2 hold path, from ``s_axi_wdata[0]``
+into ``w_data[0]``, reaches its flop 2.3 ps later in 1.3, while its input
+buffer's net, whose wiring is unchanged, reads 4.5 fF against 3.8 fF. The
+extra capacitance can only come from changed nets that now run beside it. The synthesized reference grew by 421
+cells, since the patched RTL is synthesized afresh, while the layout keeps
+every 1.2 cell. The new wiring uses V1 and M2 to M7 only, so the masks of
+V1 to V6 and M2 to M7 are made again, and V7, M8, V8 and M9 stay.
+
+The changed nets, by kind, are in the specification (section Release 1.3:
+the FULL interrupt). New nets are named ``eco_*``. The existing nets that
+changed are the two status bits' register outputs, a copy of ``sent``, the
+IRQ_ENABLE and IRQ_STATUS write selects, the read decodes and read strobe,
+``w_data[2]``, the bridge's ``cfg_edge_next``, one copy of each reset, the
+old next values of ``irq`` and ``r_data[2]``, the four used spare flops'
+outputs and the tie nets of the seven clusters used.
+
+What was run
+~~~~~~~~~~~~
+
+In the release run, ``make signoff`` rebuilt 1.2 from the committed files,
+byte for byte as in run r22, then the change, and ran both sign-offs side by
+side with the release bars, then the own checks and the view checks of both
+layouts. The change's sign-off ended in SIGNOFF PASS with 30 checks passed,
+among them lock, frozen, goals and record (against the figures of run r24).
+The 1.2 configuration's sign-off ran out of memory beside the change's and was stopped by the kernel, so it was run again alone on the same build with the release bars, and ended in SIGNOFF PASS with its record check held to run r18's figures. The equivalence check passed on the rewired netlist before routing
+and on the routed change, against the synthesized patched RTL. The bench
+patch's FULL test was seen to fail on each of nine breaks of the patched
+RTL, among them FULL set by 0x80, a lost write-one-to-clear, a clear that
+wins over a set in the same cycle, and the unpatched 1.2 RTL. The target
+check was seen to fail with a used spare left out of its list and with a
+listed net changed.
+
+What was not run, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's DRC deck ran on 124 of the die's 620 windows, which held
+  route points of 8 of the 56 changed nets. The rest of the changed wiring
+  rests on the router's own check, which found no violation.
+* The power and IR figures rest on the typical-only SRAM views and on fixed
+  SRAM figures for IR, so they are estimates.
+* No constraint overlay for a spare clock gate on a real enable was needed,
+  so none was written or run.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Only cluster ``hazard`` could give core flops without relinking scan nets,
+  so its wires cross the block and need five spare buffers as repeaters.
+* The bench is held to twelve runs, so the FULL test runs inside the
+  register test.
+* Of 32 mutants planted in the FULL logic, one survives the change's bench:
+  ``full_pending`` cleared by a cfg reset, which the specification leaves
+  free.
+* ``make signoff`` of the release commit runs the two sign-offs side by
+  side, and on this 47 GB machine that ran out of memory (run r25). Later
+  commits run them one after the other.
+* The weaknesses of 1.2 below still hold.
+
+
 Release 1.2
 -----------
 

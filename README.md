@@ -7,28 +7,28 @@ updates in flight, rehashes each changed path with Poseidon2 over the Mersenne-3
 the new root digest after every update. The DMA engine on the east edge fills the working set before a
 batch and drains the changed nodes after it; software drives the batch through AXI4-Lite registers.
 
-![Routed layout](runs/layout.png)
+![Routed layout of release 1.3, with the 56 changed nets drawn alone over the cells](runs/layout_eco1.png)
 
 The specification is in `doc/` (start with `doc/spec.rst` and `doc/interface.rst`), the review table
 in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Release 1.2 (`VERSION`, release notes in `doc/release_notes.rst`) is release 1.1 with 68 clusters of
-spare cells for metal-only changes (specification, sections Spare cells and Metal-only changes).
-The RTL, the bench, the locked limits and the targets are those of 1.1. Figures are from run r22,
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit b4d4fdb
-with an empty build folder, which ended in SIGNOFF PASS with the release bars, and the project's own
-checks and the view check passed on the same layout. Its record check held the run to the figures
-that run r18, the `--record` sign-off of the first layout with spares, wrote to `runs/signoff.csv`.
-Records are in `runs/`. The block is flat, so there is no partition, and no flat timing across a
-hierarchy to run. Releases 1.0 (commit a6dc53b) and 1.1 (commit d74975c) still build from their own
-checkouts.
+Release 1.3 (`VERSION`, release notes in `doc/release_notes.rst`) is release 1.2 with bit 2, FULL, in
+IRQ_ENABLE and IRQ_STATUS, made as a metal-only change on 32 of the 1.2 spare cells (specification,
+section Release 1.3: the FULL interrupt). Every cell, its place, the clock trees, the pins, the
+outline and the power layers are those of 1.2, and only the wiring of 56 nets on V1 and M2 to M7
+changed. The change has its own sign-off configuration, `signoff/smu_eco1.toml`. Figures are from
+run r25, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit
+f09c491 with an empty build folder, which rebuilt 1.2 byte for byte as in run r22, then the change.
+The change's sign-off ended in SIGNOFF PASS with the release bars, 30 checks passed, among them lock, frozen, goals and record (held to run r24's figures in `runs/signoff.csv`). The 1.2 sign-off ran out of memory beside it and was stopped by the kernel; run again alone on the same build with the release bars, it ended in SIGNOFF PASS. The own checks and the view checks passed on both layouts. Records are in `runs/`. The block is flat, so there is no partition, and no flat timing across
+a hierarchy to run. Releases 1.0 (commit a6dc53b), 1.1 (commit d74975c) and 1.2 (commit b4d4fdb)
+still build from their own checkouts.
 
-| Item | Target | Measured | From |
+| Item | Target | Measured (1.3, run r25) | From |
 |---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C | 889 ps | setup WNS +27.3 ps, TNS 0, both modes, extracted | sign-off |
-| Hold, every corner | met | +8.9 ps at FF, +13.7 ps at TT, +26.2 ps at SS, both modes | sign-off |
+| Hold, every corner | met | +10.4 ps at FF, +15.9 ps at TT, +26.2 ps at SS (1.2: +8.9 ps at FF), both modes | sign-off |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
@@ -36,34 +36,29 @@ checkouts.
 | SLVT | at most 28% of cells | 16.0% of the placed cells | target check |
 | Lane network region | peak density 75%, no global-routing overflow | 72.4% peak, no gcell over capacity | target check |
 | Static IR drop | 3% per rail | 1.95% on VSS, 1.43% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
-| Power at the sustained workload | at most 88.0 mW (release 1.1 goal) | 74.9 mW at TT (an estimate: typical-only SRAM views); 1.1: 78.5 mW, 1.0: 102.0 mW | sign-off goals |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 140,653 nets open | sign-off |
+| Power at the sustained workload | at most 88.0 mW (release 1.1 goal) | 74.9 mW at TT (an estimate: typical-only SRAM views); 1.2: 74.9 mW, 1.1: 78.5 mW, 1.0: 102.0 mW | sign-off goals |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 140,679 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
 | Cycles per node compression | at most 140 | 135.06 | bench, workload run |
 | East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF | floorplan and view checks |
 | Coverage | 90% of lines and branches | 99.6% and 99.2% | sign-off |
-| Cells | about 50,000 (estimate) | 110,167 synthesized, 130,905 placed | sign-off |
-| Spare cells (release 1.2) | a cluster within 25 um of every register, tied off, clocked, on the chains | 68 clusters, 1,292 cells, 205.2 um2 (1.12% of the cell area); farthest register 22.5 um; every spare unused and tied | target check, floorplan and scan check |
+| Cells | about 50,000 (estimate) | 130,905 placed, as in 1.2; the patched RTL synthesizes to 110,588 cells (1.2: 110,167) | sign-off |
+| Spare cells (release 1.2) | a cluster within 25 um of every register, tied off, clocked, on the chains | 68 clusters, 1,292 cells, 205.2 um2; farthest register 22.5 um; 32 used by 1.3 and held to `eco/spares_used.txt`, the rest tied | target check, floorplan and scan check |
+| Metal-only change (release 1.3) | no cell added, removed, moved or resized; nets rerouted at most the 56 that the specification lists | 0, 0, 0, 0; 56 nets rerouted | sign-off frozen check and goals |
 
 ## Status
 
-Release 1.3 (`VERSION`) adds the FULL interrupt to the routed 1.2 layout as a metal-only change on
-32 spare cells, with 56 nets routed again and no cell added, removed, moved or resized (release
-notes, Release 1.3; specification, section Release 1.3: the FULL interrupt). Its own sign-off
-configuration is `signoff/smu_eco1.toml`, and `make signoff` builds and signs off 1.2 and the change
-side by side. The figures in the table below are still those of 1.2 (run r22). The change's first
-whole sign-off (run r24) failed only on the slew of three long wires, which spare buffers now
-repeat; on the final layout timing, electrical rules, equivalence and the frozen check pass. Its
-release run is r25.
-
-The block is signed off and released as 1.2 (commit b4d4fdb, run r22), and nothing is pending.
-RTL freeze holds since run r07: the outline is fixed, and an RTL change needs a reason from a report,
-a review or a failing test. Release 1.1 gated the SRAM clocks (review table, LC7), and release 1.2
-changed only the layout, the constraints and the checks.
+The block is released as 1.3 (commit f09c491, run r25): the change's configuration `signoff/smu_eco1.toml` and the 1.2 configuration `signoff/smu.toml` both ended in SIGNOFF PASS on that build, and nothing is pending. Release 1.3 is a metal-only change on the 1.2 layout, so the RTL, scripts, locked limits and bench of 1.2 stay as they are, and the change lives in `eco/` as patches and scripts. RTL freeze holds since run r07. `make signoff` on main now runs the two sign-offs one after the other (release notes, Release 1.3).
 
 Closed:
 
+- release 1.3's metal-only change (`eco/`): the RTL and bench patches, applied to copies in
+  `build/smu_eco1/src`; the rewiring script on the final 1.2 database; the route of the changed nets
+  alone with every other net held; the change's sign-off configuration with its [frozen] table and
+  goals; the own checks and the hand-off views of its layout (`make eco-own-checks`,
+  `make eco-views`), with the used spares held to `eco/spares_used.txt`; and the review table's
+  findings EC1 to EC5 (section Metal-only change review);
 - the specification, interface, review table, integration notes and release notes (`doc/`), with
   the ordering rules model-checked in Murphi (`model/murphi/`, `make model`);
 - the reference model and the bench cases it writes (`model/`, `tests/cases/`);
@@ -111,8 +106,20 @@ the layout trials or by reading the design:
   the peak there ranged from 70.0% to 87.1% over the layouts of runs r18 to r22. The release layout
   has 72.4%.
 - The constraints time the spare clock gates as open, so a metal-only change that puts a spare gate's
-  enable on a real signal must take that gate out of the case analysis. No metal-only change has been
-  made yet, so the [frozen] table has not been through sign-off's frozen check.
+  enable on a real signal must take that gate out of the case analysis. Release 1.3 opens its two
+  gates on the high net, so it needs no such overlay, and none has been written or run.
+- The core spare flops all fill the end of chain 14, and only the first cluster there (`hazard`, in
+  the middle of the block) could be used without relinking scan nets in metal. Its wires to the
+  result register, the bridge and the register block needed five spare buffers as repeaters to meet
+  the slew limit (run r24).
+- Sign-off's DRC deck checked 124 of the 620 windows, which held route points of 8 of the 56 changed
+  nets (155 of 2,559 points, run r25). The rest of the changed wiring rests on the router's own check,
+  which found no violation.
+- Sign-off holds the bench to twelve runs, so the FULL test runs inside the register test
+  (`+test=regs`) of the change's bench, after both resets again.
+- Of 32 mutants planted in the FULL logic and run against the change's bench, 31 were caught. The
+  one left clears `full_pending` on a cfg reset, which the specification leaves free (an event
+  during a cfg reset may be lost).
 - The view check's stand-alone timer finds no path from a spare flop, whose clock gate has only
   constant inputs, so the scan outputs that spare flops drive (chain 14 and the cfg chain) are
   checked for an arc in the model only, and their slacks are not compared.
