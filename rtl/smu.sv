@@ -89,6 +89,7 @@ module smu #(
   logic        core_ack;
   logic        core_drain_done;
   logic        core_error;
+  logic        core_full;
   logic        core_in_reset;
   logic [1:0]  core_phase;
   logic        core_busy;
@@ -119,6 +120,7 @@ module smu #(
   logic [31:0] run_cycles;
   logic        evt_drain_done;
   logic        evt_error;
+  logic        evt_full;
 
   smu_regs u_regs (
     .clk                    (cfg_clk),
@@ -152,6 +154,7 @@ module smu #(
     .core_ack               (core_ack),
     .core_drain_done        (core_drain_done),
     .core_error             (core_error),
+    .core_full              (core_full),
     .core_in_reset          (core_in_reset),
     .core_phase             (core_phase),
     .core_busy              (core_busy),
@@ -178,6 +181,7 @@ module smu #(
     .core_ack               (core_ack),
     .core_drain_done        (core_drain_done),
     .core_error             (core_error),
+    .core_full              (core_full),
     .core_in_reset          (core_in_reset),
     .core_phase             (core_phase),
     .core_busy              (core_busy),
@@ -205,7 +209,8 @@ module smu #(
     .max_partial_round      (max_partial_round),
     .run_cycles             (run_cycles),
     .evt_drain_done         (evt_drain_done),
-    .evt_error              (evt_error)
+    .evt_error              (evt_error),
+    .evt_full               (evt_full)
   );
 
   // ---------------------------------------------------------------------------------------
@@ -222,6 +227,7 @@ module smu #(
   logic       update_accepted;
   logic       result_sent;
   logic       result_error;
+  logic       result_full;
   logic [1:0] compression_start;
   logic       intake_empty;
   logic       result_empty;
@@ -243,6 +249,7 @@ module smu #(
     .update_accepted   (update_accepted),
     .result_sent       (result_sent),
     .result_error      (result_error),
+    .result_full       (result_full),
     .compression_start (compression_start),
     .phase             (phase),
     .root_index        (root_index),
@@ -255,7 +262,8 @@ module smu #(
     .errors            (errors),
     .run_cycles        (run_cycles),
     .evt_drain_done    (evt_drain_done),
-    .evt_error         (evt_error)
+    .evt_error         (evt_error),
+    .evt_full          (evt_full)
   );
 
   // ---------------------------------------------------------------------------------------
@@ -749,7 +757,8 @@ module smu #(
     .res_data        (res_data),
     .empty           (result_empty),
     .sent            (result_sent),
-    .sent_error      (result_error)
+    .sent_error      (result_error),
+    .sent_full       (result_full)
   );
 
 endmodule

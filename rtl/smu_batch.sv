@@ -22,6 +22,7 @@ module smu_batch (
   input  logic        update_accepted,
   input  logic        result_sent,
   input  logic        result_error,
+  input  logic        result_full,
   input  logic [1:0]  compression_start,
 
   output logic [1:0]  phase,
@@ -35,7 +36,8 @@ module smu_batch (
   output logic [31:0] errors,
   output logic [31:0] run_cycles,
   output logic        evt_drain_done,
-  output logic        evt_error
+  output logic        evt_error,
+  output logic        evt_full
 );
 
   typedef enum logic [1:0] {
@@ -150,5 +152,6 @@ module smu_batch (
   end
 
   assign evt_error = result_sent && result_error;
+  assign evt_full = result_sent && result_full;
 
 endmodule

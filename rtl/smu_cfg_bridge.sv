@@ -18,6 +18,7 @@ module smu_cfg_bridge (
   output logic        core_ack,
   output logic        core_drain_done,
   output logic        core_error,
+  output logic        core_full,
   output logic        core_in_reset,
   output logic [1:0]  core_phase,
   output logic        core_busy,
@@ -47,7 +48,8 @@ module smu_cfg_bridge (
   input  logic [7:0]  max_partial_round,
   input  logic [31:0] run_cycles,
   input  logic        evt_drain_done,
-  input  logic        evt_error
+  input  logic        evt_error,
+  input  logic        evt_full
 );
 
   logic       gclk;
@@ -59,6 +61,7 @@ module smu_cfg_bridge (
   logic       ack_pending;
   logic       drain_done_pending;
   logic       error_pending;
+  logic       full_pending;
   logic       ctrl_write;
   logic [8:0] merged_index;
 
@@ -87,6 +90,7 @@ module smu_cfg_bridge (
   assign cfg_edge_next = (cfg_phase != cfg_phase_last) && !cfg_rst;
 
   // Clock gate
+  // A full event is always an error event too, so the error terms keep the gate open for it.
   // A request stays up until its acknowledge is taken, so it also covers the acknowledge and
   // the edge that ends a command pulse.
   assign clock_enable = rst | cfg_rst | cfg_req | drain_done_pending | error_pending | evt_drain_done | evt_error;
@@ -141,13 +145,16 @@ module smu_cfg_bridge (
     if (rst) begin
       drain_done_pending <= 1'b0;
       error_pending <= 1'b0;
+      full_pending <= 1'b0;
     end else begin
       drain_done_pending <= evt_drain_done || (drain_done_pending && !cfg_edge_next);
       error_pending <= evt_error || (error_pending && !cfg_edge_next);
+      full_pending <= evt_full || (full_pending && !cfg_edge_next);
     end
   end
 
   assign core_drain_done = drain_done_pending;
   assign core_error = error_pending;
+  assign core_full = full_pending;
 
 endmodule

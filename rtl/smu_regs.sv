@@ -38,6 +38,7 @@ module smu_regs (
   input  logic        core_ack,
   input  logic        core_drain_done,
   input  logic        core_error,
+  input  logic        core_full,
   input  logic        core_in_reset,
   input  logic [1:0]  core_phase,
   input  logic        core_busy,
@@ -81,8 +82,8 @@ module smu_regs (
   logic        request_root;
   logic        r_valid;
   logic [31:0] r_data;
-  logic [1:0]  irq_enable;
-  logic [1:0]  irq_status;
+  logic [2:0]  irq_enable;
+  logic [2:0]  irq_status;
   logic        toggle;
 
   logic        aw_take;
@@ -93,9 +94,9 @@ module smu_regs (
   logic        write_local;
   logic        write_done;
   logic        b_take;
-  logic [1:0]  irq_enable_next;
-  logic [1:0]  irq_clear;
-  logic [1:0]  irq_status_next;
+  logic [2:0]  irq_enable_next;
+  logic [2:0]  irq_clear;
+  logic [2:0]  irq_status_next;
   logic [31:0] read_value;
 
   // Phase reference for the core
@@ -191,20 +192,20 @@ module smu_regs (
   // A core event in the same cycle as a write-one-to-clear of its bit wins, so no event is lost.
   always_comb begin
     irq_enable_next = irq_enable;
-    irq_clear = 2'b00;
+    irq_clear = 3'b000;
     if (write_local && w_strb[0] && aw_word == ADDR_IRQ_ENABLE) begin
-      irq_enable_next = w_data[1:0];
+      irq_enable_next = w_data[2:0];
     end
     if (write_local && w_strb[0] && aw_word == ADDR_IRQ_STATUS) begin
-      irq_clear = w_data[1:0];
+      irq_clear = w_data[2:0];
     end
-    irq_status_next = (irq_status & ~irq_clear) | {core_error, core_drain_done};
+    irq_status_next = (irq_status & ~irq_clear) | {core_full, core_error, core_drain_done};
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      irq_enable <= 2'b00;
-      irq_status <= 2'b00;
+      irq_enable <= 3'b000;
+      irq_status <= 3'b000;
       irq <= 1'b0;
     end else begin
       irq_enable <= irq_enable_next;
@@ -220,8 +221,8 @@ module smu_regs (
       ADDR_ID:                read_value = ID_VALUE;
       ADDR_STATUS:            read_value = {28'h0, core_in_reset, core_busy, core_phase};
       ADDR_ROOT_INDEX:        read_value = {23'h0, core_root_index};
-      ADDR_IRQ_ENABLE:        read_value = {30'h0, irq_enable};
-      ADDR_IRQ_STATUS:        read_value = {30'h0, irq_status};
+      ADDR_IRQ_ENABLE:        read_value = {29'h0, irq_enable};
+      ADDR_IRQ_STATUS:        read_value = {29'h0, irq_status};
       ADDR_UPDATES:           read_value = core_updates;
       ADDR_COMPRESSIONS:      read_value = core_compressions;
       ADDR_ERRORS:            read_value = core_errors;

@@ -18,7 +18,8 @@ module smu_result (
 
   output logic              empty,
   output logic              sent,
-  output logic              sent_error
+  output logic              sent_error,
+  output logic              sent_full
 );
 
   logic         next_slot;
@@ -41,9 +42,11 @@ module smu_result (
       next_slot <= 1'b0;
       sent <= 1'b0;
       sent_error <= 1'b0;
+      sent_full <= 1'b0;
     end else begin
       sent <= out_valid && res_ready;
       sent_error <= res_data[263];
+      sent_full <= res_data[263] && res_data[256];
       if (out_valid && res_ready) begin
         out_valid <= 1'b0;
       end

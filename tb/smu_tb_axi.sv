@@ -128,7 +128,7 @@ module smu_tb_axi (
 
   // done is 0 when the reset pin cut the transfer short
   task automatic write(input logic [11:0] addr, input logic [31:0] data, output bit done,
-                       input bit urgent = 1'b0);
+                       input bit urgent = 1'b0, input logic [3:0] strobe = 4'hf);
     bit aborted;
     int unsigned aw_delay;
     int unsigned w_delay;
@@ -159,7 +159,7 @@ module smu_tb_axi (
         repeat (w_delay) @(tick);
         wvalid <= 1'b1;
         wdata  <= data;
-        wstrb  <= 4'hf;
+        wstrb  <= strobe;
         do begin
           @(tick);
           if (resets_seen != resets_at_start)
@@ -234,6 +234,112 @@ module smu_tb_axi (
         $display("%t AXI: read of %h answered with rresp %b", $realtime, addr, rresp_seen);
       end
     end
+    release_port();
+    done = !aborted;
+  endtask
+
+  // Write with a read beside it. AW is offered first, W data_lag cycles later and AR read_lag
+  // cycles later, with no random delay. The cycle counts give the tick at which the write and the
+  // read were taken, so the caller can check that they met as planned.
+  task automatic write_with_read(input logic [11:0] addr, input logic [31:0] data, input logic [11:0] read_addr,
+                                 input int unsigned data_lag, input int unsigned read_lag,
+                                 output logic [31:0] read_data, output int unsigned write_cycles,
+                                 output int unsigned read_cycles, output bit done);
+    bit aborted;
+    bit aw_taken;
+    bit w_taken;
+
+    acquire(1'b1);
+    aborted = 1'b0;
+    read_data = '0;
+    write_cycles = 0;
+    read_cycles = 0;
+    write_addr = addr;
+    write_open = 1'b1;
+    read_open = 1'b1;
+
+    fork
+      begin
+        awvalid <= 1'b1;
+        awaddr  <= addr;
+        awprot  <= 3'b000;
+        if (data_lag == 0) begin
+          wvalid <= 1'b1;
+          wdata  <= data;
+          wstrb  <= 4'hf;
+        end
+        aw_taken = 1'b0;
+        w_taken = 1'b0;
+        do begin
+          @(tick);
+          write_cycles++;
+          if (resets_seen != resets_at_start)
+            aborted = 1'b1;
+          if (!aw_taken && awready_seen === 1'b1) begin
+            aw_taken = 1'b1;
+            awvalid <= 1'b0;
+          end
+          if (!w_taken && write_cycles > data_lag && wready_seen === 1'b1) begin
+            w_taken = 1'b1;
+            wvalid <= 1'b0;
+          end else if (!w_taken && write_cycles == data_lag) begin
+            wvalid <= 1'b1;
+            wdata  <= data;
+            wstrb  <= 4'hf;
+          end
+        end while (!aborted && !(aw_taken && w_taken));
+        awvalid <= 1'b0;
+        wvalid <= 1'b0;
+
+        if (!aborted) begin
+          bready <= 1'b1;
+          do begin
+            @(tick);
+            if (resets_seen != resets_at_start)
+              aborted = 1'b1;
+          end while (!aborted && bvalid_seen !== 1'b1);
+          bready <= 1'b0;
+        end
+        if (!aborted) begin
+          response_time = $realtime;
+          if (bresp_seen !== 2'b00) begin
+            errors++;
+            $display("%t AXI: write to %h answered with bresp %b", $realtime, addr, bresp_seen);
+          end
+        end
+      end
+      begin
+        repeat (read_lag) @(tick);
+        read_cycles = read_lag;
+        arvalid <= 1'b1;
+        araddr  <= read_addr;
+        arprot  <= 3'b000;
+        do begin
+          @(tick);
+          read_cycles++;
+          if (resets_seen != resets_at_start)
+            aborted = 1'b1;
+        end while (!aborted && arready_seen !== 1'b1);
+        arvalid <= 1'b0;
+
+        if (!aborted) begin
+          rready <= 1'b1;
+          do begin
+            @(tick);
+            if (resets_seen != resets_at_start)
+              aborted = 1'b1;
+          end while (!aborted && rvalid_seen !== 1'b1);
+          rready <= 1'b0;
+        end
+        if (!aborted) begin
+          read_data = rdata_seen;
+          if (rresp_seen !== 2'b00) begin
+            errors++;
+            $display("%t AXI: read of %h answered with rresp %b", $realtime, read_addr, rresp_seen);
+          end
+        end
+      end
+    join
     release_port();
     done = !aborted;
   endtask
