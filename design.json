@@ -28,13 +28,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "cfg_clk",
-      "period_ns": 1.778,
-      "target_ns": 1.778
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {

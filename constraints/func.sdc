@@ -1,8 +1,8 @@
 # Functional mode of smu (times in ps, loads in fF)
 
 # Clocks
-create_clock -name core_clk -period 889 [get_ports core_clk]
-create_clock -name cfg_clk -period 1778 [get_ports cfg_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
+create_clock -name cfg_clk -period 1666 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -66,13 +66,13 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 356 $core_scan_inputs
+set_input_delay {*}$core_outside -max 333 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 356 $core_scan_outputs
+set_output_delay {*}$core_outside -max 333 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$cfg_outside -max 712 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -max 666 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$cfg_outside -max 712 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -max 666 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets
@@ -84,6 +84,6 @@ set_input_delay -clock core_clk -max 0 [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 set_input_delay -clock cfg_clk -max 0 [get_ports cfg_rst_n]
 set_input_delay -clock cfg_clk -min 0 [get_ports cfg_rst_n]
-set_max_delay -ignore_clock_latency 889 -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency 833 -from [get_ports {core_rst_n cfg_rst_n}]
 # A synchronizer takes the reset at any time relative to its clock, so the pins have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -68,3 +68,17 @@ reason = "protection is not used, byte addresses are word aligned, and no regist
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the register block answers every access with OKAY, unmapped addresses included"
+
+# The 1.2 GHz speed grade of release 2.0. The locked limits bound the periods from above at the
+# 1.125 GHz grade, so these goals hold the clocks as timed, and the reset pins' bound with them.
+[[goal]]
+figure = "period_core_clk_ns"
+max = 0.833
+
+[[goal]]
+figure = "period_cfg_clk_ns"
+max = 1.666
+
+[[goal]]
+figure = "max_delays_ns"
+max = 0.833
