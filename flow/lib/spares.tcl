@@ -280,16 +280,65 @@ proc spare_centre {made} {
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
 
+# Macro boxes with their halos
+proc macro_boxes {} {
+    set halo [to_dbu $::macro_halo]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    return $boxes
+}
+
+proc inside_box {x y boxes} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Global placement leaves some registers over a macro, and legalization moves them out to its edge.
+# Such a register is taken at the nearest point beside the macro, and beside no other macro, so that
+# its cluster is looked for where the register will stand.
+proc beside_macros {x y boxes} {
+    if {![inside_box $x $y $boxes]} {
+        return [list $x $y]
+    }
+    set exits {}
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            lappend exits [list [expr {$x - $left}] [expr {$left - 1}] $y] [list [expr {$right - $x}] [expr {$right + 1}] $y] \
+                [list [expr {$y - $bottom}] $x [expr {$bottom - 1}]] [list [expr {$top - $y}] $x [expr {$top + 1}]]
+        }
+    }
+    foreach exit [lsort -real -index 0 $exits] {
+        lassign $exit moved exit_x exit_y
+        if {![inside_box $exit_x $exit_y $boxes]} {
+            return [list $exit_x $exit_y]
+        }
+    }
+    return [list $x $y]
+}
+
 # Functional registers farther than the given distance in microns from every cluster centre
 proc registers_beyond {centres distance} {
     set limit [expr {double([to_dbu $distance]) ** 2}]
+    set boxes [macro_boxes]
     set far {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match DFF* $master] && ![string match SDF* $master] || [string match spare_* [$inst getName]]} {
             continue
         }
-        lassign [inst_center $inst] x y
+        lassign [beside_macros {*}[inst_center $inst] $boxes] x y
         set near 0
         foreach centre $centres {
             if {(double($x) - [lindex $centre 0]) ** 2 + (double($y) - [lindex $centre 1]) ** 2 <= $limit} {
