@@ -4,6 +4,7 @@
 source flow/smu/setup.tcl
 open_stage $::env(STAGE)
 estimate_parasitics -placement
+run_hook classes
 
 set east_ports {upd_* res_* fill_* drain_*}
 
