@@ -91,6 +91,15 @@ $(BUILD)/clock.odb: $(BUILD)/clock.sum
 	grep -h -E '^clock:|^threshold:' $(BUILD)/logs/clock.log || true
 	cat $(BUILD)/reports/clock/summary.txt
 
+# Setup endpoints below zero at SS by class, on a saved stage (CLASSES_STAGE: global or place)
+CLASSES_STAGE ?= global
+.PHONY: slack-classes
+slack-classes: $(BUILD)/place.odb
+	$(LAYOUT_ENV) STAGE=$(CLASSES_STAGE) CLASSES_OUT=$(BUILD)/reports/classes_$(CLASSES_STAGE) $(LAYPNR) \
+	    scripts/slack_classes.tcl > $(BUILD)/logs/classes_$(CLASSES_STAGE).log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/classes_$(CLASSES_STAGE).log; exit 1; }
+	cat $(BUILD)/reports/classes_$(CLASSES_STAGE)/classes.txt
+
 # Constraints and taps of the placed block
 early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(THREADS)
