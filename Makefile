@@ -9,7 +9,7 @@ SIGNOFF_OUT ?= build/signoff
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci model cases test-model function mutants picture signoff own-checks check-targets gate-check handoff clean
+.PHONY: all ci model cases test-model add-mod-proof function mutants picture signoff own-checks check-targets gate-check handoff clean
 
 all: place
 
@@ -33,6 +33,10 @@ cases:
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
+
+# Formal proof that the prefix adder of the permutation core equals the plain two-adder form
+add-mod-proof:
+	BUILD_DIR=$(CHECK_BUILD)/add_mod tests/unit/run_add_mod.sh
 
 # Sign-off checks that need only the sources
 # Since RTL freeze the coverage check runs on every landing too
@@ -89,7 +93,7 @@ gate-check:
 	THREADS=$(THREADS) BUILD_DIR=$(CHECK_BUILD)/gates tests/unit/run_gates.sh
 
 # What CI runs on every landing
-ci: test-model function mutants xcheck random-start place-ci equiv early check-floorplan
+ci: test-model add-mod-proof function mutants xcheck random-start place-ci equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -12,18 +12,37 @@ package smu_perm_pkg;
     return doubled[61 - amount -: 31];
   endfunction
 
-  // Canonical sum of two residues. The both-all-ones case is the only one
-  // that would leave 2^31 - 1 behind, so it is caught on the inputs.
+  // Canonical sum of two residues, from a prefix adder with the end-around
+  // carry folded into its tree. Bit i gathers the cyclic group from bit i down
+  // to bit i + 1 in five levels of distance 1 to 16, so no carry is fed back.
+  // The last level also takes the lower group's propagate as a carry, which adds
+  // one when the sum is 2^31 - 1 or more and maps that sum to zero. Two all-ones
+  // inputs would still give all ones, so both_ones clears the upper generates
+  // of the last level and with them all carries.
   function automatic residue_t add_mod(input residue_t a, input residue_t b);
-    logic [31:0] sum;
-    logic [31:0] sum_plus_one;
-    residue_t result;
+    residue_t generates [5];
+    residue_t propagates [5];
+    residue_t carries;
+    residue_t low_carries;
     logic both_ones;
-    sum = {1'b0, a} + {1'b0, b};
-    sum_plus_one = {1'b0, a} + {1'b0, b} + 32'd1;
-    result = sum_plus_one[31] ? sum_plus_one[30:0] : sum[30:0];
-    both_ones = (&a) & (&b);
-    return both_ones ? '0 : result;
+
+    // Bit signals
+    generates[0] = a & b;
+    propagates[0] = a ^ b;
+    both_ones = &generates[0];
+
+    // Groups of 2, 4, 8 and 16 bits
+    for (int level = 1; level < 5; level++) begin
+      generates[level] = generates[level - 1]
+                         | (propagates[level - 1] & rotate(generates[level - 1], 1 << (level - 1)));
+      propagates[level] = propagates[level - 1] & rotate(propagates[level - 1], 1 << (level - 1));
+    end
+
+    // Carry out of each bit
+    low_carries = rotate(generates[4] | propagates[4], 16);
+    carries = (generates[4] & {31{~both_ones}}) | (propagates[4] & low_carries);
+
+    return propagates[0] ^ rotate(carries, 1);
   endfunction
 
   // Carry-save sum of three residues
