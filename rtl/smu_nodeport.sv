@@ -300,10 +300,13 @@ module smu_nodeport (
     end
   end
 
+  // The skid entry loads on every push, which keeps drain_ready off its 139 enables. A push
+  // only comes while the entry is empty, and the entry is read only under drain_skid_valid.
   always_ff @(posedge clk) begin
     if (!drain_out_valid || drain_ready) begin
       drain_out <= drain_skid_valid ? drain_skid : drain_push_data;
-    end else if (drain_push) begin
+    end
+    if (drain_push) begin
       drain_skid <= drain_push_data;
     end
   end

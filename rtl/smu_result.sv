@@ -34,8 +34,8 @@ module smu_result (
   end
 
   // Output register
-  // res_ready only clears the valid flop, and a new result is loaded into an empty register,
-  // so the input pin drives one flop.
+  // res_ready reaches only the valid flop and the sent flag. A new result is loaded into an
+  // empty register, so the data enable does not wait for it.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
