@@ -435,10 +435,12 @@ Metal-only change review
 ------------------------
 
 Release 1.3 adds the FULL interrupt to the routed 1.2 layout as a metal-only
-change on the spare cells (specification, section Release 1.3: the FULL
-interrupt). Its plan was reviewed once before the change was made, and the
-specification, the interface, the change's script and its sign-off
-configuration carry each fix. The runs are recorded in ``runs/``.
+change on the spare cells (specification, section Metal-only changes). Its
+plan was reviewed once before the change was made, and the specification,
+the interface, the change's script and its sign-off configuration carry each
+fix. The runs are recorded in ``runs/``. The change's files (``eco/`` and its
+sign-off configuration) left main with release 2.0, and 1.3 builds from
+commit def0555.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +512,73 @@ configuration carry each fix. The runs are recorded in ``runs/``.
        the change's database sets it again on every spare gate and tie cell.
      - The change's script and database step in run r23 and in the release
        run (952 gates and tie cells dont_touch, as in 1.2).
+
+
+Speed-grade review for release 2.0
+----------------------------------
+
+Release 2.0 moves the block to ``core_clk`` 833 ps and ``cfg_clk`` 1666 ps
+and makes FULL ordinary RTL. Its plan was reviewed once, by one reviewer who
+had the requirements, the plan and the released design. The reviewer did not
+judge the AXI and crossing budgets, because no record gave their slack. The
+specification (section Timing budgets at 833 ps), the RTL, the bench and the
+sign-off configuration carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG1
+     - The lock holds the 1.2 bench, which expects IRQ_ENABLE written with all
+       ones to read back 0x3. On the FULL RTL it reads 0x7, so the unchanged
+       bench fails. Folding the 1.3 bench into ``tb/`` fixes that but then
+       fails the lock check instead.
+     - serious
+     - The lock holds the 1.3 bench, and the FULL RTL and the folded bench
+       land together in commit 13f6cf8.
+     - Sign-off's lock, design and bench checks on commit 13f6cf8, with the
+       register test and its FULL case passing.
+   * - SG2
+     - At 833 ps the lane sum fails in its stage from ``rest_pair`` into
+       ``rest_sum``, which holds one add_mod and nothing else. The two
+       remedies offered earlier, a fourth stage split off the carry-save
+       pair and a select between two precomputed sums, are already in the
+       RTL. The
+       partial-round loop ends each stage in the same add_mod and stood at
+       +17.5 ps in run r18, about -38 ps at 833 ps, and it has no cycle to
+       give.
+     - serious
+     - One faster add_mod serves both, a prefix adder with the end-around
+       carry inside its tree. The loop gets no stage, and the lane sum is
+       split only if it still fails.
+     - Trial run r26 (lane sum -30.0 ps at global placement with the former
+       adder), the adder's equivalence proof, run r27, and the bench's
+       partial round of 9 cycles.
+   * - SG3
+     - Both remedies that the plan gave for ``drain_ready`` change the port.
+       A registered ready sends a beat twice when the DMA raises ready and
+       drops one when it lowers it. Sending a beat every other cycle doubles
+       the drain time. A mux driven from the pin after the output flops
+       breaks the rule that every east output comes from a flop.
+     - serious
+     - ``drain_ready`` stays a same-cycle ready. ``drain_skid`` loads on
+       every push, ``drain_out`` is placed at its pins and the ready's tree
+       is sized. ``res_ready`` and ``upd_ready`` were read the same way.
+     - ``drain_ready`` slack in runs r26 and r27, and the bench's
+       ``fill_drain`` run with back-pressure.
+   * - SG4
+     - Changing only the clocks leaves two 889 ps figures behind. One is the
+       reset pins' ``set_max_delay`` of one core period. The other is
+       ``period_ns`` and ``target_ns`` in ``design.json``, which set the
+       bench's clock and the target of the sdc check.
+     - minor
+     - Every period figure moves. The locked limits only bound the periods
+       from above, so the sign-off configuration adds goals beside them that
+       hold ``core_clk`` at most 0.833 ns, ``cfg_clk`` at most 1.666 ns and
+       the reset bound (``max_delays_ns``) at most 0.833 ns.
+     - The goals, and ``max_delays_ns`` as recorded in the record run.

@@ -88,7 +88,7 @@ analysis still counts every SRAM at its full figure.
 Clocks
 ------
 
-``core_clk`` runs at 889 ps and ``cfg_clk`` at 1778 ps. ``cfg_clk`` is
+``core_clk`` runs at 833 ps and ``cfg_clk`` at 1666 ps. ``cfg_clk`` is
 ``core_clk`` divided by 2 on the chip, and the two must come from the same
 source with their rising edges aligned. The block times paths between them as
 ordinary single-cycle paths, and it builds its two trees to the same mean
@@ -130,10 +130,10 @@ assertion and release take effect two rising edges of that domain's clock
 after the pin changes.
 
 ==============  ================================  ==============
-Pin             Minimum time low                  At 1.125 GHz
+Pin             Minimum time low                  At 1.2 GHz
 ==============  ================================  ==============
-``core_rst_n``  4 rising edges of ``core_clk``    3.6 ns
-``cfg_rst_n``   4 rising edges of ``cfg_clk``     7.1 ns
+``core_rst_n``  4 rising edges of ``core_clk``    3.3 ns
+``cfg_rst_n``   4 rising edges of ``cfg_clk``     6.7 ns
 ==============  ================================  ==============
 
 A chip reset that holds both pins low together for at least 8 ``core_clk``
@@ -146,9 +146,9 @@ Inside the block each reset pin is bounded to one ``core_clk`` period from the
 pin to its first synchronizer flop, with the tree's latency left out. A
 Liberty model cannot express that bound, so the setup arcs of the two reset
 pins in ``smu_ss.lib`` and ``smu_ff.lib`` subtract the clock latency and read
-up to 365 ps (SS) of slack that the block does not have. The chip should
-treat both pins as asynchronous, as the synchronizers do, and not time them
-against the clocks.
+slack that the block does not have (up to 365 ps at SS in the views of
+release 1.0). The chip should treat both pins as asynchronous, as the
+synchronizers do, and not time them against the clocks.
 
 
 Port budgets
@@ -162,12 +162,14 @@ registers.
 ===================================  =========  =======  =====================================
 Ports                                Clock      Mode     Input and output delay
 ===================================  =========  =======  =====================================
-``upd_``, ``res_``, ``fill_``,       core_clk   func     360 ps, which leaves about 500 ps
+``upd_``, ``res_``, ``fill_``,       core_clk   func     360 ps, which leaves about 430 ps
 ``drain_`` (east)                                        inside, so every east port is
                                                          registered at the edge
-``s_axi_``, ``irq`` (north)          cfg_clk    func     890 ps, about 860 ps inside
-``scan_en``, ``scan_in``,            both       func     40% of the period
-``scan_out``
+``s_axi_``, ``irq`` (north)          cfg_clk    func     890 ps, about 750 ps inside
+``scan_en``, ``scan_in``,            both       func     40% of the period of the
+``scan_out``                                             chain's clock (333 ps on
+                                                         ``core_clk``, 666 ps on
+                                                         ``cfg_clk``)
 Every port                           both       shift    2.0 ns
 ===================================  =========  =======  =====================================
 
@@ -333,25 +335,46 @@ release, so the chip's floorplan and the LEF stay as they were, while the
 netlist, parasitics, timing models and GDS are delivered again.
 
 
+Release 2.0
+-----------
+
+Release 2.0 is the block at the 1.2 GHz grade. ``core_clk`` runs at 833 ps
+and ``cfg_clk`` at 1666 ps, still ``core_clk`` divided by 2 outside the
+block with rising edges aligned, and the 30 ps limit on the skew between the
+two pins stays. The block is closed at SS, 0.63 V, 100 C as before. Its
+function is that of 1.3.
+
+The chip sees these changes:
+
+* ``smu_ss.lib`` and ``smu_ff.lib`` are timed at 833 ps, and the chip must
+  time the block with these views, not with those of 1.3.
+* Hold at the ports must be read from the new views, because the layout,
+  its clock trees and its input hold buffers were built again.
+* The outline, the pins, their layers and order, the supply straps and the
+  eight macros are those of 1.3, so the chip keeps its floorplan. The LEF
+  is unchanged up to the 0.001 um by which the view check lets a pin shape
+  differ from the layout.
+* IRQ_ENABLE and IRQ_STATUS bit 2 (FULL) is now ordinary logic, with the
+  behaviour it had in 1.3 (Interface, section Interrupt).
+* The spare cells are placed again by the rules of 1.2, so the 2.0 spares
+  may stand in other places than those of 1.3. A metal-only change made for
+  1.3 does not apply to 2.0.
+
+Figures in these notes that name a run up to r25 (clock latencies, power,
+chain lengths) come from the layouts of releases 1.0 to 1.3. The 2.0 figures
+come from its release run, and the chip should take latencies, port timing
+and chain lengths from the 2.0 views and ``scan_chains.txt``.
+
+As in every earlier release, a read of IRQ_ENABLE or IRQ_STATUS taken before
+a write's B response may return the value from before the write (Interface,
+section Requests that meet).
+
+
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 with bit 2, FULL, in IRQ_ENABLE and IRQ_STATUS,
-made as a metal-only change on 32 of the 1.2 spare cells. Its GDS differs
-from that of 1.2 only in the signal wiring of 56 nets on V1 and M2 to M7, so
-only those masks are made again. The LEF, the pin list, the outline and the
-clock tree are those of 1.2, and the timing views come from the changed
-layout. In ``spare_cells.txt`` the 32 spares that the change uses are marked
-``used``.
-
-IRQ_STATUS.FULL is set by a result with status 0x81, which also sets ERROR.
-The DMA host can enable FULL alone on ``irq`` and stop its update stream when
-it rises, since every later insert of that batch would also end with 0x81.
-Software tells 1.3 from 1.2 by writing 1 to IRQ_ENABLE bit 2 and reading
-IRQ_ENABLE after the write's B response: 1.3 returns the bit set, and 1.2 and
-earlier return 0 there. ID reads 0x534D5501 in every release.
-
-A read of IRQ_ENABLE or IRQ_STATUS that arrives with a write of the same
-register, or one cycle after it, returns the value from before the write, in
-every release. Read after the B response to see the write (Interface,
-section Requests that meet).
+Release 1.3 was release 1.2 with FULL made as a metal-only change on 32 of
+the 1.2 spare cells, which rewired 56 nets on V1 and M2 to M7 and kept the
+LEF, the pins and the clock trees of 1.2. It builds from commit def0555. Its
+release commit f09c491 runs the two sign-offs side by side, which ran out of
+memory in run r25.

@@ -25,8 +25,8 @@ on the rising edge of ``core_clk``, and "cfg" on the rising edge of
 =================  ===  =====  =====  ==================================================
 Name               Dir  Width  Clock  Meaning
 =================  ===  =====  =====  ==================================================
-core_clk           in   1             Core clock, 889 ps (1.125 GHz)
-cfg_clk            in   1             Register clock, 1778 ps, core_clk divided by 2
+core_clk           in   1             Core clock, 833 ps (1.2 GHz)
+cfg_clk            in   1             Register clock, 1666 ps, core_clk divided by 2
                                       outside the block, rising edges aligned with
                                       core_clk
 core_rst_n         in   1      core   Core reset, active low
@@ -500,8 +500,8 @@ Code    Name          Meaning
 ======  ============  ==================================================
 
 Codes 0x80 and above are errors. They count in the ERRORS register and set
-IRQ_STATUS.ERROR when the result is taken. Code 0x81 also sets IRQ_STATUS.FULL
-(release 1.3), because a full working set makes every later insert of the
+IRQ_STATUS.ERROR when the result is taken. Code 0x81 also sets
+IRQ_STATUS.FULL, because a full working set makes every later insert of the
 batch fail too.
 
 
@@ -647,23 +647,33 @@ new root.
 Interrupt
 ~~~~~~~~~
 
-IRQ_STATUS.DRAIN_DONE is set when a drain completes, and IRQ_STATUS.ERROR
-when a result with status 0x80 or above is taken. IRQ_STATUS.FULL is set when
-a result with status 0x81 is taken, so such a result sets both ERROR and FULL.
-Results with status 0x80 or 0x82 and successful results leave FULL alone.
-Each bit is set no later than 4 ``cfg_clk`` cycles after its event and stays
-set until software writes 1 to it. Two results with status 0x81 taken back to
-back leave FULL set once, as for ERROR.
+IRQ_STATUS holds three events, and IRQ_ENABLE has one enable bit for each of
+them in the same place.
+
+===  ==========  ===================================================
+Bit  Name        Set when
+===  ==========  ===================================================
+0    DRAIN_DONE  a drain completes
+1    ERROR       a result with status 0x80 or above is taken
+2    FULL        a result with status 0x81 is taken
+===  ==========  ===================================================
+
+A result with status 0x81 therefore sets both ERROR and FULL, while results
+with status 0x80 or 0x82 set ERROR alone. Each bit is set no later than
+4 ``cfg_clk`` cycles after its event and stays set until software writes 1
+to it. Two events of one kind before the clear leave the bit set once. FULL
+behaves like the other two bits in every other respect, through both resets
+(section Resets) and when a write meets an event (section Requests that
+meet).
 
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` over bits 2 to 0, registered in the
 cfg domain, so it follows a change of either register by one ``cfg_clk``
 cycle. The host can enable FULL alone to stop its update stream and drain
 early, since every later insert of the batch would end with 0x81 as well.
 
-FULL was added in release 1.3. Software tells 1.3 from earlier releases by
-writing 1 to IRQ_ENABLE bit 2 and reading it back after the write's B
-response: release 1.2 and earlier read 0 there. ID is the same in all
-releases.
+Software tells releases apart by writing 1 to IRQ_ENABLE bit 2 and reading it
+back after the write's B response, which returns 1 in releases 1.3 and 2.0
+and 0 in earlier ones (ID is the same in all releases).
 
 
 Resets

@@ -11,8 +11,8 @@ it. The trie stores leaves and branches only and collapses single-child runs
 into extension records. An insert splits a record, and a delete (all-zero
 value) fuses one.
 
-The block is hardened flat in ASAP7 and closed at ``core_clk`` = 889 ps
-(1.125 GHz) at SS, 0.63 V, 100 C. We plan for about 50,000 placed cells plus
+The block is hardened flat in ASAP7 and closed at ``core_clk`` = 833 ps
+(1.2 GHz) at SS, 0.63 V, 100 C. We plan for about 50,000 placed cells plus
 the eight macros. The ports, registers, update outcomes and reset behaviour
 are specified in `Sweetgrass-SMU interface <interface.rst>`_. Chip-level
 requirements are in `Integration notes <integration.rst>`_.
@@ -63,7 +63,8 @@ Units
      - ``smu_nodeport``
      - ``u_nodeport``
      - Fill and drain streams, batch phase, valid and dirty masks (512 bits
-       each), free-node allocator
+       each), free-node allocator. The drain output register has a
+       one-entry skid (``drain_skid``) that loads on every push
    * - Registers
      - ``smu_regs``, ``smu_cfg_bridge``
      - ``u_regs``, ``u_bridge``
@@ -128,6 +129,27 @@ writes the package ``rtl/smu_consts_pkg.sv`` (``P``, ``RC_FULL``,
 ``RC_PART``, ``MU_SHIFT``, ``MU_NEG``), which is committed with its generator
 and never edited by hand.
 
+In the permutation core every addition whose result must be canonical goes
+through one function, ``add_mod`` in ``rtl/smu_perm_pkg.sv``. It is a
+parallel-prefix adder modulo 2^31 - 1 with the end-around carry folded into
+a cyclic Kogge-Stone tree. At each of the five levels bit i combines with the
+group 1, 2, 4, 8 or 16 places below it, wrapping from bit 0 round to bit 30,
+so after the last level every bit has its carry-in, including the carry that
+leaves bit 30 and comes round again. No carry is fed back through a second
+adder. The last level also adds one when the sum is 2^31 - 1 or more, which
+maps a sum of exactly p to 0, and two all-ones inputs are caught separately
+and give 0 as well. The result is therefore always canonical. For example,
+add_mod(p - 1, 2) is 1 and add_mod(p - 1, 1) is 0. The carry-save trees
+(``add3``) keep their values as redundant pairs, and add_mod resolves them at
+the end of a stage.
+
+The former add_mod was a carry-select adder (two 31-bit sums, a + b and
+a + b + 1, and a select on the carry of the second). Synthesis built it as a
+ripple chain of AOI21 and OAI21 cells, which was too slow at 833 ps
+(section Timing budgets at 833 ps). ``tests/unit/run_add_mod.sh`` proves the
+two forms equal for all 2^62 input pairs with SymbiYosys (abc pdr, and
+smtbmc with z3), and the proof was seen to fail on a wrong adder.
+
 A leaf hashes its full key, so its digest does not depend on its depth, and
 a leaf moves up or down on an insert or delete without being rehashed. This
 is also why extensions only ever sit above branches.
@@ -188,7 +210,7 @@ walker's structure read always wins, so a walk step never stretches. Each
 sequencer writes its digests through a one-entry write buffer, which has a
 whole compression of slack. Fill and drain use the macros only in LOAD and
 DRAIN, when no update is in flight. A full working set is 1,533 beats, so a
-fill or drain takes at least 1.4 us.
+fill or drain takes at least 1.3 us.
 
 The platform ships LEF and Liberty views for both macros. The Liberty views
 are typical only (0.7 V, 25 C, clock to output 218 ps, setup and hold
@@ -227,8 +249,8 @@ cycles, so the walk costs about 2% and the rate becomes about 133 cycles. The
 other context's full round can also stretch by a cycle when a lane 0 cuts
 into its issue, and updates wait near the root, where their paths meet. We
 expect 133 to 137 cycles a compression against the goal of 140. At D = 16
-that is about 2,300 cycles (2 us) between results in steady state, and the
-latency of one update without waits is about 4,500 cycles (4 us).
+that is about 2,300 cycles (1.9 us) between results in steady state, and the
+latency of one update without waits is about 4,500 cycles (3.7 us).
 
 =====  ============  ==================  ========================================
 N      Full round    Compression alone   Per compression, two contexts
@@ -256,7 +278,7 @@ compressions run.
 Clocks, resets and scan
 -----------------------
 
-``core_clk`` (889 ps) and ``cfg_clk`` (1778 ps) enter at the centre of the
+``core_clk`` (833 ps) and ``cfg_clk`` (1666 ps) enter at the centre of the
 north edge. ``cfg_clk`` is ``core_clk`` divided by 2 outside the block, with
 rising edges aligned. Both are created at their ports with the same origin,
 so paths between them are timed as ordinary single-cycle paths at the
@@ -438,11 +460,12 @@ spread of each bump's current over them alone cost more than the 3% budget
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2 adds clusters of spare cells to the layout of 1.1. A fault found
-after the base layers are made can often be fixed with a few gates, and with
-spares already placed near every register such a fix needs new masks for the
-metal layers only (section Metal-only changes). The RTL, the bench and the
-limits are those of 1.1. The flow makes the clusters after global placement.
+The layout carries clusters of spare cells, first added in release 1.2. A
+fault found after the base layers are made can often be fixed with a few
+gates, and with spares already placed near every register such a fix needs
+new masks for the metal layers only (section Metal-only changes). The flow
+makes the clusters after global placement, by the rules below, in every
+build.
 
 A cluster takes two rows and is 6.37 um wide. The flop row holds one clock
 gate and the four scan flops behind it, and the gate row holds the tie cells
@@ -655,158 +678,122 @@ The change is then signed off on its own, with the specification's limits,
 the table above and its own targets (Integration notes, section Spare cells
 and metal-only changes).
 
+Release 1.3 was made this way. It added the FULL interrupt to the 1.2 layout
+on 32 spare cells, and its patches and scripts build from commit def0555
+(the release commit f09c491 runs its two sign-offs side by side, which ran
+out of memory in run r25). Release 2.0 has FULL in its RTL, and its spares
+are placed again by the rules of section Spare cells, so the next change
+starts from the 2.0 layout and uses none of the 1.3 wiring.
 
-Release 1.3: the FULL interrupt
--------------------------------
 
-Release 1.3 is the first metal-only change. It adds bit 2, FULL, to
-IRQ_ENABLE and IRQ_STATUS (Interface, section Interrupt), so that the host
-can tell a full working set from the other errors and stop its stream early.
-The 1.2 RTL, constraints, scripts and bench stay as they are, and make
-rebuilds the 1.2 layout from them. The change is three files in ``eco/``.
-``rtl.patch`` and ``bench.patch`` are applied to copies of the RTL and the
-bench in the change's build folder, and ``full_irq.tcl`` rewires spare cells
-on the final 1.2 database. The router then routes only the nets that changed.
+Timing budgets at 833 ps
+------------------------
 
-The logic
-~~~~~~~~~
+Release 2.0 runs the block at ``core_clk`` 833 ps and ``cfg_clk`` 1666 ps
+with the function, outline, pins and macros of 1.3. The constraints are in
+``constraints/func.sdc``. Setup and hold uncertainty are 27 ps and 8 ps, and
+cells and nets carry a 5% derate for on-chip variation (10% on the SRAM
+macros, whose Liberty is typical only).
 
-The new state is four flops. The RTL patch writes each of them on the free
-clock, with its reset and hold in its D logic, because that is how a spare
-flop behind a clock gate with ENA on the high net behaves. The layout then
-matches the patched RTL register for register, and equivalence needs no
-invariant. Each flop holds its value as the RTL names it, and only QN leaves
-the cell, so the gates below take the inverse of every register.
+A register-to-register stage on ``core_clk`` starts with about 85 ps of
+clock to output and ends with 35 to 50 ps of setup at SS (trial run r26).
+With the 27 ps of uncertainty that leaves about 680 ps, and after the 5%
+derate about 650 ps of logic as the Liberty gives it. At 889 ps the same
+stage held about 700 ps.
 
-==============================  ============  ======  ===========================================
-Register (RTL)                  Spare flop    Clock   Next value
-==============================  ============  ======  ===========================================
-``u_result.sent_full``          hazard flop0  core    status bits 7 and 0 of the result register
-``u_bridge.full_pending``       hazard flop1  core    !rst & (sent & sent_full | full_pending
-                                                      & !cfg_edge_next)
-``u_regs.full_enable``          regs flop0    cfg     !rst & (IRQ_ENABLE write ? wdata[2] :
-                                                      full_enable)
-``u_regs.full_status``          regs flop1    cfg     !rst & (full_status & !(IRQ_STATUS write &
-                                                      wdata[2]) | full_pending)
-==============================  ============  ======  ===========================================
+Partial-round loop
+~~~~~~~~~~~~~~~~~~
 
-Status 0x81 is the only code with bits 7 and 0 both set, so ``sent_full``
-needs no comparator. It has no reset, because it counts only together with
-``sent``, which has one. ``full_pending`` copies the hold of the bridge's
-``error_pending``, so a FULL event waits for the next ``cfg_clk`` edge exactly
-as an ERROR event does, and a core reset drops it in the same way. The two
-existing registers that the change extends keep their clocks and gain an OR
-term in front of their D pins: ``irq`` takes
-``full_status_next & full_enable_next``, and bit 2 of the read data takes the
-FULL bit of the register being read, whenever a read is accepted.
+Lane 0 of a partial round runs round a loop of 9 registered stages, and each
+stage ends in exactly one add_mod:
 
-The gates use only signals that 1.2 already has as nets. The write selects of
-IRQ_ENABLE and IRQ_STATUS, the read decodes and the read strobe are the nets
-that serve bit 1, and the bridge's ``cfg_edge_next`` is the hold term of
-``error_pending``. Each reset is taken from the copy of its synchronizer's
-output that is nearest to the cluster. The script finds each of them by
-query, starting from the named registers.
+* 1 stage for the round constant (``x <= add_mod(in_x, in_rc)`` in
+  ``u_sbox``).
+* 6 stages in the three ``smu_mulmod`` multipliers of the S-box, two each.
+  The second stage of each is a carry-save level (``add3``) and add_mod.
+* 2 stages in the internal layer. ``int_sum = add_mod(int_lane0, int_rest)``
+  is registered, and then ``int_result = add_mod(int_sum,
+  int_diagonal[i])`` goes into the lane flops.
 
-=================  =====  ===============================================
-Spare gate         Kind   Function
-=================  =====  ===============================================
-hazard nor0        NOR2   next ``sent_full``
-hazard oai0, inv0  OAI22  ``full_pending`` hold, then its inverse
-hazard nor1        NOR2   next ``full_pending`` with the core reset
-regs ao0, nor0     AO22   next ``full_enable``: write mux, then the reset
-regs inv0          INV    inverse of the IRQ_STATUS write select
-d9 nor0            NOR2   clear of FULL: write select and ``wdata[2]``
-d9 oai0, inv0      OAI22  ``full_status`` hold and set, then its inverse
-d9 nor1            NOR2   next ``full_status`` with the cfg reset
-d9 ao0             AO22   ``irq`` next value with the FULL term
-regs oai0          OAI22  FULL bit of the word that is read
-regs nand0, nor1   NAND2  taken only on an accepted read of words 0x004
-                          and 0x005
-regs buf0, buf1,   BUFx2  hold delay of the read term
-d9 buf0, buf1
-regs aoi0, inv1    AOI22  read data bit 2 with the FULL term
-f5 buf0, e5 buf0   BUFx2  repeaters of status bit 0 to cluster ``hazard``
-fill4 buf0,        BUFx2  repeaters of ``cfg_edge_next`` to cluster
-d7 buf0                   ``hazard``
-hazard buf0        BUFx2  repeater of ``full_pending`` to cluster ``d9``
-=================  =====  ===============================================
+The limit is 11 cycles, but the loop gets no further stage. One more cycle a
+round is 14 more cycles a compression, or 7 with both contexts busy, and the
+workload's 135.06 cycles (112.5 ns at 833 ps, 120.1 ns at 889 ps) would
+become about 142 against the goal of 140. The loop had +17.5 ps at 889 ps in
+run r18, which is about -38 ps at 833 ps with the carry-select add_mod. We
+rely on the prefix adder (section Data and hashing) to bring every stage of
+the loop back inside the 650 ps.
 
-Why these spares
-~~~~~~~~~~~~~~~~
+The sum of lanes 1 to 15 runs beside lane 0's S-box. It reaches
+``rest_rows`` at t+1, ``rest_pair`` at t+2 and ``rest_sum`` at t+3, and
+``int_rest`` loads it at t+6, so it has three stages to spare. Its last stage,
+``rest_pair`` into ``rest_sum``, is one add_mod alone. If that stage still
+fails with the prefix adder, the lane sum is split further out of its spare
+cycles, which leaves the loop as it is.
 
-The two cfg flops must be on ``cfg_clk``, and only cluster ``regs`` has its
-clock gate on that clock. Its flops 0 and 1 are the first two spares of the
-cfg chain, after the functional flop ``u_regs.toggle``, so each used flop
-takes its scan input from a functional or a used flop, and no unused spare
-feeds a used one (Design review, section Metal-only change review, EC2). The
-core chains end with all the core spare flops, and only cluster ``hazard``
-comes first, after a functional flop of the permutation context. Its flops 0
-and 1 are used for the same reason, and no scan net is relinked. Every
-other spare cluster would need its flops moved on the chain in metal.
+East ports
+~~~~~~~~~~
 
-Cluster ``hazard`` lies at (104, 181) um, 34 um from the status bit 7
-register, 83 um from bit 0 and 52 um from the nearest copy of ``sent``. The
-bridge's ``cfg_edge_next`` comes 120 um from the north edge, and
-``full_pending`` goes 125 um back to it. At 889 ps these wires cost a few
-tens of ps, and each path passes through at most three gates besides its
-repeaters. Driven by the register's own QN or by the bridge's NOR2, the three
-longest wires left 0.35 to 0.51 ns of slew at SS against the limit of
-0.32 ns (run r24), so each now passes spare buffers that stand on its way:
-status bit 0 those of clusters ``f5`` (by the register) and ``e5``,
-``cfg_edge_next`` those of ``fill4`` and ``d7``, and ``full_pending`` that of
-``hazard`` itself. The cfg logic
-sits in clusters ``regs`` and ``d9``, within 15 um of the register block's
-decode and of the ``irq`` flop. Cluster ``regs`` has one AO22, so the
-``irq`` term takes the AO22 of ``d9``, next to the ``irq`` flop.
+The east streams have 360 ps of input and output delay on ``core_clk``,
+counted from the mean clock arrival at the registers. 833 - 360 - 27 leaves
+about 446 ps inside, and the derate and the spread of the port registers'
+clock arrival about the mean bring that to about 430 ps. Every east port is
+therefore registered at the edge, every east output comes from a flop, and
+an input pin must reach few flops. The ready inputs stay same-cycle readies,
+because a registered ready would break the handshake (Design review, section
+Speed-grade review for release 2.0, SG3).
 
-Both clock gates have ENA moved from the low net to the high net, so their
-flops load at every edge. No clock net changes. The case analysis of the
-functional constraints holds every spare ENA at 1, which is now the true
-value for these two, so the constraints stay as they are.
+===============  ==========================================================
+Input            Flops it reaches in the same cycle
+===============  ==========================================================
+``drain_ready``  ``drain_out``'s 139 load enables, ``drain_out_valid`` and
+                 ``drain_skid_valid`` (141 flops)
+``res_ready``    the result register's ``out_valid`` and its sent flag
+``fill_valid``   one flop
+``upd_valid``    the intake's valid flops and the batch unit's
+                 ``run_started`` flag and elapsed counter (35 flops)
+===============  ==========================================================
 
-Nets that change
-~~~~~~~~~~~~~~~~
+The drain output keeps ``drain_ready`` off the skid's data. ``drain_skid``
+loads on every ``drain_push``, whatever ``drain_ready`` is, since a push only
+comes while the skid entry is empty and the entry is read only while
+``drain_skid_valid`` is set. Before this change the skid's 139 enables also
+waited for ``drain_ready``, and the pin reached 280 flops. ``drain_out`` must
+still be placed at its pins and the ready's buffer tree sized by the flow.
 
-The 1.2 hold repair put two buffers on the D path of ``r_data[2]``. The new
-read term joins that path after them, and without a delay of its own it made
-the shortest path from the AXI read address to ``r_data[2]`` 21 ps faster.
-Sign-off's hold check still passed, but the timing model then read the hold
-of ``s_axi_araddr`` up to 3.9 ps easier than the block at SS, against the view
-check's limit of 2 ps (run r23). With the two buffers of cluster ``regs`` on
-the term the new path was still 3 ps faster than the old one, and the model
-2.6 ps too easy (run r24). The term now passes the four buffers of clusters
-``regs`` and ``d9``, so the old path is again the shortest.
+Register port, crossings, scan and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change uses 32 spare cells: 26 gates, four flops and two clock gates.
-``eco/spares_used.txt`` lists every pin of each with its net, and the target
-check holds the layout to that list and every other spare to the tie rules.
-56 nets change. Each loses its 1.2 wiring and is routed again, with every
-other net held as it is.
+The AXI4-Lite ports and ``irq`` have 890 ps of input and output delay on
+``cfg_clk``. 1666 - 890 - 27 leaves about 749 ps inside, more than a core
+stage has.
 
-==========================================  =====  =============================================
-Nets                                        Count  Change
-==========================================  =====  =============================================
-New nets (``eco_*``)                        26     driven by a used spare gate
-Spare flop outputs (``spare_*_flop*_QN``)   4      the scan link gains the new loads
-Spare tie nets (high and low)               10     used inputs leave them, and ENA and the
-                                                   constant inputs of the OR terms move
-                                                   between them
-Register outputs, decodes and strobes       12     gain a spare input
-Old next values of ``irq`` and ``r_data``   2      move from the register's D to the OR term
-Resets                                      2      one copy of each gains spare inputs
-==========================================  =====  =============================================
+Paths between the two clocks are timed as single-cycle paths at the core
+period, 833 ps. The chip keeps the two clock pins within 30 ps of each other,
+and the block's own trees cannot see that skew, so these paths carry 57 ps of
+setup and 38 ps of hold uncertainty. A crossing stage then holds about
+620 ps of logic.
 
-The change's own targets are goals of its sign-off configuration: no cell
-added, removed, moved or resized, and at most 56 nets rerouted. Every limit
-of the specification holds on its layout as on that of 1.2.
+In functional mode the scan pins have 40% of their chain's clock period as
+input and output delay (333 ps on ``core_clk``, 666 ps on ``cfg_clk``). Scan
+shift stays at 200 MHz (5 ns). Each reset pin is bounded by a
+``set_max_delay`` of one core period (833 ps) to its first synchronizer
+flop.
+
+Trial at 833 ps
+~~~~~~~~~~~~~~~
+
+Before any of the fixes above, the RTL of 1.3 with FULL in it was placed at
+833 ps with the 1.3 flow settings (run r26). At global placement, before any
+repair, 2,149 setup endpoints were below zero at SS, most of them on the
+partial-round loop, and the lane sum's worst path ran through a ripple chain
+inside add_mod. No east-port, clock-crossing or clock-gate enable endpoint was
+below zero there. The run record gives the classes and their worst paths.
 
 
 Budgets
 -------
 
-The column on the right comes from the runs in ``runs/`` and the bench's
-workload run. Timing is from the whole sign-off run r07 on the routed layout
-of commit 91235fc, with extracted parasitics.
+The Measured column comes from the runs named in it.
 
 .. list-table::
    :header-rows: 1
@@ -817,17 +804,19 @@ of commit 91235fc, with extracted parasitics.
      - Plan
      - Measured
    * - ``core_clk`` at SS, 0.63 V, 100 C
-     - 889 ps
-     - Pipelined for it throughout
+     - 833 ps
+     - Pipelined for it throughout, one add_mod a stage on the partial-round
+       loop
      - setup +15.3 ps, hold +7.1 ps at sign-off, routed and extracted (r07)
    * - East ports, input and output delay
      - 360 ps
-     - 889 - 360 - 27 leaves about 500 ps inside, so every east port is
-       registered at the edge
+     - 833 - 360 - 27 leaves about 446 ps inside, about 430 ps after the
+       derate and the clock spread, so every east port is registered at the
+       edge
      - met at every corner in sign-off (r07)
    * - AXI4-Lite and ``irq``, input and output delay on ``cfg_clk``
      - 890 ps
-     - 1778 - 890 - 27 leaves about 860 ps inside
+     - 1666 - 890 - 27 leaves about 749 ps inside
      - met at every corner in sign-off (r07)
    * - Cycles per compression, sustained workload
      - at most 140
@@ -860,7 +849,7 @@ of commit 91235fc, with extracted parasitics.
    * - Spare cells
      - A cluster centre within 25 um of every functional register
      - Grid of 6 x 9 sites, one cluster for each control unit, fill
-       clusters at 23 um
+       clusters at 23 um, placed again in every build
      - 22.5 um (r22)
 
 The workload run reports the cycles per compression, the largest walk step
@@ -874,9 +863,10 @@ Sizing
 
 ``SBOX_UNITS`` stays at 2. Trial synthesis of the permutation core alone
 (run r01) gave 35,624 cells at one unit, 46,554 at two and 54,599 at three,
-all meeting 889 ps, and the rates with both contexts busy were 188.0, 128.9
-and 120.8 cycles a permutation. One unit cannot meet the goal of 140 cycles a
-compression, because it cannot serve both contexts' full rounds at once. Of
+all meeting the 889 ps period of releases 1.0 to 1.3, and the rates with both
+contexts busy were 188.0, 128.9 and 120.8 cycles a permutation. One unit
+cannot meet the goal of 140 cycles a compression, because it cannot serve
+both contexts' full rounds at once. Of
 the two sizes that meet it, two units come nearest the planned cell count.
 The whole block at two units is about 110,000 cells, more than twice the
 plan's estimate. The permutation core is about 49,000 of them, and the node
@@ -925,4 +915,7 @@ Status
 RTL freeze is declared from commit 91235fc on. The core outline is fixed at
 190.08 x 304.56 um (Floorplan), and the floorplan check holds the layout to
 it. After freeze an RTL change needs a reason from a report, a review or a
-failing test, and CI runs the coverage check on every landing.
+failing test, and CI runs the coverage check on every landing. Release
+2.0 changes the RTL in three places, FULL as ordinary logic, the prefix
+add_mod and the drain skid's load rule (Design review, section Speed-grade
+review for release 2.0).
