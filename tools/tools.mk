@@ -100,6 +100,13 @@ slack-classes: $(BUILD)/place.odb
 	    || { grep -E 'ERROR|Error' $(BUILD)/logs/classes_$(CLASSES_STAGE).log; exit 1; }
 	cat $(BUILD)/reports/classes_$(CLASSES_STAGE)/classes.txt
 
+# Setup slack of the east ready and valid inputs and of the lane network's adder stages, on the ECO database
+.PHONY: path-slack
+path-slack: $(BUILD)/eco.odb
+	$(LAYOUT_ENV) $(LAYPNR) --allow $(ROUTE_ALLOW) scripts/path_slack.tcl > $(BUILD)/logs/path_slack.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/path_slack.log; exit 1; }
+	cat $(BUILD)/reports/eco/path_slack.txt
+
 # Constraints and taps of the placed block
 early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(THREADS)
