@@ -5,10 +5,14 @@ design = "design.json"
 # cfg_clk is core_clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The build folder of make's BUILD; -D build=FOLDER judges another layout of the same sources
+[vars]
+build = "build/smu"
+
 [files]
-synth = "build/smu/synth/smu.v"
-def = "build/smu/final/smu.def"
-gds = "build/smu/final/smu.gds"
+synth = "$build/synth/smu.v"
+def = "$build/final/smu.def"
+gds = "$build/final/smu.gds"
 
 # Macros: platform views, the project's own simulation models
 [[macro]]
