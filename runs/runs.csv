@@ -37,3 +37,4 @@ r23,2026-12-26,work tree after 09f3597 (release 1.3 FULL change on 23 spares; th
 r24,2026-12-26,work tree after 524e882 (release 1.3 change; 25 spares; 45 nets),sign-off,27.3,0.0,10.4,0,0,130905,18289,signoff --record: SIGNOFF FAIL on electrical (slew of three long nets up to 0.511 ns); 74.94 mW; IR 1.95%; fixed with spare repeaters and two more read-term buffers (32 spares; 56 nets); final layout: equiv/frozen/electrical/slack PASS; views pass
 r25,2026-12-27,commit f09c491 (clean build; release 1.3),sign-off,27.3,0.0,10.4,0,0,130905,18289,signoff --release: smu_eco1 SIGNOFF PASS (30 checks; frozen; 56 nets rerouted; 0 cells changed); 74.94 mW; IR 1.95%; 1.2 sign-off stopped by the kernel for memory when both ran side by side and run again alone: SIGNOFF PASS with the record check; own and view checks of both layouts pass
 r26,2026-12-27,commit 8277ba2 (release 1.3 RTL with FULL written in; clocks at 833 and 1666 ps),final,8.5,0.0,11.5,0,0,128795,,trial at 833 ps before any fix: 2149 endpoints below zero at global placement (loop 1243 at -196.1; lane sum 5 at -30.0); none after placement repair; flow eco +14.0 ps; signoff --only slack/electrical PASS (+8.5 ps setup; +11.5 ps hold); cells from the clock stage
+r27,2026-12-27,commit 73c48f4 (prefix add_mod; drain skid loads on every push),final,9.3,0.0,9.1,0,0,128342,,signoff --only slack/electrical PASS (+9.3 ps setup SS; +9.1 ps hold FF); flow eco +6.0 ps; drain_ready +76.5 ps and lane sum +108.8 ps (r26: +20.4 and +42.3); 111884 cells synthesized; cells from the clock stage
