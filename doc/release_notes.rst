@@ -34,9 +34,9 @@ What changed and why
 * ``eco/full_irq.tcl`` builds that logic from 32 spares on the final 1.2
   database: four flops, two clock gates opened, and 26 gates, nine of them
   buffers that repeat the longest wires or delay the new read term. It
-  finds every net by query from the named registers. The specification
-  derives the logic and the choice of spares (section Release 1.3: the FULL
-  interrupt).
+  finds every net by query from the named registers. The specification of
+  1.3 (commit def0555) derives the logic and the choice of spares in its
+  section Release 1.3: the FULL interrupt.
 * Only the 56 nets that change are routed again, with every other net held
   as special wiring in a session of their own (``eco/route_changed.tcl``),
   and their wiring is spliced into the rewired DEF (``eco/splice_def.py``).
@@ -99,8 +99,8 @@ cells, since the patched RTL is synthesized afresh, while the layout keeps
 every 1.2 cell. The new wiring uses V1 and M2 to M7 only, so the masks of
 V1 to V6 and M2 to M7 are made again, and V7, M8, V8 and M9 stay.
 
-The changed nets, by kind, are in the specification (section Release 1.3:
-the FULL interrupt). New nets are named ``eco_*``. The existing nets that
+The changed nets, by kind, are in the specification of 1.3 (commit def0555,
+section Release 1.3: the FULL interrupt). New nets are named ``eco_*``. The existing nets that
 changed are the two status bits' register outputs, a copy of ``sent``, the
 IRQ_ENABLE and IRQ_STATUS write selects, the read decodes and read strobe,
 ``w_data[2]``, the bridge's ``cfg_edge_next``, one copy of each reset, the
