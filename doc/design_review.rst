@@ -557,7 +557,8 @@ sign-off configuration carry each fix.
        carry inside its tree. The loop gets no stage, and the lane sum is
        split only if it still fails.
      - Trial run r26 (lane sum -30.0 ps at global placement with the former
-       adder), the adder's equivalence proof, run r27, and the bench's
+       adder), the adder's equivalence proof (``make add-mod-proof``, in CI),
+       run r27 (lane sum +108.8 ps against +42.3 ps in r26), and the bench's
        partial round of 9 cycles.
    * - SG3
      - Both remedies that the plan gave for ``drain_ready`` change the port.
@@ -569,7 +570,8 @@ sign-off configuration carry each fix.
      - ``drain_ready`` stays a same-cycle ready. ``drain_skid`` loads on
        every push, ``drain_out`` is placed at its pins and the ready's tree
        is sized. ``res_ready`` and ``upd_ready`` were read the same way.
-     - ``drain_ready`` slack in runs r26 and r27, and the bench's
+     - ``drain_ready`` slack in runs r26 and r27 (+20.4 ps and +76.5 ps on
+       the ECO database at SS), and the bench's
        ``fill_drain`` run with back-pressure.
    * - SG4
      - Changing only the clocks leaves two 889 ps figures behind. One is the
@@ -581,4 +583,5 @@ sign-off configuration carry each fix.
        from above, so the sign-off configuration adds goals beside them that
        hold ``core_clk`` at most 0.833 ns, ``cfg_clk`` at most 1.666 ns and
        the reset bound (``max_delays_ns``) at most 0.833 ns.
-     - The goals, and ``max_delays_ns`` as recorded in the record run.
+     - The three goals, which passed in the record sign-off (run r28), and
+       ``max_delays_ns`` 0.833 in ``runs/signoff.csv``.

@@ -68,11 +68,11 @@ its M9 pins down to the cells, and the chip's grid from the bumps to the M9
 pins must fit in the chip's total less that 3%.
 
 =====================================  ===================================
-Figure (run r16, TT, workload)         Value
+Figure (run r28, TT, workload)         Value
 =====================================  ===================================
-Block power at the sustained workload  78.5 mW
-Worst static drop, VDD                 2.07% (14.5 mV)
-Worst static drop, VSS                 2.25% (15.7 mV)
+Block power at the sustained workload  78.0 mW
+Worst static drop, VDD                 1.68% (11.7 mV)
+Worst static drop, VSS                 2.16% (15.1 mV)
 =====================================  ===================================
 
 Power comes from the routed netlist with its parasitics, switched by the
@@ -109,13 +109,13 @@ the mean of that latency.
 =========  ===========  ===========  ===========
 Clock      SS           TT           FF
 =========  ===========  ===========  ===========
-core_clk   427.3 ps     304.7 ps     234.4 ps
-cfg_clk    419.5 ps     288.8 ps     212.7 ps
+core_clk   467.1 ps     333.1 ps     256.1 ps
+cfg_clk    469.3 ps     322.1 ps     236.8 ps
 =========  ===========  ===========  ===========
 
-These are the mean latencies from the clock pin to the registers in run r16.
-The skew over all ``core_clk`` registers is 60.3 ps at SS, and the registers
-on port paths lie within 26.6 ps of the mean.
+These are the mean latencies from the clock pin to the registers in run r28
+(release 2.0). The skew over all ``core_clk`` registers is 55.7 ps at SS, and
+the registers on port paths lie within 20.5 ps of the mean.
 
 Both clocks must run while their resets are asserted, because every reset in
 the block acts on clock edges.
@@ -174,7 +174,7 @@ Every port                           both       shift    2.0 ns
 ===================================  =========  =======  =====================================
 
 The minimum input and output delay is 0 ps at every port, so the block holds
-its inputs itself. In run r16, 1,234 of its hold buffers sit at the inputs for
+its inputs itself. In run r28, 1,381 of its hold buffers sit at the inputs for
 this. The chip launches and captures the AXI ports and ``irq`` on
 ``cfg_clk``. The east ports have no combinational path through the block.
 
@@ -212,14 +212,14 @@ The block is full scan with 16 chains, from ``scan_in[i]`` to
 are off the chains, so both reset pins are held inactive during shift.
 
 =========  ========  =====================  ======================
-Chains     Clock     Flops a chain (r22)    Inversion, in to out
+Chains     Clock     Flops a chain (r28)    Inversion, in to out
 =========  ========  =====================  ======================
-0 to 14    core_clk  1,145 or 1,146         odd length inverts
-15         cfg_clk   69                     inverts
+0 to 14    core_clk  1,141 to 1,147         odd length inverts
+15         cfg_clk   71                     inverts
 =========  ========  =====================  ======================
 
 The spare flops are on the chains, at their ends: those of cluster
-``regs`` end chain 15, and all others end chain 14. A full load or unload takes 1,146 shift cycles.
+``regs`` end chain 15, and all others end chain 14. A full load or unload takes 1,147 shift cycles.
 ASAP7's scan flop has only a QN output, so every flop inverts the data that
 passes it, and the patterns must account for it. The chains are stitched in the order of the clock trees
 (the flops of one leaf buffer together), so neighbours on a chain are not
@@ -277,9 +277,9 @@ optimistic model can hide a miss at the chip) and at most 15 ps less (under
 one hold buffer at SS, and under 2% of the ``core_clk`` period). Pin
 capacitance must agree within 0.005 fF. The arcs are compared at the slew
 and load that the constraints give, not over the rest of their tables. In
-run r16 the models read at most 0.49 ps more and 11.36 ps less slack than
+run r28 the models read at most 0.35 ps more and 13.40 ps less slack than
 the block. The largest pessimism is on AXI inputs into the register block,
-behind its clock gate. The reset pins are left out of the
+behind its clock gate (hold at ``s_axi_araddr[10]``, SS). The reset pins are left out of the
 slack comparison (section Resets).
 
 The SRAM views of the platform are typical only (0.7 V, 25 C), so every path
@@ -293,7 +293,7 @@ Spare cells and metal-only changes
 
 From release 1.2 the block carries clusters of spare cells, placed so that
 every functional register has one within 25 um, for fixes made in the metal
-layers alone (68 clusters of 19 cells in run r22). The specification
+layers alone (73 clusters of 19 cells in run r28). The specification
 describes them in sections Spare cells and Metal-only changes.
 ``spare_cells.txt`` lists every spare on a line of its own after a header
 line, sorted by cluster and type.
@@ -360,10 +360,10 @@ The chip sees these changes:
   may stand in other places than those of 1.3. A metal-only change made for
   1.3 does not apply to 2.0.
 
-Figures in these notes that name a run up to r25 (clock latencies, power,
-chain lengths) come from the layouts of releases 1.0 to 1.3. The 2.0 figures
-come from its release run, and the chip should take latencies, port timing
-and chain lengths from the 2.0 views and ``scan_chains.txt``.
+The power, drop, latency, hold buffer, model and chain figures in these
+notes come from run r28, the record sign-off of the 2.0 layout. Figures that name an earlier run come from the layouts of
+releases 1.0 to 1.3. The chip should take latencies, port timing and chain
+lengths from the 2.0 views and ``scan_chains.txt``.
 
 As in every earlier release, a read of IRQ_ENABLE or IRQ_STATUS taken before
 a write's B response may return the value from before the write (Interface,

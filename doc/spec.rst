@@ -807,21 +807,22 @@ The Measured column comes from the runs named in it.
      - 833 ps
      - Pipelined for it throughout, one add_mod a stage on the partial-round
        loop
-     - setup +15.3 ps, hold +7.1 ps at sign-off, routed and extracted (r07)
+     - setup +9.3 ps, hold +9.1 ps at sign-off, routed and extracted (r28)
    * - East ports, input and output delay
      - 360 ps
      - 833 - 360 - 27 leaves about 446 ps inside, about 430 ps after the
        derate and the clock spread, so every east port is registered at the
        edge
-     - met at every corner in sign-off (r07)
+     - met at every corner in sign-off (r28), ``drain_ready`` +76.5 ps in
+       the flow's timing (r27)
    * - AXI4-Lite and ``irq``, input and output delay on ``cfg_clk``
      - 890 ps
      - 1666 - 890 - 27 leaves about 749 ps inside
-     - met at every corner in sign-off (r07)
+     - met at every corner in sign-off (r28)
    * - Cycles per compression, sustained workload
      - at most 140
      - 133 to 137
-     - 135 (bench, workload run)
+     - 135.06, 112.5 ns at 833 ps (bench, workload run)
    * - Walk step, node index to next node index
      - at most 4 cycles
      - 4
@@ -833,24 +834,24 @@ The Measured column comes from the runs named in it.
    * - SLVT cells
      - at most 28%
      - Flops and clock tree on RVT
-     - 13.5% of the routed cells (r07)
+     - 15.1% of the routed cells (r28)
    * - Lane network region
      - Peak density 75%, no global-routing overflow
      - Own placement region in the centre
-     - 63.1% peak in 5.4 um bins, no gcell over capacity (r07)
+     - 74.5% peak in 5.4 um bins, no gcell over capacity (r28)
    * - Static IR drop
      - 3% of the supply on each rail
      - Straps M5 to M9, feeds at the chip's bump pitch
-     - 1.98% on VSS and 1.81% on VDD at 101.6 mW (r07)
+     - 2.16% on VSS and 1.68% on VDD at 78.0 mW (r28)
    * - East pin order
      - Routed order matches the written list
      - Pins placed from the list
-     - routed DEF in the listed order (r07)
+     - routed DEF in the listed order (r28)
    * - Spare cells
      - A cluster centre within 25 um of every functional register
      - Grid of 6 x 9 sites, one cluster for each control unit, fill
        clusters at 23 um, placed again in every build
-     - 22.5 um (r22)
+     - 22.8 um, 73 clusters (r28)
 
 The workload run reports the cycles per compression, the largest walk step
 (``walk_step_cycles``) and the largest partial round
