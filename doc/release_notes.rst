@@ -1,6 +1,159 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Sweetgrass-SMU 2.0 is the block at the 1.2 GHz grade: ``core_clk`` 833 ps
+and ``cfg_clk`` 1666 ps (still ``core_clk`` divided by two outside the
+block, rising edges aligned), closed at SS, 0.63 V, 100 C, in the outline,
+pins, pin order and macros of 1.3 and with its function. It is an all-layer
+release, so the FULL interrupt that 1.3 made in metal is ordinary RTL, and
+the spare clusters are placed again for the next metal-only change. The
+release commit is b11e67e (``VERSION`` 2.0, with the record of run r28),
+and its release run, run r29, is ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` on a clean checkout of it with an empty build
+folder. The recorded figures in
+``runs/signoff.csv`` come from run r28, the ``--record`` sign-off of the
+same layout. Release 1.3 builds from commit def0555. Its release commit
+f09c491 runs its two sign-offs side by side, which ran out of memory in run
+r25, so 1.3 is best rebuilt from def0555, which runs them one after the
+other. Releases 1.0 (a6dc53b), 1.1 (d74975c) and 1.2 (b4d4fdb) still build
+from their own checkouts.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* The clocks are 833 and 1666 ps. Every figure that follows the period moved
+  with them: the reset pins' bound of one core period, the functional-mode
+  scan pin budgets (40% of the chain's period) and the bench's and the
+  constraint check's period in ``design.json``. The sign-off configuration
+  holds both periods and the reset bound by goals beside the locked limits,
+  which bound the periods from above only (review table, SG4). Uncertainty,
+  derates, the pin skew between the clocks and the port budgets are those
+  of 1.3.
+* FULL (bit 2 of IRQ_ENABLE and IRQ_STATUS) is written into the result
+  stream, the batch unit, the bridge and the register block as ordinary
+  RTL, with the behaviour that 1.3 specified. The bench of 1.3, with its
+  FULL test inside the register test, is now the locked bench, and the RTL
+  and the bench landed in one commit (SG1).
+* add_mod, the canonical Mersenne-31 sum that ends every stage of the
+  partial-round loop and the lane sum, is a prefix adder with the
+  end-around carry folded into a five-level cyclic tree (SG2). The trial at
+  833 ps (run r26) found the lane sum's stage built as a ripple chain,
+  30 ps short at global placement. A formal proof holds the new adder to the
+  old one for every input pair (``make add-mod-proof``, in CI). The loop
+  keeps 9 cycles a partial round, and no stage was added.
+* The drain skid loads on every push, so ``drain_ready`` reaches only the
+  drain output's 139 enables and the two valid flops, 141 flops against 280
+  (SG3). The ready stays a same-cycle ready, and every east output still
+  comes from a flop.
+* The spare step of placement takes a register that global placement leaves
+  over a macro at the macro's edge, where legalization puts it. The 833 ps
+  placement had left one over a structure macro, and no cluster fits there.
+* The metal-only change of 1.3 (``eco/``, ``tools/eco.mk``,
+  ``signoff/smu_eco1.toml``) left main, since its FULL logic is now RTL.
+  The specification keeps the procedure and the rules for the next change.
+* Two reports joined the flow: ``make slack-classes`` (setup endpoints below
+  zero by class, on a saved placement) and ``make path-slack`` (the east
+  inputs and the lane network's adder stages on the ECO database).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.3 (run r25) against 2.0 (run r28, the record sign-off of the
+release layout). The workload's cycles per
+compression did not change, so the time per compression falls with the
+period.
+
+=====================================  ===============  ===============
+Figure                                 1.3 (r25)        2.0 (r28)
+=====================================  ===============  ===============
+core_clk / cfg_clk                     889 / 1778 ps    833 / 1666 ps
+Setup WNS at SS / TT / FF, func        +27.3/+112.1/    +9.3/+154.6/
+                                       +131.1 ps        +187.7 ps
+Hold WNS at FF / TT / SS, func         +10.4/+15.9/     +9.1/+15.5/
+                                       +26.2 ps         +31.7 ps
+Power at the workload, TT              74.94 mW         78.01 mW
+Static drop, VSS / VDD                 1.95/1.43%       2.16/1.68%
+SLVT share                             16.0%            15.1%
+Lane network peak density              72.4%            74.5%
+Synthesized cells                      110,588          111,876
+Placed cells                           130,905          129,976
+Hold buffers                           3,287            2,797
+Spare cells / clusters                 1,292 / 68       1,387 / 73
+Cycles per compression                 135.06           135.06
+Time per compression                   120.1 ns         112.5 ns
+Mutants, all / control                 29 of 30,        29 of 30,
+                                       20 of 20         20 of 20
+Coverage, lines / branches             99.6/99.2%       99.6/99.2%
+=====================================  ===============  ===============
+
+The setup margin at SS fell from +27.3 to +9.3 ps, and the worst path moved
+from the lane sum to the external layer into the context lanes, which the
+prefix adder also ends. Power rose by 3.1 mW, less than the period's 6.7%,
+because the macros' 31.2 mW does not follow the clock. The synthesized count
+is sign-off's, which counts 8 cells fewer than synthesis's own report
+(111,884). The spare count rose with the five extra fill clusters that the
+new placement needed. The hold buffers fell by 490, and 1,383 of them sit at
+the ports (1.3: 1,560).
+
+What was run
+~~~~~~~~~~~~
+
+The record run r28 signed off the release layout with ``--record``
+(SIGNOFF PASS, 28 checks, goals 8 of 8 with the period goals of the grade),
+and the own checks, the views and the view check passed on the same layout.
+The release run r29, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on
+a clean checkout of the release commit b11e67e with an empty build folder,
+rebuilds the layout from the committed files and signs it off with the
+release bars, its record check held to run r28's figures. CI passed on a
+clean clone of commit 380083c in 16.1 minutes, beside the record run. The
+adder proof was seen to fail on two wrong adders (the end-around carry
+dropped, and the both-all-ones mask dropped). Twenty-six hand-made mutants
+of the new RTL ran through all twelve bench runs (see Known weaknesses).
+
+What was not run, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The power and IR figures rest on the typical-only SRAM views and on fixed
+  SRAM figures for IR, so they are estimates.
+* Sign-off's DRC deck ran on 124 of the die's 620 windows.
+* The comparison of the netlist with the RTL rests 42 of 52,768 compare
+  points (the node port's free-word counts) on random cycles, not a proof.
+* The LEF and the pin lists were compared with those of 1.3 by hand, with
+  the LEF comparison script of commit def0555 against the views of run r25
+  (same 1,023 pins within the LEF check's tolerance, pin lists equal byte
+  for byte). No check in the build compares them with an earlier release.
+* The AXI and crossing budgets were not judged in the review. Both met at
+  every corner in sign-off.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Setup at SS holds +9.3 ps and hold at FF +9.1 ps. The trial's sign-off
+  read its worst path 5.5 ps worse than the flow (run r26), so a small
+  change can close or open the last paths.
+* The lane network's peak density is 74.5% against the limit of 75%.
+* ``upd_valid`` still reaches 35 flops, 33 of them the batch unit's elapsed
+  counter and its start flag. It meets with +148.2 ps in the flow's timing.
+* Targeted mutants of the new RTL (26, run against all twelve bench runs)
+  left five survivors. Two change nothing that any test can see: the result
+  register's ``sent_full`` without reset, which ``sent`` always overwrites
+  before it counts, and add_mod's last level reading the group 15 bits below
+  instead of 16, which the adder proof shows equal. Two more change add_mod
+  only for a sum of exactly p or for two all-ones inputs, which the bench
+  never forms and the adder proof (in CI) catches. The last one sets FULL
+  from status bit 0 alone, so that status 0x01 or 0x03 would set it. It
+  survives because a FULL event can only land while the bridge's clock gate
+  is open, which an error event keeps open for 0x81. The bench would catch
+  it with an error result held and released back to back with a 0x01 or
+  0x03 result, reading IRQ_STATUS 0x2 with FULL clear. The bench is locked,
+  so that test is not in it.
+* The weaknesses of 1.2 below still hold, except those of the 1.3 change,
+  which left main.
+
+
 Release 1.3
 -----------
 
