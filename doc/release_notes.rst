@@ -106,9 +106,12 @@ The record run r28 signed off the release layout with ``--record``
 and the own checks, the views and the view check passed on the same layout.
 The release run r29, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on
 a clean checkout of the release commit b11e67e with an empty build folder,
-rebuilds the layout from the committed files and signs it off with the
-release bars, its record check held to run r28's figures. CI passed on a
-clean clone of commit 380083c in 16.1 minutes, beside the record run. The
+rebuilt the layout from the committed files, the same as r28's byte for
+byte, and ended in SIGNOFF PASS with the release bars (29 checks, among them
+lock, goals and record, held to run r28's figures). Its own checks and view
+checks passed, and ``make`` exited 0. CI passed on clean clones of commit
+380083c (16.1 minutes, beside the record run) and of commit 5babc1d
+(15.7 minutes, beside the release run). The
 adder proof was seen to fail on two wrong adders (the end-around carry
 dropped, and the both-all-ones mask dropped). Twenty-six hand-made mutants
 of the new RTL ran through all twelve bench runs (see Known weaknesses).

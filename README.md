@@ -17,7 +17,7 @@ in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 Release 2.0 (`VERSION`, release notes in `doc/release_notes.rst`) is the block at the 1.2 GHz grade:
 core_clk 833 ps and cfg_clk 1666 ps, in the outline, pins, pin order and macros of 1.3 and with its
 function. The FULL interrupt (bit 2 of IRQ_ENABLE and IRQ_STATUS), which 1.3 made in metal on spare
-cells, is now ordinary RTL, and the spare clusters are placed again. Figures are from run r28, the `--record` sign-off of the release layout, which ended in SIGNOFF PASS with the period goals of the new grade; the release run on a clean checkout of the release commit b11e67e, run r29, follows. Records are in `runs/` (the trial at 833 ps before any fix is run r26, the first layout with the fixes r27). The block is flat,
+cells, is now ordinary RTL, and the spare clusters are placed again. Figures are from run r28, the `--record` sign-off of the release layout, which ended in SIGNOFF PASS with the period goals of the new grade; the release run r29, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit b11e67e with an empty build folder, rebuilt the same layout byte for byte and ended in SIGNOFF PASS with the release bars (29 checks, among them lock, goals and record), and its own checks and view checks passed. Records are in `runs/` (the trial at 833 ps before any fix is run r26, the first layout with the fixes r27). The block is flat,
 so there is no partition, and no flat timing across a hierarchy to run. Releases 1.0 (commit
 a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb) and 1.3 (commit def0555) still build from their
 own checkouts. The 1.3 release commit f09c491 runs its two sign-offs side by side, which ran out of
@@ -49,10 +49,10 @@ memory on this 47 GB machine in run r25, so 1.3 is best rebuilt from def0555.
 
 ## Status
 
-Release 2.0 is built from commit b11e67e. Its layout ended in SIGNOFF PASS in the record run r28
-with the goals of the 1.2 GHz grade, and the own checks and the view checks passed on it, so nothing
-is pending. The release run on a clean checkout with an empty build folder (r29) follows; until its
-record is in `runs/`, the figures above are those of r28.
+The block is released as 2.0 (commit b11e67e, run r29): SIGNOFF PASS with the release bars and the
+goals of the 1.2 GHz grade, the own checks and the view checks passed, and nothing is pending. The
+figures above are from run r28, whose layout r29 rebuilt byte for byte. Later commits change only
+documents and run records.
 
 Closed:
 
