@@ -4,7 +4,7 @@
 The chip feeds the block from a bump array over it. We take the array as square, at the pitch
 given, with VDD and VSS bumps alternating like a checkerboard. A bump's pad joins every M9 strap of
 its own net that lies under it, so each bump gives feed points on those straps, spaced along each
-strap inside the pad's square. The result is printed as the [power] sources of signoff/smu.common.toml.
+strap inside the pad's square. The result is printed as the [power] sources of signoff/smu.toml.
 """
 
 import argparse
