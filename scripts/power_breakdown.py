@@ -32,6 +32,7 @@ FLOW_ROWS = (
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^_\d+__\d+$"), "tie cells"),
     (re.compile(r"^(FILLER|TAP|PHY_EDGE_ROW)_"), "fillers and taps"),
+    (re.compile(r"^spare_"), "spare cells"),
 )
 
 GROUPS = ("SRAM macros", "registers", "clock tree", "clock gates", "hold buffers", "other logic",
@@ -198,6 +199,47 @@ def load_rate(register, root, activity):
         if f"{register}.{pin}" in activity:
             return activity[f"{register}.{pin}"][0] / (activity[root][0] / 2)
     return None
+
+
+OUTPUT_PINS = ("Y", "Q", "QN", "CON", "SN", "GCLK")
+FEEDBACK_DEPTH = 8
+QUIET_LOAD = 0.05
+LOAD_CLASSES = ("rare condition", "every cycle by design", "often", "no activity")
+
+
+def has_hold_path(register, pins, cells, drivers):
+    """True where the register's own output reaches its D input through logic within a few levels,
+    which is how a hold multiplexer or a feedback such as a counter shows in the netlist."""
+    own = {pins[register][pin] for pin in ("Q", "QN") if pin in pins[register]}
+    if "D" not in pins[register]:
+        fail(f"register {register} has no D pin")
+    frontier = {pins[register]["D"]}
+    seen = set(frontier)
+    for _ in range(FEEDBACK_DEPTH):
+        if frontier & own:
+            return True
+        following = set()
+        for net in frontier:
+            driver = drivers.get(net)
+            if driver is None:
+                continue
+            instance = driver[0]
+            if REGISTER.match(cells[instance]) or MACRO.match(cells[instance]):
+                continue
+            for pin, source in pins[instance].items():
+                if pin not in OUTPUT_PINS and source not in seen:
+                    seen.add(source)
+                    following.add(source)
+        frontier = following
+    return bool(frontier & own)
+
+
+def load_class(rate, hold):
+    if rate is None:
+        return "no activity"
+    if rate >= QUIET_LOAD:
+        return "often"
+    return "rare condition" if hold else "every cycle by design"
 
 
 def register_group(name):
@@ -386,7 +428,8 @@ def main():
     rate = {name: load_rate(name, found[name][1], activity) for name in registers}
     no_rate = [name for name in registers if rate[name] is None]
     rows = []
-    for gate in (name for name, values in found.items() if values[0] == "gate"):
+    spare_gates = [name for name, values in found.items() if values[0] == "gate" and name.startswith("spare_")]
+    for gate in (name for name, values in found.items() if values[0] == "gate" and name not in spare_gates):
         driven = [name for name in registers if found[name][2] == gate]
         rates = [rate[name] for name in driven if rate[name] is not None]
         open_share = pin_activity(activity, f"{gate}.GCLK")[0] / pin_activity(activity, f"{gate}.CLK")[0]
@@ -407,26 +450,52 @@ def main():
                      "largest rate is only a lower bound on the share of cycles in which any of them loads.",
                      "Note that a register which takes the value it already holds shows no change, so with random",
                      "data the load rate comes out near half of the cycles in which it is enabled.")
+    out += paragraph(f"The {len(spare_gates)} clock gates of the spare clusters, whose enables are tied low, are left",
+                     "out of the table.")
     if no_rate:
         out += paragraph(f"{len(no_rate)} registers have no activity on Q or QN, such as {', '.join(no_rate[:5])}.")
 
-    # Registers without a clock gate
+    # Registers without a clock gate, by load condition
+    drivers = {}
+    for instance, connections in pins.items():
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (instance, pin)
     bundles = defaultdict(list)
     for name in registers:
         if found[name][2] is None:
             bundles[register_group(name)].append(name)
     ungated = [name for names in bundles.values() for name in names]
+    kind = {name: load_class(rate[name], has_hold_path(name, pins, cells, drivers)) for name in ungated}
     rows = []
     for group, names in sorted(bundles.items(), key=lambda item: -sum(instances[name][4] for name in item[1])):
         rates = [rate[name] for name in names if rate[name] is not None]
         power = sum(instances[name][4] for name in names)
-        rows.append([literal(group), len(names), mw(power), pct(power / total), pct(mean(rates))])
+        classes = Counter(kind[name] for name in names)
+        rows.append([literal(group), len(names), mw(power), pct(power / total), pct(mean(rates)),
+                     ", ".join(f"{label} {count}" if len(classes) > 1 else label
+                               for label, count in classes.most_common())])
     power = sum(instances[name][4] for name in ungated)
     rates = [rate[name] for name in ungated if rate[name] is not None]
     rows = rows[:40] + [[f"**All {len(bundles)} groups**", len(ungated), mw(power), pct(power / total),
-                         pct(mean(rates))]]
+                         pct(mean(rates)), ""]]
     out += table("5. Registers without a clock gate, top 40 groups",
-                 ["Register", "Count", "mW", "Share", "Mean load"], rows)
+                 ["Register", "Count", "mW", "Share", "Mean load", "Load condition"], rows)
+    rows = []
+    for label in LOAD_CLASSES:
+        names = [name for name in ungated if kind[name] == label]
+        groups = Counter()
+        for name in names:
+            groups[register_group(name)] += instances[name][4]
+        rates = [rate[name] for name in names if rate[name] is not None]
+        rows.append([label, len(names), mw(sum(instances[name][4] for name in names)), pct(mean(rates)),
+                     ", ".join(literal(group) for group, _ in groups.most_common(4))])
+    out += table("6. Registers without a clock gate by load condition",
+                 ["Load condition", "Count", "mW", "Mean load", "Largest groups"], rows)
+    out += paragraph(f"A register loads often where its output changes in {pct(QUIET_LOAD)} of cycles or more.",
+                     "Of the others, a register loads on a rare condition where its own output reaches its D",
+                     f"input within {FEEDBACK_DEPTH} levels of logic (a hold multiplexer), and in every cycle by",
+                     "design where it does not, so that its value changes only when its source does.")
     quiet = [name for name in ungated if rate[name] is not None and rate[name] < 0.05]
     out += paragraph(f"{len(ungated)} of the {len(registers)} registers take their clock from a port through",
                      f"buffers and inverters only. {len(quiet)} of them load in fewer than 5 % of cycles and draw",
