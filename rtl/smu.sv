@@ -235,6 +235,7 @@ module smu #(
   smu_batch u_batch (
     .clk               (core_clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .port_rst          (core_rst),
     .cmd_start_run     (cmd_start_run),
     .cmd_start_drain   (cmd_start_drain),
@@ -280,6 +281,7 @@ module smu #(
   smu_intake u_intake (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .port_rst       (core_rst),
     .accept_enable  (accept_enable),
     .upd_valid      (upd_valid),
@@ -406,6 +408,7 @@ module smu #(
   smu_nodeport u_nodeport (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .port_rst         (core_rst),
     .load_phase       (load_phase),
     .drain_start      (drain_start),
@@ -557,6 +560,7 @@ module smu #(
   smu_hazard u_hazard (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .walk_start     (walk_start),
     .walk_slot      (walk_slot),
     .mark_valid     (mark_valid),
@@ -746,6 +750,7 @@ module smu #(
   smu_result u_result (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .port_rst        (core_rst),
     .offer_valid     (offer_valid),
     .offer_digest    (offer_digest),

@@ -5,6 +5,7 @@
 module smu_batch (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        port_rst,
 
   input  logic        cmd_start_run,
@@ -125,14 +126,25 @@ module smu_batch (
   assign stats_clear = cmd_clear_stats;
 
   // Statistics
-  always_ff @(posedge clk) begin
+  // The counters of results load only when a result leaves or the statistics are cleared, so they
+  // have their own clock gate. The compression and cycle counters change in most cycles of a run.
+  logic result_count_load;
+  logic result_count_clock;
+
+  assign result_count_load = rst || cmd_clear_stats || result_sent;
+
+  smu_clock_gate u_result_count_gate (
+    .clk         (clk),
+    .enable      (result_count_load),
+    .test_enable (scan_en),
+    .gclk        (result_count_clock)
+  );
+
+  always_ff @(posedge result_count_clock) begin
     if (rst || cmd_clear_stats) begin
       updates <= 32'd0;
-      compressions <= 32'd0;
       errors <= 32'd0;
       run_cycles <= 32'd0;
-      run_started <= 1'b0;
-      elapsed <= 32'd0;
     end else begin
       if (result_sent) begin
         updates <= updates + 32'd1;
@@ -141,6 +153,15 @@ module smu_batch (
       if (result_sent && result_error) begin
         errors <= errors + 32'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || cmd_clear_stats) begin
+      compressions <= 32'd0;
+      run_started <= 1'b0;
+      elapsed <= 32'd0;
+    end else begin
       compressions <= compressions + {31'd0, compression_start[0]} + {31'd0, compression_start[1]};
       if (update_accepted && !run_started) begin
         run_started <= 1'b1;

@@ -7,6 +7,7 @@
 module smu_hazard (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   walk_start,
   input  logic                   walk_slot,
@@ -48,20 +49,34 @@ module smu_hazard (
   assign next_entry = forward_used[walk_slot][0];
 
   // Pending masks
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= '0;
-    end else begin
-      for (int slot = 0; slot < 2; slot++) begin
+  // Each slot's mask sits behind its own clock gate, which opens only in a cycle that writes the
+  // mask or in reset.
+  logic [1:0] pending_load;
+  logic [1:0] pending_clock;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_pending
+    assign pending_load[slot] = write_grant[slot] || ((mark_valid || mark_clear_all) && mark_slot == slot[0]);
+
+    smu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (pending_load[slot] || rst),
+      .test_enable (scan_en),
+      .gclk        (pending_clock[slot])
+    );
+
+    always_ff @(posedge pending_clock[slot]) begin
+      if (rst) begin
+        pending[slot] <= '0;
+      end else if (pending_load[slot]) begin
         if (write_grant[slot]) begin
           pending[slot][write_index[slot]] <= 1'b0;
         end
-      end
-      if (mark_valid) begin
-        pending[mark_slot][mark_index] <= mark_set;
-      end
-      if (mark_clear_all) begin
-        pending[mark_slot] <= '0;
+        if (mark_valid && mark_slot == slot[0]) begin
+          pending[slot][mark_index] <= mark_set;
+        end
+        if (mark_clear_all && mark_slot == slot[0]) begin
+          pending[slot] <= '0;
+        end
       end
     end
   end
@@ -87,6 +102,20 @@ module smu_hazard (
   end
 
   // Forward buffers
+  // An entry's digest loads only when the older slot writes the node that the entry waits for, so
+  // each of the four digests has its own clock gate on that condition.
+  logic [1:0][1:0] forward_load;
+  logic [1:0][1:0] forward_clock;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        forward_load[slot][entry] = forward_used[slot][entry] && !forward_filled[slot][entry] &&
+                                    write_grant[1 - slot] && write_index[1 - slot] == forward_node[slot][entry];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       forward_used <= '0;
@@ -94,10 +123,8 @@ module smu_hazard (
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
         for (int entry = 0; entry < 2; entry++) begin
-          if (forward_used[slot][entry] && !forward_filled[slot][entry] && write_grant[1 - slot] &&
-              write_index[1 - slot] == forward_node[slot][entry]) begin
+          if (forward_load[slot][entry]) begin
             forward_filled[slot][entry] <= 1'b1;
-            forward_digest[slot][entry] <= write_digest[1 - slot];
           end
         end
         if (slot_release[slot]) begin
@@ -109,6 +136,23 @@ module smu_hazard (
         forward_used[walk_slot][next_entry] <= 1'b1;
         forward_filled[walk_slot][next_entry] <= 1'b0;
         forward_node[walk_slot][next_entry] <= lookup_index;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_forward_slot
+    for (genvar entry = 0; entry < 2; entry++) begin : g_forward_entry
+      smu_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (forward_load[slot][entry] || rst),
+        .test_enable (scan_en),
+        .gclk        (forward_clock[slot][entry])
+      );
+
+      always_ff @(posedge forward_clock[slot][entry]) begin
+        if (!rst && forward_load[slot][entry]) begin
+          forward_digest[slot][entry] <= write_digest[1 - slot];
+        end
       end
     end
   end

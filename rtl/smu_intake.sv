@@ -5,6 +5,7 @@
 module smu_intake (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              port_rst,
   input  logic              accept_enable,
 
@@ -98,23 +99,43 @@ module smu_intake (
     end
   end
 
-  // Entry 0 is the head, and a push lands behind the entry that stays.
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
+  // Entry 0 is the head, and a push lands behind the entry that stays. Each entry, and each slot
+  // below, has its own clock gate on its load condition, since updates arrive in a few percent of
+  // the cycles.
+  logic       push_to_head;
+  logic [1:0] queue_load;
+  logic [1:0] queue_clock;
+
+  assign push_to_head = queue_push && (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop));
+  assign queue_load[0] = queue_pop || push_to_head;
+  assign queue_load[1] = queue_push && !push_to_head;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_queue
+    smu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (queue_load[entry] || rst),
+      .test_enable (scan_en),
+      .gclk        (queue_clock[entry])
+    );
+  end
+
+  always_ff @(posedge queue_clock[0]) begin
+    if (push_to_head) begin
+      queue_data[0] <= in_data;
+      queue_delete[0] <= in_delete;
+      queue_bad_value[0] <= in_bad_value;
+    end else if (queue_pop) begin
       queue_data[0] <= queue_data[1];
       queue_delete[0] <= queue_delete[1];
       queue_bad_value[0] <= queue_bad_value[1];
     end
-    if (queue_push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue_data[0] <= in_data;
-        queue_delete[0] <= in_delete;
-        queue_bad_value[0] <= in_bad_value;
-      end else begin
-        queue_data[1] <= in_data;
-        queue_delete[1] <= in_delete;
-        queue_bad_value[1] <= in_bad_value;
-      end
+  end
+
+  always_ff @(posedge queue_clock[1]) begin
+    if (queue_load[1]) begin
+      queue_data[1] <= in_data;
+      queue_delete[1] <= in_delete;
+      queue_bad_value[1] <= in_bad_value;
     end
   end
 
@@ -139,13 +160,27 @@ module smu_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      slot_key[next_slot] <= queue_data[0][63:0];
-      slot_value[next_slot] <= queue_data[0][311:64];
-      slot_tag[next_slot] <= queue_data[0][319:312];
-      slot_delete[next_slot] <= queue_delete[0];
-      slot_bad_value[next_slot] <= queue_bad_value[0];
+  logic [1:0] slot_load;
+  logic [1:0] slot_clock;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    assign slot_load[slot] = take && next_slot == slot[0];
+
+    smu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_load[slot] || rst),
+      .test_enable (scan_en),
+      .gclk        (slot_clock[slot])
+    );
+
+    always_ff @(posedge slot_clock[slot]) begin
+      if (slot_load[slot]) begin
+        slot_key[slot] <= queue_data[0][63:0];
+        slot_value[slot] <= queue_data[0][311:64];
+        slot_tag[slot] <= queue_data[0][319:312];
+        slot_delete[slot] <= queue_delete[0];
+        slot_bad_value[slot] <= queue_bad_value[0];
+      end
     end
   end
 

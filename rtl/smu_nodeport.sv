@@ -6,6 +6,7 @@
 module smu_nodeport (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              port_rst,
 
   input  logic              load_phase,
@@ -72,6 +73,8 @@ module smu_nodeport (
   logic [511:0] valid_mask;
   logic [511:0] dirty_mask;
   logic         valid_touched;
+  logic         valid_loaded;
+  logic         dirty_loaded;
 
   // Lowest set bit, in two stages of 32-bit groups
   function automatic logic [4:0] lowest_in_group(input logic [31:0] bits);
@@ -149,12 +152,30 @@ module smu_nodeport (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_in_valid && fill_in_beat == 2'd0) begin
+  logic [1:0] fill_half_load;
+  logic [1:0] fill_half_clock;
+
+  assign fill_half_load[0] = fill_in_valid && fill_in_beat == 2'd0;
+  assign fill_half_load[1] = fill_in_valid && fill_in_beat == 2'd1;
+
+  for (genvar half = 0; half < 2; half++) begin : g_fill_half
+    smu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (fill_half_load[half] || rst),
+      .test_enable (scan_en),
+      .gclk        (fill_half_clock[half])
+    );
+  end
+
+  always_ff @(posedge fill_half_clock[0]) begin
+    if (fill_half_load[0]) begin
       fill_record_addr <= fill_in_addr;
       fill_lo <= fill_in_data;
     end
-    if (fill_in_valid && fill_in_beat == 2'd1) begin
+  end
+
+  always_ff @(posedge fill_half_clock[1]) begin
+    if (fill_half_load[1]) begin
       fill_hi <= fill_in_data;
     end
   end
@@ -204,10 +225,23 @@ module smu_nodeport (
   logic [138:0]        drain_skid;
   logic                drain_clear;
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      dirty_group_any[group] <= |dirty_mask[32 * group +: 32];
-      dirty_group_low[group] <= lowest_in_group(dirty_mask[32 * group +: 32]);
+  // The group summaries follow the dirty mask a cycle later, so they load only in the cycle after
+  // the mask's gate has opened.
+  logic dirty_group_clock;
+
+  smu_clock_gate u_dirty_group_gate (
+    .clk         (clk),
+    .enable      (dirty_loaded || rst),
+    .test_enable (scan_en),
+    .gclk        (dirty_group_clock)
+  );
+
+  always_ff @(posedge dirty_group_clock) begin
+    if (dirty_loaded) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        dirty_group_any[group] <= |dirty_mask[32 * group +: 32];
+        dirty_group_low[group] <= lowest_in_group(dirty_mask[32 * group +: 32]);
+      end
     end
   end
 
@@ -261,14 +295,8 @@ module smu_nodeport (
         DRAIN_READ: begin
           drain_state <= drain_node_valid ? DRAIN_CAPTURE : DRAIN_EMIT;
           drain_next_beat <= 2'd0;
-          if (!drain_node_valid) begin
-            drain_record <= '0;
-          end
         end
         DRAIN_CAPTURE: begin
-          drain_record[0] <= dig_lo_rdata[drain_node[0]];
-          drain_record[1] <= dig_hi_rdata[drain_node[0]];
-          drain_record[2] <= str_rdata[drain_node[0]];
           drain_state <= DRAIN_EMIT;
         end
         DRAIN_EMIT: begin
@@ -287,6 +315,31 @@ module smu_nodeport (
     end
   end
 
+  // Drained record, zero for a node that is not valid
+  logic drain_record_load;
+  logic drain_record_clock;
+
+  assign drain_record_load = (drain_state == DRAIN_READ && !drain_node_valid) || drain_state == DRAIN_CAPTURE;
+
+  smu_clock_gate u_drain_record_gate (
+    .clk         (clk),
+    .enable      (drain_record_load || rst),
+    .test_enable (scan_en),
+    .gclk        (drain_record_clock)
+  );
+
+  always_ff @(posedge drain_record_clock) begin
+    if (!rst && drain_record_load) begin
+      if (drain_state == DRAIN_CAPTURE) begin
+        drain_record[0] <= dig_lo_rdata[drain_node[0]];
+        drain_record[1] <= dig_hi_rdata[drain_node[0]];
+        drain_record[2] <= str_rdata[drain_node[0]];
+      end else begin
+        drain_record <= '0;
+      end
+    end
+  end
+
   // Drain output register and skid entry
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -302,10 +355,22 @@ module smu_nodeport (
 
   // The skid entry loads on every push, which keeps drain_ready off its 139 enables. A push
   // only comes while the entry is empty, and the entry is read only under drain_skid_valid.
+  logic drain_skid_clock;
+
   always_ff @(posedge clk) begin
     if (!drain_out_valid || drain_ready) begin
       drain_out <= drain_skid_valid ? drain_skid : drain_push_data;
     end
+  end
+
+  smu_clock_gate u_drain_skid_gate (
+    .clk         (clk),
+    .enable      (drain_push || rst),
+    .test_enable (scan_en),
+    .gclk        (drain_skid_clock)
+  );
+
+  always_ff @(posedge drain_skid_clock) begin
     if (drain_push) begin
       drain_skid <= drain_push_data;
     end
@@ -426,21 +491,53 @@ module smu_nodeport (
   // ---------------------------------------------------------------------------------------
   // Valid and dirty masks
 
-  assign valid_touched = fill_write || node_op_valid || drain_clear;
+  // Each mask has its own clock gate on the cycles that write it. A registered copy of each load
+  // condition then gates the summaries that follow the mask a cycle later.
+  logic valid_load;
+  logic dirty_load;
+  logic valid_clock;
+  logic dirty_clock;
 
-  always_ff @(posedge clk) begin
+  assign valid_touched = fill_write || node_op_valid || drain_clear;
+  assign valid_load = valid_touched;
+  assign dirty_load = (node_op_valid && !node_op_alloc) || dirty_merge || drain_state == DRAIN_READ || drain_clear;
+
+  smu_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_load || rst),
+    .test_enable (scan_en),
+    .gclk        (valid_clock)
+  );
+
+  smu_clock_gate u_dirty_gate (
+    .clk         (clk),
+    .enable      (dirty_load || rst),
+    .test_enable (scan_en),
+    .gclk        (dirty_clock)
+  );
+
+  always_ff @(posedge valid_clock) begin
     if (rst) begin
       valid_mask <= '0;
-      dirty_mask <= '0;
-    end else begin
+    end else if (valid_load) begin
       if (fill_write) begin
         valid_mask[fill_write_addr] <= fill_write_str[2:0] != 3'd0;
       end
       if (node_op_valid) begin
         valid_mask[node_op_index] <= node_op_alloc;
-        if (!node_op_alloc) begin
-          dirty_mask[node_op_index] <= 1'b1;
-        end
+      end
+      if (drain_clear) begin
+        valid_mask <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge dirty_clock) begin
+    if (rst) begin
+      dirty_mask <= '0;
+    end else if (dirty_load) begin
+      if (node_op_valid && !node_op_alloc) begin
+        dirty_mask[node_op_index] <= 1'b1;
       end
       if (dirty_merge) begin
         dirty_mask <= dirty_mask | dirty_merge_mask;
@@ -449,10 +546,14 @@ module smu_nodeport (
         dirty_mask[drain_node] <= 1'b0;
       end
       if (drain_clear) begin
-        valid_mask <= '0;
         dirty_mask <= '0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    valid_loaded <= valid_load || rst;
+    dirty_loaded <= dirty_load || rst;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -467,9 +568,22 @@ module smu_nodeport (
   logic [GROUPS-1:0][4:0] alloc_group_low;
   logic [8:0]             alloc_lowest;
 
+  logic                   alloc_load;
+  logic                   alloc_clock;
+
   assign alloc_lowest = lowest_group_index(alloc_group_any, alloc_group_low);
 
-  always_ff @(posedge clk) begin
+  // The allocator's registers change only during a search, which ends in step 3
+  assign alloc_load = valid_touched || alloc_step <= 3'd2;
+
+  smu_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (alloc_load || rst),
+    .test_enable (scan_en),
+    .gclk        (alloc_clock)
+  );
+
+  always_ff @(posedge alloc_clock) begin
     if (rst || valid_touched) begin
       alloc_step <= 3'd0;
       alloc_pass <= 2'd0;
@@ -508,34 +622,62 @@ module smu_nodeport (
   end
 
   // Free count, in three register stages: 16-bit words, quarters, total
+  // Each stage follows the one before a cycle later, so each loads only in the cycle after the
+  // stage before it has loaded.
   logic [31:0][4:0] free_word_count;
   logic [3:0][7:0]  free_quarter_count;
+  logic             words_loaded;
+  logic             quarters_loaded;
+  logic [2:0]       free_stage_load;
+  logic [2:0]       free_stage_clock;
 
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 32; word++) begin
-      logic [4:0] count;
-      count = 5'd0;
-      for (int bit_index = 0; bit_index < 16; bit_index++) begin
-        count = count + 5'(!valid_mask[16 * word + bit_index] && (word != 0 || bit_index != 0));
-      end
-      free_word_count[word] <= count;
-    end
+  assign free_stage_load = {quarters_loaded, words_loaded, valid_loaded};
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_free_stage
+    smu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (free_stage_load[stage] || rst),
+      .test_enable (scan_en),
+      .gclk        (free_stage_clock[stage])
+    );
   end
 
   always_ff @(posedge clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      logic [7:0] count;
-      count = 8'd0;
-      for (int word = 0; word < 8; word++) begin
-        count = count + {3'd0, free_word_count[8 * quarter + word]};
+    words_loaded <= valid_loaded || rst;
+    quarters_loaded <= words_loaded || rst;
+  end
+
+  always_ff @(posedge free_stage_clock[0]) begin
+    if (free_stage_load[0]) begin
+      for (int word = 0; word < 32; word++) begin
+        logic [4:0] count;
+        count = 5'd0;
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+          count = count + 5'(!valid_mask[16 * word + bit_index] && (word != 0 || bit_index != 0));
+        end
+        free_word_count[word] <= count;
       end
-      free_quarter_count[quarter] <= count;
     end
   end
 
-  always_ff @(posedge clk) begin
-    free_nodes <= {2'd0, free_quarter_count[0]} + {2'd0, free_quarter_count[1]} +
-                  {2'd0, free_quarter_count[2]} + {2'd0, free_quarter_count[3]};
+  always_ff @(posedge free_stage_clock[1]) begin
+    if (free_stage_load[1]) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        logic [7:0] count;
+        count = 8'd0;
+        for (int word = 0; word < 8; word++) begin
+          count = count + {3'd0, free_word_count[8 * quarter + word]};
+        end
+        free_quarter_count[quarter] <= count;
+      end
+    end
+  end
+
+  always_ff @(posedge free_stage_clock[2]) begin
+    if (free_stage_load[2]) begin
+      free_nodes <= {2'd0, free_quarter_count[0]} + {2'd0, free_quarter_count[1]} +
+                    {2'd0, free_quarter_count[2]} + {2'd0, free_quarter_count[3]};
+    end
   end
 
   // ---------------------------------------------------------------------------------------

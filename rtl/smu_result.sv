@@ -4,6 +4,7 @@
 module smu_result (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              port_rst,
 
   input  logic [1:0]        offer_valid,
@@ -57,7 +58,17 @@ module smu_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The result register loads about once per update, so it has its own clock gate
+  logic data_clock;
+
+  smu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (take || rst),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     if (take) begin
       res_data <= {offer_status[next_slot], offer_tag[next_slot], offer_digest[next_slot]};
     end

@@ -236,44 +236,18 @@ module smu_seq (
             early_program <= 1'b0;
             state <= EARLY_WAIT;
           end else if (prog_valid) begin
-            start_kind <= prog_start;
-            leaf_index <= prog_leaf_index;
-            pre_valid <= prog_pre_valid;
-            pre_index <= prog_pre_index;
-            pre_bits <= prog_pre_bits;
-            pre_length <= prog_pre_length;
-            aux_digest <= prog_aux_digest;
-            aux_forward <= prog_aux_forward;
-            aux_forward_id <= prog_aux_forward_id;
-            status <= prog_status;
-            if (prog_start == START_AUX) begin
-              state <= AUX_RESOLVE;
-            end else begin
-              current <= '0;
-              state <= NEXT;
-            end
+            state <= prog_start == START_AUX ? AUX_RESOLVE : NEXT;
           end
         end
         EARLY_WAIT: begin
           if (prog_valid) begin
             early_program <= 1'b1;
-            start_kind <= prog_start;
-            leaf_index <= prog_leaf_index;
-            pre_valid <= prog_pre_valid;
-            pre_index <= prog_pre_index;
-            pre_bits <= prog_pre_bits;
-            pre_length <= prog_pre_length;
-            aux_digest <= prog_aux_digest;
-            aux_forward <= prog_aux_forward;
-            aux_forward_id <= prog_aux_forward_id;
-            status <= prog_status;
           end
           // An update that ends unchanged drops its early leaf digest.
           if (early_resolve) begin
             if (start_kind != START_LEAF) begin
               state <= AUX_RESOLVE;
             end else begin
-              current <= perm_digest;
               state <= pre_valid ? PRE_ISSUE : NEXT;
             end
           end
@@ -285,14 +259,11 @@ module smu_seq (
         end
         PRE_WAIT: begin
           if (consume) begin
-            aux_digest <= perm_digest;
-            aux_forward <= 1'b0;
             state <= NEXT;
           end
         end
         AUX_RESOLVE: begin
           if (aux_ready) begin
-            current <= aux_value;
             state <= NEXT;
           end
         end
@@ -306,7 +277,6 @@ module smu_seq (
         end
         ENTRY_WAIT: begin
           if (consume) begin
-            current <= perm_digest;
             state <= NEXT;
           end
         end
@@ -328,6 +298,69 @@ module smu_seq (
     end
   end
 
+  // Program and running digest
+  // The sequencer's own gate stands open through the whole update, while these registers load a
+  // few times in it, so each group has a second gate below the first.
+  logic       program_taken;
+  logic       program_load;
+  logic       current_load;
+  logic       entry_load;
+  logic [3:0] group_load;
+  logic [3:0] group_clock;
+
+  assign program_taken = prog_valid && ((state == IDLE && !early_start) || state == EARLY_WAIT);
+  assign program_load = !rst && (program_taken || (state == PRE_WAIT && consume));
+  assign current_load = !rst && ((state == IDLE && !early_start && prog_valid && prog_start != START_AUX) ||
+                                 (state == EARLY_WAIT && early_resolve && start_kind == START_LEAF) ||
+                                 (state == AUX_RESOLVE && aux_ready) || (state == ENTRY_WAIT && consume));
+  assign entry_load = !rst && fetch_busy;
+  assign group_load = {push, entry_load, current_load, program_load};
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    smu_clock_gate u_clock_gate (
+      .clk         (gclk),
+      .enable      (group_load[group] || rst),
+      .test_enable (scan_en),
+      .gclk        (group_clock[group])
+    );
+  end
+
+  always_ff @(posedge group_clock[0]) begin
+    if (program_load) begin
+      if (program_taken) begin
+        start_kind <= prog_start;
+        leaf_index <= prog_leaf_index;
+        pre_valid <= prog_pre_valid;
+        pre_index <= prog_pre_index;
+        pre_bits <= prog_pre_bits;
+        pre_length <= prog_pre_length;
+        aux_digest <= prog_aux_digest;
+        aux_forward <= prog_aux_forward;
+        aux_forward_id <= prog_aux_forward_id;
+        status <= prog_status;
+      end else begin
+        aux_digest <= perm_digest;
+        aux_forward <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge group_clock[1]) begin
+    if (current_load) begin
+      case (state)
+        IDLE: current <= '0;
+        AUX_RESOLVE: current <= aux_value;
+        default: current <= perm_digest;
+      endcase
+    end
+  end
+
+  always_ff @(posedge group_clock[2]) begin
+    if (entry_load) begin
+      entry <= stack_rdata;
+    end
+  end
+
   // Path stack records, fetched ahead while the previous compression runs
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -341,7 +374,6 @@ module smu_seq (
         entry_valid <= 1'b0;
       end
       if (fetch_busy) begin
-        entry <= stack_rdata;
         entry_valid <= 1'b1;
       end
       if (state == NEXT && perm_start) begin
@@ -370,6 +402,9 @@ module smu_seq (
         buffer_valid <= 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge group_clock[3]) begin
     if (push) begin
       wr_index <= push_index;
       wr_digest <= perm_digest;

@@ -53,6 +53,7 @@ module engine_nodeport_tb;
   smu_nodeport u_dut (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (1'b0),
     .port_rst         (rst),
     .load_phase       (load_phase),
     .drain_start      (drain_start),
