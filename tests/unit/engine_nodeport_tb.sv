@@ -7,6 +7,9 @@ module engine_nodeport_tb;
 
   always #5 clk = !clk;
 
+  // Stimulus moves and checks sample on the falling edge. Inputs that changed on the rising edge
+  // would race the gated clocks of the node port's registers in a two-state simulator.
+
   logic              load_phase;
   logic              drain_start;
   logic              drain_finished;
@@ -152,9 +155,9 @@ module engine_nodeport_tb;
     fill_addr <= 9'(node);
     fill_beat <= 2'(beat);
     fill_data <= word;
-    @(posedge clk);
+    @(negedge clk);
     while (!fill_ready) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     fill_valid <= 1'b0;
   endtask
@@ -180,9 +183,9 @@ module engine_nodeport_tb;
   endtask
 
   task automatic wait_alloc;
-    @(posedge clk);
+    @(negedge clk);
     while (!alloc_ready) begin
-      @(posedge clk);
+      @(negedge clk);
     end
   endtask
 
@@ -219,9 +222,9 @@ module engine_nodeport_tb;
     for (int node = 0; node < 512; node++) begin
       stored_valid[node] = 1'b0;
     end
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
 
     // Whole records, a free record and a refill
     fill_node(1, 0, 3'd3);
@@ -251,35 +254,35 @@ module engine_nodeport_tb;
     send_beat(6, 0, beat_word(6, 0, 9));
     fill_node(6, 2, 3'd3);
 
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     // Allocator: nodes 1, 2, 4, 6, 300, 511 valid
     wait_alloc();
     check(alloc_found == 3'b111, "three free nodes found");
     check(alloc_index[0] == 9'd3 && alloc_index[1] == 9'd5 && alloc_index[2] == 9'd7,
           $sformatf("lowest free 3 5 7, got %0d %0d %0d", alloc_index[0], alloc_index[1], alloc_index[2]));
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     check(free_nodes == 10'd505, $sformatf("free nodes 505, got %0d", free_nodes));
 
     load_phase <= 1'b0;
 
     // Commit-like changes: allocate 3, free 2, mark 1 and 300 dirty
     expected_dirty = '0;
-    @(posedge clk);
+    @(negedge clk);
     node_op_valid <= 1'b1;
     node_op_alloc <= 1'b1;
     node_op_index <= 9'd3;
-    @(posedge clk);
+    @(negedge clk);
     node_op_alloc <= 1'b0;
     node_op_index <= 9'd2;
-    @(posedge clk);
+    @(negedge clk);
     node_op_valid <= 1'b0;
     dirty_merge <= 1'b1;
     dirty_merge_mask <= '0;
     dirty_merge_mask[1] <= 1'b1;
     dirty_merge_mask[3] <= 1'b1;
     dirty_merge_mask[300] <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     dirty_merge <= 1'b0;
     stored[3][0] = 'x;
     expected_dirty[1] = 1'b1;
@@ -294,12 +297,12 @@ module engine_nodeport_tb;
     // Drain with back-pressure
     stall_pattern = 1'b1;
     drain_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     drain_start <= 1'b0;
     while (!drain_finished) begin
-      @(posedge clk);
+      @(negedge clk);
     end
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     check(drained_count == 12, $sformatf("12 drain beats, got %0d", drained_count));
     begin
       int position;
@@ -319,19 +322,19 @@ module engine_nodeport_tb;
         end
       end
     end
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     check(free_nodes == 10'd511, $sformatf("store empty after drain, free %0d", free_nodes));
 
     // A drain with nothing dirty ends at once
     drained_count = 0;
     drain_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     drain_start <= 1'b0;
     begin
       int waited;
       waited = 0;
       while (!drain_finished && waited < 20) begin
-        @(posedge clk);
+        @(negedge clk);
         waited++;
       end
       check(drain_finished, "empty drain finishes");

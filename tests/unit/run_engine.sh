@@ -35,7 +35,7 @@ run() {
 
 case $mode in
   nodeport)
-    build engine_nodeport_tb "$root/rtl/smu_nodeport.sv" "$root/rtl/smu_sram_256x128.sv"
+    build engine_nodeport_tb "$root/rtl/smu_nodeport.sv" "$root/rtl/smu_sram_256x128.sv" "$root/rtl/smu_clock_gate.sv"
     run engine_nodeport_tb "$@"
     ;;
   engine)
@@ -43,7 +43,7 @@ case $mode in
     run engine_tb "$@"
     ;;
   all)
-    build engine_nodeport_tb "$root/rtl/smu_nodeport.sv" "$root/rtl/smu_sram_256x128.sv"
+    build engine_nodeport_tb "$root/rtl/smu_nodeport.sv" "$root/rtl/smu_sram_256x128.sv" "$root/rtl/smu_clock_gate.sv"
     build_engine
     failed=0
     run engine_nodeport_tb | grep -E '^(PASS|FAIL)' || failed=1
