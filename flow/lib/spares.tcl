@@ -35,19 +35,92 @@ proc spare_sites {} {
     }
     puts [format "spares: grid of %d x %d sites, pitch %.2f x %.2f um" $columns $rows $pitch_x $pitch_y]
 
+    set fence [lindex [[[ord::get_db_block] findRegion $::spare_side_fence] getBoundaries] 0]
     foreach {name pattern clock} $::spare_units {
+        set side [expr {[dict exists $::spare_unit_sides $name] ? [dict get $::spare_unit_sides $name] : ""}]
         set points [lmap inst [instances_matching $pattern] {
             if {![is_scan_flop $inst]} continue
-            inst_center $inst
+            set point [inst_center $inst]
+            if {$side ne "" && ![beside_fence $point $side $fence]} continue
+            set point
         }]
         if {$points eq ""} {
-            error "spare unit $name: no register matches $pattern"
+            error [string trim "spare unit $name: no register matches $pattern $side"]
         }
         set x [to_microns [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]]
         set y [to_microns [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
         lappend sites [list $name $x $y $clock]
     }
     return $sites
+}
+
+proc beside_fence {point side fence} {
+    lassign $point x y
+    switch $side {
+        east { expr {$x >= [$fence xMax]} }
+        west { expr {$x <= [$fence xMin]} }
+        north { expr {$y >= [$fence yMax]} }
+        south { expr {$y <= [$fence yMin]} }
+        default { error "spare units: no side $side of a fence" }
+    }
+}
+
+# Bins of the lane network on the target check's four grids, those wholly inside the region that hold
+# one of its cells, and the same bins with their neighbours. A cluster in such a bin lifts it about 10
+# points (runs r19 and r20), and lane cells still move into the bins next to them after this step.
+proc lane_bins {} {
+    set block [ord::get_db_block]
+    set box [lindex [[$block findRegion $::lane_region] getBoundaries] 0]
+    set step [to_dbu $::spare_lane_bin]
+    set half [expr {$step / 2}]
+    set ::spare_lane_grids [list [list 0 0] [list $half 0] [list 0 $half] [list $half $half]]
+    set ::spare_lane_origin [list [$box xMin] [$box yMin]]
+    set ::spare_lane_step $step
+    set ::spare_lane_bins [dict create]
+    foreach inst [instances_matching $::lane_pattern] {
+        lassign [inst_center $inst] x y
+        set grid 0
+        foreach shift $::spare_lane_grids {
+            lassign $shift shift_x shift_y
+            set column [expr {($x - [$box xMin] - $shift_x) / $step}]
+            set row [expr {($y - [$box yMin] - $shift_y) / $step}]
+            set left [expr {[$box xMin] + $shift_x + $column * $step}]
+            set bottom [expr {[$box yMin] + $shift_y + $row * $step}]
+            if {$left >= [$box xMin] && $bottom >= [$box yMin] && $left + $step <= [$box xMax] && $bottom + $step <= [$box yMax]} {
+                dict set ::spare_lane_bins "$grid $column $row" 1
+            }
+            incr grid
+        }
+    }
+    set ::spare_lane_margin [dict create]
+    foreach key [dict keys $::spare_lane_bins] {
+        lassign $key grid column row
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                dict set ::spare_lane_margin "$grid [expr {$column + $dx}] [expr {$row + $dy}]" 1
+            }
+        }
+    }
+    puts "spares: [dict size $::spare_lane_bins] lane network bins over the four grids,\
+        [dict size $::spare_lane_margin] with their neighbours"
+}
+
+proc in_lane_bin {bins left bottom right top} {
+    lassign $::spare_lane_origin x0 y0
+    set step $::spare_lane_step
+    set grid 0
+    foreach shift $::spare_lane_grids {
+        lassign $shift shift_x shift_y
+        for {set column [expr {($left - $x0 - $shift_x) / $step}]} {$column <= ($right - 1 - $x0 - $shift_x) / $step} {incr column} {
+            for {set row [expr {($bottom - $y0 - $shift_y) / $step}]} {$row <= ($top - 1 - $y0 - $shift_y) / $step} {incr row} {
+                if {[dict exists $bins "$grid $column $row"]} {
+                    return 1
+                }
+            }
+        }
+        incr grid
+    }
+    return 0
 }
 
 # Room that a placed object takes from the rows, as x spans by row index
@@ -114,6 +187,35 @@ proc placed_area {} {
     return $sums
 }
 
+# Two clusters in one density bin would lift it twice, so a block keeps a bin's width from every
+# cluster placed before it
+proc beside_cluster {left bottom right top} {
+    set gap [to_dbu $::spare_lane_bin]
+    foreach box $::spare_cluster_boxes {
+        lassign $box other_left other_bottom other_right other_top
+        if {$left < $other_right + $gap && $right > $other_left - $gap &&
+            $bottom < $other_top + $gap && $top > $other_bottom - $gap} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The sums with one more instance, so that the next cluster keeps away from this one
+proc add_placed_area {sums inst} {
+    set box [$inst getBBox]
+    lassign [inst_center $inst] x y
+    set row [row_index $y]
+    set first [expr {($x - $::spare_row_x0) / $::spare_bin + 1}]
+    set area [expr {[$box dx] * [$box dy] / 1000}]
+    set line [dict get $sums $row]
+    for {set index $first} {$index < [llength $line]} {incr index} {
+        lset line $index [expr {[lindex $line $index] + $area}]
+    }
+    dict set sums $row $line
+    return $sums
+}
+
 proc area_over {sums row left right} {
     set line [dict get $sums $row]
     set first [expr {($left - $::spare_row_x0) / $::spare_bin}]
@@ -160,8 +262,10 @@ proc across_fence {left bottom right top} {
 
 # The lower left row and site of a free block of two rows near the site, looked for within the given
 # distance in microns, or an empty list. The block goes where the placed cells around it, within
-# the window on each side, take the least area, less a price on the distance from the site.
-proc find_spare_room {x y width taken sums distance} {
+# the window on each side, take the least area, less a price on the distance from the site. The block
+# keeps clear of the lane network's bins and their neighbours (clearance 2), of its bins alone (1), or
+# of neither (0).
+proc find_spare_room {x y width taken sums distance {clearance 2}} {
     set window [to_dbu $::spare_window]
     set ::spare_window_rows [expr {int(ceil(double($window) / $::spare_row_height))}]
     set step [expr {4 * $::spare_site_width}]
@@ -178,7 +282,19 @@ proc find_spare_room {x y width taken sums distance} {
                 continue
             }
             set bottom [expr {$::spare_row_y0 + $row * $::spare_row_height}]
-            if {[across_fence $left $bottom $right [expr {$bottom + 2 * $::spare_row_height}]]} {
+            set top [expr {$bottom + 2 * $::spare_row_height}]
+            if {[across_fence $left $bottom $right $top]} {
+                continue
+            }
+            if {$clearance > 0 && [beside_cluster $left $bottom $right $top]} {
+                continue
+            }
+            if {$clearance == 2 && [in_lane_bin $::spare_lane_margin $left $bottom $right $top]} {
+                incr ::spare_lane_rejected
+                continue
+            }
+            if {$clearance == 1 && [in_lane_bin $::spare_lane_bins $left $bottom $right $top]} {
+                incr ::spare_lane_rejected
                 continue
             }
             set covered 0
@@ -356,6 +472,7 @@ proc registers_beyond {centres distance} {
 # Every cluster after global placement: the sites first, then one more cluster at the first register
 # left beyond the fill distance, until none is
 proc place_spare_clusters {} {
+    set start [clock milliseconds]
     set block [ord::get_db_block]
     # Rows are cut around the macros, so each row index has its spans and its orientation
     set ::spare_row_spans [dict create]
@@ -378,11 +495,15 @@ proc place_spare_clusters {} {
 
     set taken [room_taken]
     set sums [placed_area]
+    lane_bins
+    set ::spare_lane_rejected 0
+    set ::spare_cluster_boxes {}
     set centres {}
     set clusters 0
     set cells 0
     set sites [spare_sites]
     set filled 0
+    set in_lanes 0
     while {$sites ne ""} {
         lassign [lindex $sites 0] name x y clock
         set sites [lrange $sites 1 end]
@@ -390,17 +511,39 @@ proc place_spare_clusters {} {
         if {$room eq ""} {
             set room [find_spare_room $x $y $width $taken $sums [expr {2 * $::spare_search}]]
         }
+        if {$room eq ""} {
+            set room [find_spare_room $x $y $width $taken $sums [expr {2 * $::spare_search}] 1]
+        }
+        # Registers deep in the lane network have no room off its bins within reach, so a unit or fill
+        # cluster may stand in one there, where the search still takes the emptiest room. A grid site
+        # without room is left to the fill clusters.
+        if {$room eq "" && ![regexp {^[a-z][0-9]+$} $name]} {
+            set room [find_spare_room $x $y $width $taken $sums [expr {2 * $::spare_search}] 0]
+            if {$room ne ""} {
+                puts [format "spares: cluster %s in a lane network bin, no room outside them near (%.1f, %.1f)" $name $x $y]
+                incr in_lanes
+            }
+        }
         if {$room eq "" && [string match fill* $name]} {
             error [format "spares: no room for cluster %s near the register at (%.1f, %.1f)" $name $x $y]
         } elseif {$room eq ""} {
             puts [format "spares: no room for cluster %s near (%.1f, %.1f)" $name $x $y]
         } else {
             set made [make_spare_cluster $name $clock {*}$room]
+            lassign $room row left
+            set bottom [expr {$::spare_row_y0 + $row * $::spare_row_height}]
+            lappend ::spare_cluster_boxes [list $left $bottom [expr {$left + $width}] [expr {$bottom + 2 * $::spare_row_height}]]
             foreach inst $made {
                 set taken [take_room $taken [$inst getBBox]]
+                set sums [add_placed_area $sums $inst]
             }
             lappend centres [spare_centre $made]
             incr clusters
+            if {$name in [lmap {unit pattern unit_clock} $::spare_units {set unit}]} {
+                lassign [lindex $centres end] centre_x centre_y
+                puts [format "spares: unit cluster %s at (%.1f, %.1f), its site (%.1f, %.1f)" $name \
+                    [to_microns $centre_x] [to_microns $centre_y] $x $y]
+            }
             incr cells [llength $made]
         }
         if {$sites eq ""} {
@@ -414,7 +557,9 @@ proc place_spare_clusters {} {
             }
         }
     }
-    puts "spares: $clusters clusters, $cells cells, $filled of them added for registers beyond reach"
+    puts "spares: $::spare_lane_rejected candidate blocks rejected in or beside lane network bins, $in_lanes clusters placed in one"
+    puts [format "spares: %d clusters, %d cells, %d of them added for registers beyond reach, in %.1f s" \
+        $clusters $cells $filled [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
 # After the global connect: spare gates and tie cells keep their masters, places and pins

@@ -129,6 +129,14 @@ set spare_gate_row {
     xor XOR2x1_ASAP7_75t_R 1 ao AO22x1_ASAP7_75t_R 1
 }
 set spare_tied_high {nor oai}
+# The target check's density bin. A cluster lifts such a bin about 10 points, so a cluster keeps clear
+# of every bin, on any of the check's four grids, that holds a lane network cell and of the bins next
+# to it. Only a unit or fill cluster that finds no other room within reach goes into one.
+set spare_lane_bin 5.4
+# The intake and the node port spread over the block, so their clusters go to the centre of their
+# registers east of the permutation core's fence, by the east edge, and not into the fence
+set spare_side_fence perm
+set spare_unit_sides {intake east nodeport east}
 # The register block's cluster is on cfg_clk and the cfg chain
 set spare_units {
     regs u_regs.* cfg_clk
