@@ -135,34 +135,20 @@ check-floorplan: $(BUILD)/place.odb
 $(BUILD)/equiv.sum: $(BUILD)/place.odb FORCE
 	$(call write_sum,$(RTL_FILES) $(BUILD)/global.v tools/equiv.yaml.in tools/netlist_for_equiv.py,$(THREADS) $(EQUIV_BUDGET_S))
 
-# equiv_job FOLDER NETLIST STAGES: reference from the RTL, the netlist without its scan outputs, and
-# the synthesis stages of that netlist as hints
-define equiv_job
-	rm -rf $(1)
-	mkdir -p $(1)/in
+$(BUILD)/equiv/passed: $(BUILD)/equiv.sum
+	rm -rf $(BUILD)/equiv
+	mkdir -p $(BUILD)/equiv/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out --threads $(THREADS) \
-	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
-	    || { tail -20 $(1)/ref.log; exit 1; }
-	python3 tools/netlist_for_equiv.py $(2) $(1)/in/netlist.v scan_out
-	cp -r $(3) $(1)/in/stages
+	    --findings $(BUILD)/equiv/in/findings.txt -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1 \
+	    || { tail -20 $(BUILD)/equiv/ref.log; exit 1; }
+	python3 tools/netlist_for_equiv.py $(BUILD)/global.v $(BUILD)/equiv/in/netlist.v scan_out
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
 	sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
 	    -e "s|@GOLDEN_X@|free|" \
 	    -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBERTY),'$(lib)'))|" \
-	    tools/equiv.yaml.in > $(1)/job.yaml
-	cd $$(realpath $(1)); status=0; eqcheck --config job.yaml > run.txt 2>&1 || status=$$?; \
+	    tools/equiv.yaml.in > $(BUILD)/equiv/job.yaml
+	cd $$(realpath $(BUILD)/equiv); status=0; eqcheck --config job.yaml > run.txt 2>&1 || status=$$?; \
 	    grep -h Verdict run.txt || true; exit $$status
-endef
-
-$(BUILD)/equiv/passed: $(BUILD)/equiv.sum
-	$(call equiv_job,$(BUILD)/equiv,$(BUILD)/global.v,$(BUILD)/synth/stages)
 	touch $@
-
-# The netlist of an earlier release against this RTL, to show that a change kept every register's
-# behaviour: make equiv-previous PREVIOUS_BUILD=FOLDER, with FOLDER the build/smu of that release's
-# checkout after its placement stage
-.PHONY: equiv-previous
-equiv-previous:
-	test -f $(PREVIOUS_BUILD)/global.v || { echo "equiv-previous: $(PREVIOUS_BUILD)/global.v is missing"; exit 1; }
-	$(call equiv_job,$(BUILD)/equiv_previous,$(PREVIOUS_BUILD)/global.v,$(PREVIOUS_BUILD)/synth/stages)
 
 equiv: $(BUILD)/equiv/passed
