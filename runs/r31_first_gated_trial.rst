@@ -50,6 +50,11 @@ gate enable tied high in a copy of the RTL it failed on the workload run::
       clock gate smu_tb.dut.u_nodeport.mask_gate_check.g_gate[5] passed an edge without a load of
       its register group
 
+We also tried to prove the 2.0 netlist after global placement equal to this RTL, which would have
+shown that every gated register loads as before. The equivalence run ended inconclusive after 2,506
+s, with 772 registers that it could not pair, and the make target for it was taken out again. The
+bench, the random starts and the clock gate check stand for that claim instead.
+
 The node port's unit bench had not compiled since release 1.1 (the SRAM wrappers' clock gate was
 missing from its file list). Once it compiled, it failed in the two-state simulator and passed in
 the four-state one: its stimulus changed inputs on the rising edge, which raced the gated clocks of
