@@ -585,3 +585,149 @@ sign-off configuration carry each fix.
        the reset bound (``max_delays_ns``) at most 0.833 ns.
      - The three goals, which passed in the record sign-off (run r28), and
        ``max_delays_ns`` 0.833 in ``runs/signoff.csv``.
+
+Area-recovery review for release 2.1 (plan not taken)
+-----------------------------------------------------
+
+The first plan for release 2.1 recovered standard-cell area at 833 ps and
+then took the smaller outline that the outline rule gives, a die of at most
+57,000 um2 against 2.0's 60,046 um2. It was reviewed once, by one reviewer
+who had the requirements, the plan and the released design. The findings
+below showed that a die 5% smaller costs more than it gains, so the plan was
+not taken and release 2.1 recovers power instead. The outline of 2.0 stays,
+so none of these findings needs a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - AR1
+     - The chip's 43.2 um bump array over a 189.5 x 300.6 um die gives 6
+       rows instead of 7, and its fifth column no longer lies over a VDD
+       strap, so the IR source script stops. Trimmed to the die it leaves
+       12 VSS bumps instead of 17, and the VSS drop scales to about
+       2.16 x 17 / 12 = 3.06% against 3%.
+     - serious
+     - None, since the outline stays. A later outline change must derive
+       the feed array from the die edges with the chip's bump plan and run
+       the IR check on a trial grid before the outline is fixed.
+     - None (plan not taken)
+   * - AR2
+     - The outline rule is measured on the synthesized netlist before the
+       scan swap (plain flops at 0.2916 um2), where 2.0 has 15,148.5 um2. A
+       die of 57,000 um2 then needs about 1,450 um2 (9.6%) less, about 29%
+       of all registers if taken in flops, and the largest register groups
+       show little that can go.
+     - serious
+     - None, since the outline stays.
+     - None (plan not taken)
+   * - AR3
+     - Judging area trades at global placement cannot see 2.0's +9.3 ps
+       margin. The trial at 833 ps had 2,149 endpoints below zero there,
+       which repair closed, and sign-off read 5.5 ps worse than the flow.
+     - serious
+     - None, since the outline stays. A later trade is judged on sign-off's
+       slack of a routed trial.
+     - None (plan not taken)
+   * - AR4
+     - Every east pin moves under the DMA engine (up to 8.26 um at
+       ``upd_valid``), and keeping 2.0's east edge breaks the 1.6:1 aspect
+       (1.69).
+     - minor
+     - None, since the outline and the pins stay.
+     - None (plan not taken)
+
+Power-recovery review for release 2.1
+-------------------------------------
+
+Release 2.1 is release 2.0 at less power at the sustained workload, with
+clock gates on register groups that load rarely and finer gates inside the
+sequencers. Function, clocks, outline, pins and macros are unchanged. The
+plan was reviewed once, by one reviewer who had the requirements, the plan
+and the released design. The reviewer found both reset rules sound, alone
+and together, no enable on the walk step or the partial-round loop, no load
+condition that uses ``res_ready``, every gate opened by ``scan_en`` in shift,
+and room for the gates under the utilization bound. The specification
+(section Register group gates), the RTL, the flow and the sign-off
+configuration carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PR1
+     - The stage power script applies the 2.0 workload's activity to every
+       pin, clock pins included, and a user activity wins over what a new
+       gate would propagate. A register moved behind a gate keeps its name,
+       so its clock pin is still charged at the full rate, and the new gates
+       come on top: every candidate reads as a loss.
+     - serious
+     - Each candidate is judged by sign-off's power check on its own
+       netlist, whose workload run gives its own activity. The 2.0 activity
+       serves only the 2.0 baseline.
+     - Run r30 (2.0 at its own activity, 78.01 mW) and run r31 (the first
+       gated netlist at its own activity, 63.66 mW).
+   * - PR2
+     - About 1,100 of the 7,467 registers that rarely change load in every
+       cycle by design, so a gate on their load condition never closes. The
+       first group then gives at most about 9.0 mW less the gates' cost,
+       short of the 10.01 mW that a 68.0 mW goal would need.
+     - serious
+     - The budget is rebuilt from a 2.0 breakdown at 833 ps by load
+       condition. Registers that load in every cycle by design and
+       ``drain_out`` keep their clocks, the dirty group summaries and the
+       free counts take a registered copy of their source's load condition,
+       and the goal is 70.0 mW.
+     - Run r30 (6,444 registers on a rare condition, 1,024 in every cycle
+       by design, 2,289 often) and sign-off's power with the 70.0 mW goal
+       (63.26 mW, run r33).
+   * - PR3
+     - Placing the spares again under the 1.2 rules repeats the lane
+       density failure on record (trials r19 and r20 at 87.1% and 75.0%).
+       2.0 passed at 74.5%, and one cluster in a 5.4 um bin adds about 10
+       points.
+     - serious
+     - The room search rejects every block in a bin of the target check
+       that holds lane network cells, and in the bins next to them, and
+       keeps a bin's width between clusters. Only a unit or fill cluster
+       without other room within reach may stand in a lane bin, in the
+       emptiest place. No new gate goes inside the permutation core's fence.
+     - The spare step's log, which rejects blocks in lane bins on every
+       layout since run r32, and the target check's lane peak on the 2.1
+       layout (68.0%, no gcell over capacity, run r33).
+   * - PR4
+     - A gate check rule of "open exactly when its group loads" either
+       fails the correct design (a delete writes zeros over zeros, and a
+       dirty merge changes only some words) or, if "loads" means the enable
+       itself, compares the enable with itself and passes an enable tied
+       high.
+     - minor
+     - Each new gate is held to a one-sided rule: a gated edge only in a
+       cycle in which the group's hold multiplexer select from the RTL, the
+       reset or ``scan_en`` is high.
+     - The clock gate check (``make gate-check``), seen to fail on the
+       node port's valid-mask gate with its enable tied high (run r31).
+   * - PR5
+     - Enable setup is invisible at placement. The gate's clock pin leads
+       its flops by the gate and the buffer behind it (about 56 to 61 ps at
+       SS), and its enable setup is 64 to 71 ps against 35 to 50 ps for a
+       flop, so an enable at +40 ps at placement lands near -16 ps after the
+       clock tree.
+     - minor
+     - Enables are judged at the clock stage. Each enable is the RTL's
+       select, a few gates from flops, and wider registered enables were
+       not needed.
+     - The gate enable report at the clock stage (run r31, worst new gate
+       +44.2 ps at SS) and on the released ECO database (run r33, +29.2
+       ps), and sign-off's setup, which times every enable (+7.4 ps at SS
+       over all endpoints, run r33).

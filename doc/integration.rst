@@ -68,11 +68,11 @@ its M9 pins down to the cells, and the chip's grid from the bumps to the M9
 pins must fit in the chip's total less that 3%.
 
 =====================================  ===================================
-Figure (run r28, TT, workload)         Value
+Figure (run r33, TT, workload)         Value
 =====================================  ===================================
-Block power at the sustained workload  78.0 mW
-Worst static drop, VDD                 1.68% (11.7 mV)
-Worst static drop, VSS                 2.16% (15.1 mV)
+Block power at the sustained workload  63.3 mW
+Worst static drop, VDD                 2.67% (18.7 mV)
+Worst static drop, VSS                 2.79% (19.5 mV)
 =====================================  ===================================
 
 Power comes from the routed netlist with its parasitics, switched by the
@@ -82,7 +82,10 @@ counted at 4 mW for each ``fakeram_256x128`` and 3 mW for each
 Both figures are therefore estimates. Each macro's clock is gated inside
 the block by its chip enable, so the macros draw clock power only in the
 cycles of their reads and writes, under 1% of the workload's cycles. The IR
-analysis still counts every SRAM at its full figure.
+analysis still counts every SRAM at its full figure. The worst drop of 2.1
+lies at a row of clock buffers near (128, 235) um, so a chip grid that is
+weaker there than the bump array above leaves less margin than the figures
+show.
 
 
 Clocks
@@ -109,13 +112,15 @@ the mean of that latency.
 =========  ===========  ===========  ===========
 Clock      SS           TT           FF
 =========  ===========  ===========  ===========
-core_clk   467.1 ps     333.1 ps     256.1 ps
-cfg_clk    469.3 ps     322.1 ps     236.8 ps
+core_clk   462.6 ps     330.5 ps     255.1 ps
+cfg_clk    440.9 ps     303.5 ps     223.7 ps
 =========  ===========  ===========  ===========
 
-These are the mean latencies from the clock pin to the registers in run r28
-(release 2.0). The skew over all ``core_clk`` registers is 55.7 ps at SS, and
-the registers on port paths lie within 20.5 ps of the mean.
+These are the mean latencies from the clock pin to the registers in run r33
+(release 2.1). The skew over all ``core_clk`` registers is 97.8 ps at SS, and
+the registers on port paths lie within 37.6 ps of the mean (35.9 ps at SS).
+The latest of them is the result register ``res_data``, which since 2.1
+takes its clock through a clock gate.
 
 Both clocks must run while their resets are asserted, because every reset in
 the block acts on clock edges.
@@ -174,7 +179,7 @@ Every port                           both       shift    2.0 ns
 ===================================  =========  =======  =====================================
 
 The minimum input and output delay is 0 ps at every port, so the block holds
-its inputs itself. In run r28, 1,381 of its hold buffers sit at the inputs for
+its inputs itself. In run r33, 1,072 of its hold buffers sit at the inputs for
 this. The chip launches and captures the AXI ports and ``irq`` on
 ``cfg_clk``. The east ports have no combinational path through the block.
 
@@ -212,14 +217,14 @@ The block is full scan with 16 chains, from ``scan_in[i]`` to
 are off the chains, so both reset pins are held inactive during shift.
 
 =========  ========  =====================  ======================
-Chains     Clock     Flops a chain (r28)    Inversion, in to out
+Chains     Clock     Flops a chain (r33)    Inversion, in to out
 =========  ========  =====================  ======================
-0 to 14    core_clk  1,141 to 1,147         odd length inverts
+0 to 14    core_clk  1,147 to 1,148         odd length inverts
 15         cfg_clk   71                     inverts
 =========  ========  =====================  ======================
 
 The spare flops are on the chains, at their ends: those of cluster
-``regs`` end chain 15, and all others end chain 14. A full load or unload takes 1,147 shift cycles.
+``regs`` end chain 15, and all others end chain 14. A full load or unload takes 1,148 shift cycles.
 ASAP7's scan flop has only a QN output, so every flop inverts the data that
 passes it, and the patterns must account for it. The chains are stitched in the order of the clock trees
 (the flops of one leaf buffer together), so neighbours on a chain are not
@@ -277,9 +282,9 @@ optimistic model can hide a miss at the chip) and at most 15 ps less (under
 one hold buffer at SS, and under 2% of the ``core_clk`` period). Pin
 capacitance must agree within 0.005 fF. The arcs are compared at the slew
 and load that the constraints give, not over the rest of their tables. In
-run r28 the models read at most 0.35 ps more and 13.40 ps less slack than
-the block. The largest pessimism is on AXI inputs into the register block,
-behind its clock gate (hold at ``s_axi_araddr[10]``, SS). The reset pins are left out of the
+run r33 the models read at most 0.44 ps more and 12.74 ps less slack than
+the block. The largest pessimism is on hold at ``drain_ready`` at SS, and
+on AXI inputs into the register block (setup at ``s_axi_bready``, 11.40 ps). The reset pins are left out of the
 slack comparison (section Resets).
 
 The SRAM views of the platform are typical only (0.7 V, 25 C), so every path
@@ -293,7 +298,7 @@ Spare cells and metal-only changes
 
 From release 1.2 the block carries clusters of spare cells, placed so that
 every functional register has one within 25 um, for fixes made in the metal
-layers alone (73 clusters of 19 cells in run r28). The specification
+layers alone (75 clusters of 19 cells in run r33). The specification
 describes them in sections Spare cells and Metal-only changes.
 ``spare_cells.txt`` lists every spare on a line of its own after a header
 line, sorted by cluster and type.
@@ -335,6 +340,33 @@ release, so the chip's floorplan and the LEF stay as they were, while the
 netlist, parasitics, timing models and GDS are delivered again.
 
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 at less power at the sustained workload, with 31
+more clock gates on register groups that load rarely. Its function, clocks,
+modes, outline, pins, pin order, supply straps and macros are those of 2.0,
+and the LEF and pin lists equal 2.0's.
+
+The chip sees these changes:
+
+* The block draws 63.3 mW at the workload instead of 78.0 mW, and its worst
+  static drop is 2.79% instead of 2.16% (section Power and IR drop).
+* The netlist, parasitics, timing models and GDS are new, because the layout,
+  its clock trees and its hold buffers were built again. Latencies and port
+  timing must be taken from the 2.1 views (section Clocks).
+* The spare cells are placed again, so a metal-only change made for 2.0
+  does not apply to 2.1.
+* A testbench that changes the block's inputs on the rising clock edge can
+  race the new gated clocks in a two-state simulator (seen with the RTL in
+  run r31). Stimulus should change away from that edge, as the block's own
+  bench does.
+
+The power, drop, latency, hold buffer, model and chain figures in these
+notes come from run r33, the record sign-off of the 2.1 layout. Figures that
+name an earlier run come from the layouts of releases 1.0 to 2.0.
+
+
 Release 2.0
 -----------
 
@@ -360,10 +392,7 @@ The chip sees these changes:
   may stand in other places than those of 1.3. A metal-only change made for
   1.3 does not apply to 2.0.
 
-The power, drop, latency, hold buffer, model and chain figures in these
-notes come from run r28, the record sign-off of the 2.0 layout. Figures that name an earlier run come from the layouts of
-releases 1.0 to 1.3. The chip should take latencies, port timing and chain
-lengths from the 2.0 views and ``scan_chains.txt``.
+Its figures came from run r28, the record sign-off of the 2.0 layout.
 
 As in every earlier release, a read of IRQ_ENABLE or IRQ_STATUS taken before
 a write's B response may return the value from before the write (Interface,

@@ -1,6 +1,191 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Sweetgrass-SMU 2.1 is release 2.0 at less power at the sustained workload:
+31 clock gates on register groups that load rarely, among them four inside
+each sequencer, take the block from 78.01 mW to 63.26 mW at TT. Function,
+cycle counts, register map (ID stays 0x534D5501), clocks (``core_clk``
+833 ps, ``cfg_clk`` 1666 ps), modes, outline, pins, pin order and macros are
+those of 2.0, and the spare clusters are placed again. The release commit is
+762f015 (``VERSION`` 2.1, with the record of run r33), and its
+release run, run r34, is ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+on a clean checkout of it with an empty build folder. The recorded figures
+in ``runs/signoff.csv`` come from run r33, the ``--record`` sign-off of the
+same layout. Releases 1.0 (a6dc53b), 1.1 (d74975c), 1.2 (b4d4fdb), 1.3
+(def0555) and 2.0 (b11e67e) still build from their own commits.
+
+The first plan for 2.1 recovered area instead and took the smaller outline
+that the outline rule then gives, about 5% less die. Its review showed that
+the smaller die breaks the IR feed (12 VSS bumps instead of 17 over it,
+about 3.06% drop against 3%), needs about 29% of the registers to go while
+the largest groups show little that can, cannot be judged at placement
+against 2.0's thin margin, and moves every east pin. So the outline of 2.0
+stays (review table, AR1 to AR4).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Run r30 sorted 2.0's ungated registers by how they load: 6,444 on a rare
+  condition drew 9.1 mW at their clock pins, 1,024 that load in every cycle
+  by design 1.5 mW, and 2,289 that load often 4.4 mW, against 13.4 mW in
+  the clock tree above all of them. A closed gate draws 0.41 uW. The goal of
+  70.0 mW rests on the first group, and the sequencers' inner groups are
+  margin (PR2).
+* 31 gates now cover 8,634 registers: the hazard scoreboard's pending masks
+  and forward digests, the intake's queue entries and slots, the node port's
+  valid and dirty masks, allocator, drained record, drain skid, fill halves,
+  dirty group summaries and free counts, the result register, the batch
+  unit's result counters, and four groups in each sequencer (program,
+  running digest, path stack record, write buffer) below the sequencer's own
+  gate. Each enable is the select of the group's hold multiplexer in the RTL
+  ORed with the core reset, and ``scan_en`` opens every gate. The dirty
+  group summaries and the free counts take a registered copy of their
+  source's load condition. No gate is inside the permutation core's fence,
+  and no enable takes a same-cycle east ready or lies on the walk step or
+  the partial-round loop (specification, section Register group gates).
+* Every candidate was judged by sign-off's power check on its own netlist,
+  with the activity of its own workload run, and not with 2.0's activity
+  (PR1). The first gated netlist drew 63.66 mW (run r31).
+* Enables were judged at the clock stage, where the worst new one had
+  +44.2 ps at SS (run r31), and ``make gate-enables`` reports them on any
+  stage (PR5).
+* The clock gate check holds every new gate to edges only in a cycle with
+  its group's load, the reset or ``scan_en`` (PR4). It was seen to fail on
+  the node port's valid-mask gate with its enable tied high.
+* The spare room search keeps clusters off the lane network's density bins
+  and the bins next to them, and a bin's width from one another. A unit or
+  fill cluster with no other room within reach takes the emptiest place in
+  a lane bin, since registers deep in the lane network lie farther than
+  25 um from any place off its bins. The intake's and node port's clusters
+  stand by the east edge, where the plan first put them (PR3, run r32).
+* The power breakdown script sorts ungated registers by load condition, and
+  the node port's unit bench builds again (it had lacked the clock gate
+  wrapper since 1.1) and drives its stimulus on the falling edge.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 2.0 (run r28) against 2.1 (run r33, the record sign-off of the
+release layout). Power is at TT with each layout's own workload activity,
+and includes the 30.0 mW that the limits give the eight SRAMs.
+
+=====================================  ===============  ===============
+Figure                                 2.0 (r28)        2.1 (r33)
+=====================================  ===============  ===============
+Power at the workload, TT              78.01 mW         63.26 mW
+Of it, the SRAM allowance              30.0 mW          30.0 mW
+Registers                              20.9 mW          8.9 mW
+Clock tree (this script's share)       13.4 mW          10.2 mW
+Clock gates                            0.1 mW           0.2 mW
+Other logic, with leakage              12.3 mW          12.7 mW
+SRAM instances                         1.2 mW           1.2 mW
+Clock power (sign-off's figure)        13.50 mW         10.39 mW
+Node port / scoreboard / intake        7.0/4.7/3.6 mW   1.3/0.4/0.8 mW
+Sequencers, each                       2.4 mW           0.2 mW
+Result / batch units                   0.5/0.4 mW       0.01/0.3 mW
+Permutation core, all parts            22.6 mW          25.4 mW
+Repair buffers and gates               2.5 mW           2.8 mW
+Functional gates / registers behind    47 / 7,225       78 / 13,643
+Energy per compression                 8.78 nJ          7.12 nJ
+Setup WNS at SS / TT / FF, func        +9.3/+154.6/     +7.4/+129.1/
+                                       +187.7 ps        +151.3 ps
+Hold WNS at FF / TT / SS, func         +9.1/+15.5/      +11.0/+17.4/
+                                       +31.7 ps         +32.9 ps
+Static drop, VSS / VDD                 2.16/1.68%       2.79/2.67%
+SLVT share                             15.1%            16.7%
+Lane network peak density              74.5%            68.0%
+Synthesized cells                      111,876          111,725
+Placed cells                           129,976          133,816
+Hold buffers                           2,797            4,986
+Spare cells / clusters                 1,387 / 73       1,425 / 75
+Clock skew at SS, core_clk             55.7 ps          97.8 ps
+Cycles per compression                 135.06           135.06
+Time per compression                   112.5 ns         112.5 ns
+=====================================  ===============  ===============
+
+The unit rows count each clock tree buffer with the unit that holds most of
+the sinks below it, so the permutation core, whose registers keep their
+clocks, now takes most of the shared tree (its lane network rose from 8.7
+to 11.3 mW with no change inside it). Energy per compression is the power
+times the 112.5 ns of one compression. Every new gate stood open in under
+1% of the workload's cycles (run r31).
+
+Three figures moved the wrong way. The hold buffers rose by 2,189: the
+8,634 registers behind the new gates take their clock through a gate and
+its own buffers, so the paths from registers on the plain tree into them,
+and back, see more skew (97.8 ps at SS over all ``core_clk`` registers,
+against 55.7 ps). They draw 0.04 mW. The static drop rose to 2.79% on VSS,
+0.21 points under the limit: the tree builder lined up about twenty leaf
+buffers of S-box unit 0's tree and of ``core_clk`` along two rows at
+y = 234.6 to 235.2 um, x = 121 to 136 um, and the clock buffers within
+15 um of the worst node draw 0.69 mW against 0.38 mW in 2.0. The setup
+margin at SS fell by 1.9 ps, on the same kind of path as in 2.0.
+
+What was run
+~~~~~~~~~~~~
+
+The record run r33 signed off the release layout with ``--record`` (SIGNOFF
+PASS, 28 checks, goals 8 of 8 with the 70.0 mW power goal and the period
+goals of the grade), and the own checks, the views and the view check
+passed on the same layout. The release run r34, on a clean checkout of 762f015 with an empty build folder, rebuilt the same final DEF byte for byte; its verdict is not recorded here yet. The trial of the first gated
+netlist (run r31) and the three trials of the spare search (run r32) ran
+the whole flow, and the first of them also sign-off's power check. The
+clock gate check was seen to fail on the node port's valid-mask gate with
+its enable tied high. Fourteen hand-made mutants of the new gates ran
+through eleven bench runs with the clock gate check (see Known weaknesses),
+and the node port's unit bench and the engine bench (36 runs) passed.
+
+What was not run, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The power and IR figures rest on the typical-only SRAM views and on fixed
+  SRAM figures for IR, so they are estimates. Glitch power is not in them,
+  because the activity comes from a simulation without cell delays.
+* Sign-off's DRC deck ran on 124 of the die's 620 windows.
+* The comparison of the netlist with the RTL rests 27 of 52,780 compare
+  points (the node port's free counts) on random cycles, not a proof.
+* A proof of the 2.0 netlist against the 2.1 RTL, which would have shown
+  every gated register loading as before, ended inconclusive (run r31).
+  The bench, the random starts and the clock gate check stand for it.
+* The LEF and the pin lists were compared with those of 2.0 by hand, with
+  the LEF comparison script of commit def0555 against 2.0's views rebuilt
+  from its sources. No check in the build compares them with an earlier
+  release.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Setup at SS holds +7.4 ps and hold at FF +11.0 ps. An earlier trial's
+  sign-off read its worst path 5.5 ps worse than the flow (run r26), so a
+  small change can close or open the last paths.
+* The static drop rose to 2.79% on VSS, 0.21 points under the limit, at a
+  row of clock buffers that the tree builder lined up at y = 235 um.
+* The port registers' clock spread is 35.9 ps at SS against sign-off's
+  bound of 41.65 ps, since ``res_data`` now takes its clock through a gate.
+* The hold buffers rose to 4,986 with the skew between the plain tree and
+  the gated groups.
+* The lane network's peak (68.0%) depends on how the cells settle after
+  placement, and six spare clusters stand in lane bins because no other
+  place lies within reach of their registers. Trial A of run r32 reached
+  81.9% in a bin with no spare at all.
+* Of the fourteen mutants of the new gates, thirteen were caught. The gates
+  of the pending mask and of the drain skid held open were caught by the
+  clock gate check alone, since they change power only, and the valid-mask
+  gate without the reset by three of the eleven runs (those with a reset in
+  traffic). The survivor is the forward digest gates without the reset in
+  their enable. It changes no value, because those registers have no reset
+  and load only outside it, and only a check of the enables' structure
+  would catch it.
+* The one-sided gate rule cannot see a gate that misses a load. Such a gate
+  changes values, and the bench caught every such mutant.
+* The five survivors of the 2.0 RTL's mutants still stand (Release 2.0).
+* The weaknesses of 1.2 below still hold, except those of the 1.3 change,
+  which left main.
+
+
 Release 2.0
 -----------
 

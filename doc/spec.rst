@@ -313,8 +313,9 @@ every gate. The behaviour at the ports is in the interface (section Resets).
 
 Clock gates are ``smu_clock_gate`` around ``ICGx1_ASAP7_75t_R``, with the
 test enable on ``scan_en``. They cover each context's state, each sequencer,
-the walker, each S-box unit, the register block and the clock pin of every
-SRAM macro.
+the walker, each S-box unit, the register block, the clock pin of every
+SRAM macro and, since release 2.1, 31 register groups that load rarely
+(section Register group gates below).
 
 A macro draws its clock pin's power on every edge, whether it is enabled or
 not, and the macros are read or written in under 1% of the workload's cycles.
@@ -357,6 +358,104 @@ few places where the walk moves from one branch to the next. Stitched by
 location, neighbouring flops often hung on different clock gates, and the
 skew and derate of the clock paths that they did not share took about 4,700
 hold buffers (run r07, sorted in run r08).
+
+Register group gates
+~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 about a third of the block's own power went into the clock
+pins of registers that hold their value in nearly every cycle. Run r30 took
+the 2.0 layout at its workload and sorted the 9,757 registers that had no
+clock gate by how they load. A register whose output feeds back to its D
+input through a hold multiplexer loads on a condition. One without that path
+loads in every cycle by design and changes only when its source does.
+
+=========================  =========  =======  ==========================
+Load condition             Registers  mW       Largest groups
+=========================  =========  =======  ==========================
+rare condition (under 5%)  6,444      9.1      ``pending``,
+                                               ``forward_digest``,
+                                               ``queue_data``,
+                                               ``alloc_work``
+every cycle by design      1,024      1.5      ``in_data``,
+                                               ``free_word_count``,
+                                               ``fill_in_data``
+often (5% or more)         2,289      4.4      the lane network's stages
+=========================  =========  =======  ==========================
+
+The figures are the registers' own power at TT. The clock tree above them
+drew another 13.4 mW in all. A closed gate costs the internal power of its
+clock pin, 0.41 uW for an ``ICGx1`` at 833 ps, so a gate pays for itself
+with one register behind it. The cost that matters is timing: the gate's
+enable must arrive a gate delay and a buffer ahead of the flops' clock, and
+its setup is 64 to 71 ps at SS against 35 to 50 ps for a flop.
+
+The budget of release 2.1 is 70.0 mW at the workload, 8.0 mW under 2.0's
+78.0 mW. Gating the first group alone takes up to about 9 mW of register
+power and part of the tree, so the goal rests on it, and the sequencers'
+inner groups are margin. In the second group, the east input registers
+(``in_data``, ``fill_in_*``) and ``fill_write_*`` load in every cycle so
+that the port's valid stays off their enables, and they keep their clocks.
+``drain_out`` keeps its own too, since ``drain_ready`` enters its load and
+no same-cycle east ready may enter an enable. The
+dirty group summaries and the free counts take a registered copy of their
+source's load condition. ``blocked_word`` (64 registers) and the lane
+network's stages keep their clocks. No gate goes inside the permutation
+core's fence, and no enable takes a same-cycle east ready or lies on the
+walk step or the partial-round loop.
+
+Every gate follows three rules:
+
+* The enable is the group's load condition, the select of its hold
+  multiplexer in the RTL, ORed with the core reset, so a reset reaches
+  registers behind a closed gate.
+* ``scan_en`` opens the gate in shift.
+* With ``scan_en`` low, the gate passes an edge only in a cycle in which the
+  load condition or the core reset is high. The clock gate check
+  (``make gate-check``) holds every gate below to this rule on the bench's
+  runs. The rule is one-sided, since a gate that opens too often changes
+  power only.
+
+A register behind a gate still has its hold multiplexer, so it holds and
+loads exactly as in 2.0 in every cycle. The registered copies are the one
+exception to the rule that the enable is the RTL's own select. For them the
+RTL loads a stage only in the cycle after the stage before it has loaded,
+which gives the same values from the end of the reset on, because the reset
+opens every stage for at least four edges.
+
+=====================================  =========  ====================================================
+Gate (instance)                        Registers  Load condition
+=====================================  =========  ====================================================
+``u_hazard.g_pending[s]``              512 each   a write grant of slot s, or a mark or clear of slot s
+``u_hazard.g_forward_slot[s]``         248 each   the older slot writes the node that entry e of slot
+``.g_forward_entry[e]``                           s waits for
+``u_intake.g_queue[0]``                322        a pop, or a push into the head entry
+``u_intake.g_queue[1]``                322        a push into the second entry
+``u_intake.g_slot[s]``                 322 each   slot s takes the head of the queue
+``u_nodeport.g_fill_half[h]``          137, 128   a fill beat 0 (h = 0) or 1 (h = 1)
+``u_nodeport.u_valid_gate``            512        a fill write, a node operation or the drain's clear
+``u_nodeport.u_dirty_gate``            512        a free, a dirty merge, a drain read or the clear
+``u_nodeport.u_dirty_group_gate``      96         the dirty mask loaded in the cycle before
+``u_nodeport.u_alloc_gate``            644        a valid-mask change or an allocator step 0 to 2
+``u_nodeport.u_drain_record_gate``     384        a drain capture, or a drain read of a node that is
+                                                  not valid
+``u_nodeport.u_drain_skid_gate``       139        a drain push
+``u_nodeport.g_free_stage[n]``         160, 32,   the stage before loaded in the cycle before (the
+                                       10         valid mask for n = 0)
+``u_seq*.g_group[0]``                  350 each   a program taken, or the extension's digest taken
+``u_seq*.g_group[1]``                  248 each   the running digest cleared, resolved or replaced
+``u_seq*.g_group[2]``                  253 each   a path stack record arrives
+``u_seq*.g_group[3]``                  257 each   a digest enters the write buffer
+``u_result.u_clock_gate``              264        a result taken into the output register
+``u_batch.u_result_count_gate``        96         a result sent, or the statistics cleared
+=====================================  =========  ====================================================
+
+The 31 gates hold 8,634 registers. The sequencer groups sit below the
+sequencer's own gate, which stays open through an update while they load a
+few times in it. Enable setup was judged at the clock stage (run r31), where
+the worst new gate had +44.2 ps at SS. On the released layout's ECO database
+with extracted wires the worst is the running digest gate of sequencer 1, at
++29.2 ps (run r33, ``make gate-enables GATES_STAGE=eco``), and sign-off
+times every gate's enable with the rest.
 
 
 Floorplan
@@ -536,7 +635,10 @@ to f9, with the column letter from west to east and the row number from
 south to north.
 
 We expect most late fixes in control logic, so each control unit gets one
-more cluster at the centroid of its registers.
+more cluster at the centroid of its registers. The intake and the node port
+spread over the block, and their control logic lies by the east edge, so
+since release 2.1 their clusters take the centroid of their registers east
+of the permutation core's fence.
 
 ======================  ===========================================  ============
 Cluster                 Registers of                                 Clock
@@ -561,6 +663,22 @@ area, with a price on the distance from the site. The cells it covers move
 aside at the next legalization. The nine grid sites a1, a2, a5, a8, a9, b1,
 b2, b8 and b9 lie in the macro strip and find no room.
 
+A cluster adds about 10 points to the 5.4 um bin it stands in, and the lane
+network's peak bin has little room under its 75% limit (74.5% in release
+2.0). So the search rejects every block that overlaps a bin of the target
+check's four grids that holds a lane network cell, and, since lane cells
+still move after this step, the bins next to such a bin as well. It also
+keeps each block a bin's width (5.4 um) from every cluster placed before it,
+and counts the area of each cluster placed, so that two clusters never share
+a bin. If a site finds nothing that way, the search tries again with only
+the lane bins themselves rejected. A grid site that still finds no room is
+left to the fill clusters, while a unit or fill cluster then takes the
+emptiest place within 16 um, lane bins included. Registers deep in the lane
+network are farther than 25 um from any place off its bins (79 of them on
+the 2.0 placement, run r32), so without that last step the reach could not
+be met. In run r33 the grid sites d5 and e4, in the middle of the lane
+network, found no room, and six clusters stand in lane bins.
+
 Once every site has been tried, each functional register farther than 23 um
 from every cluster centre gets a fill cluster at its own place (``fill1``,
 ``fill2`` and so on), one at a time, until no register is left that far
@@ -569,12 +687,13 @@ legalization and repair, and the target check holds the final layout to
 25 um.
 
 ============================================  ==========================================
-Figure (run r22)                              Value
+Figure (run r33)                              Value
 ============================================  ==========================================
-Clusters                                      68 (45 grid, 8 unit, 15 fill)
-Spare cells                                   1,292 (205.2 um^2)
-Share of the standard-cell area               1.12%
-Largest distance, register to cluster centre  22.5 um (``u_hazard.pending[72]`` to ``e7``)
+Clusters                                      75 (43 grid, 8 unit, 24 fill)
+Clusters in a lane bin                        6 (``context``, ``seq0``, ``seq1``, 3 fill)
+Spare cells                                   1,425 (226.4 um^2)
+Share of the standard-cell area               1.21%
+Largest distance, register to cluster centre  22.7 um (``u_nodeport.drain_record[229]`` to ``a4``)
 ============================================  ==========================================
 
 A spare is named ``spare_<cluster>_<type><n>`` with n counted from 0
@@ -807,18 +926,18 @@ The Measured column comes from the runs named in it.
      - 833 ps
      - Pipelined for it throughout, one add_mod a stage on the partial-round
        loop
-     - setup +9.3 ps, hold +9.1 ps at sign-off, routed and extracted (r28)
+     - setup +7.4 ps, hold +11.0 ps at sign-off, routed and extracted (r33)
    * - East ports, input and output delay
      - 360 ps
      - 833 - 360 - 27 leaves about 446 ps inside, about 430 ps after the
        derate and the clock spread, so every east port is registered at the
        edge
-     - met at every corner in sign-off (r28), ``drain_ready`` +76.5 ps in
-       the flow's timing (r27)
+     - met at every corner in sign-off (r33), ``drain_ready`` +76.5 ps in
+       the flow's timing of 2.0 (r27)
    * - AXI4-Lite and ``irq``, input and output delay on ``cfg_clk``
      - 890 ps
      - 1666 - 890 - 27 leaves about 749 ps inside
-     - met at every corner in sign-off (r28)
+     - met at every corner in sign-off (r33)
    * - Cycles per compression, sustained workload
      - at most 140
      - 133 to 137
@@ -834,24 +953,29 @@ The Measured column comes from the runs named in it.
    * - SLVT cells
      - at most 28%
      - Flops and clock tree on RVT
-     - 15.1% of the routed cells (r28)
+     - 16.7% of the routed cells (r33)
    * - Lane network region
      - Peak density 75%, no global-routing overflow
      - Own placement region in the centre
-     - 74.5% peak in 5.4 um bins, no gcell over capacity (r28)
+     - 68.0% peak in 5.4 um bins, no gcell over capacity (r33)
    * - Static IR drop
      - 3% of the supply on each rail
      - Straps M5 to M9, feeds at the chip's bump pitch
-     - 2.16% on VSS and 1.68% on VDD at 78.0 mW (r28)
+     - 2.79% on VSS and 2.67% on VDD at 63.3 mW (r33)
+   * - Power at the sustained workload, TT
+     - at most 70.0 mW (goal of release 2.1)
+     - Clock gates on the register groups that load rarely (section Register
+       group gates)
+     - 63.3 mW, of it 30.0 mW for the SRAMs (r33)
    * - East pin order
      - Routed order matches the written list
      - Pins placed from the list
-     - routed DEF in the listed order (r28)
+     - routed DEF in the listed order (r33)
    * - Spare cells
      - A cluster centre within 25 um of every functional register
      - Grid of 6 x 9 sites, one cluster for each control unit, fill
        clusters at 23 um, placed again in every build
-     - 22.8 um, 73 clusters (r28)
+     - 22.7 um, 75 clusters (r33)
 
 The workload run reports the cycles per compression, the largest walk step
 (``walk_step_cycles``) and the largest partial round
@@ -919,4 +1043,6 @@ it. After freeze an RTL change needs a reason from a report, a review or a
 failing test, and CI runs the coverage check on every landing. Release
 2.0 changes the RTL in three places, FULL as ordinary logic, the prefix
 add_mod and the drain skid's load rule (Design review, section Speed-grade
-review for release 2.0).
+review for release 2.0). Release 2.1 adds the register group gates, with a
+reason from the power breakdown of run r30 (Design review, section
+Power-recovery review for release 2.1).

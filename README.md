@@ -7,59 +7,68 @@ updates in flight, rehashes each changed path with Poseidon2 over the Mersenne-3
 the new root digest after every update. The DMA engine on the east edge fills the working set before a
 batch and drains the changed nodes after it; software drives the batch through AXI4-Lite registers.
 
-![Routed layout of release 2.0: the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
+![Routed layout of release 2.1: the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
 
 The specification is in `doc/` (start with `doc/spec.rst` and `doc/interface.rst`), the review table
 in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Release 2.0 (`VERSION`, release notes in `doc/release_notes.rst`) is the block at the 1.2 GHz grade:
-core_clk 833 ps and cfg_clk 1666 ps, in the outline, pins, pin order and macros of 1.3 and with its
-function. The FULL interrupt (bit 2 of IRQ_ENABLE and IRQ_STATUS), which 1.3 made in metal on spare
-cells, is now ordinary RTL, and the spare clusters are placed again. Figures are from run r28, the `--record` sign-off of the release layout, which ended in SIGNOFF PASS with the period goals of the new grade; the release run r29, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit b11e67e with an empty build folder, rebuilt the same layout byte for byte and ended in SIGNOFF PASS with the release bars (29 checks, among them lock, goals and record), and its own checks and view checks passed. Records are in `runs/` (the trial at 833 ps before any fix is run r26, the first layout with the fixes r27). The block is flat,
-so there is no partition, and no flat timing across a hierarchy to run. Releases 1.0 (commit
-a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb) and 1.3 (commit def0555) still build from their
+Release 2.1 (`VERSION`, release notes in `doc/release_notes.rst`) is release 2.0 at less power at the
+sustained workload: 31 clock gates on register groups that load rarely take the block from 78.01 to
+63.26 mW at TT, against a goal of 70.0 mW. Function, cycle counts, register map, clocks (core_clk 833
+ps, cfg_clk 1666 ps), modes, outline, pins, pin order and macros are those of 2.0, and the spare
+clusters are placed again, off the lane network's density bins. Figures are from run r33, the
+`--record` sign-off of the release layout, which ended in SIGNOFF PASS with the power goal and the
+period goals of the grade. The release run r34, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit 762f015 with an empty build folder, rebuilt the same final DEF byte for byte; its sign-off had not ended when this text was written. Records are in `runs/` (the 2.0 breakdown is run r30,
+the first gated netlist r31, the spare search trials r32). The block is flat, so there is no
+partition, and no flat timing across a hierarchy to run. Releases 1.0 (commit a6dc53b), 1.1 (commit
+d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555) and 2.0 (commit b11e67e) still build from their
 own checkouts. The 1.3 release commit f09c491 runs its two sign-offs side by side, which ran out of
 memory on this 47 GB machine in run r25, so 1.3 is best rebuilt from def0555.
 
-| Item | Target | Measured (2.0, run r28) | From |
+| Item | Target | Measured (2.1, run r33) | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 833 ps | setup WNS +9.3 ps, TNS 0, both modes, extracted (1.3 at 889 ps: +27.3 ps) | sign-off |
+| core_clk at SS, 0.63 V, 100 C | 833 ps | setup WNS +7.4 ps, TNS 0, both modes, extracted (2.0: +9.3 ps) | sign-off |
 | Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns | sign-off goals |
-| Hold, every corner | met | +9.1 ps at FF, +15.5 ps at TT, +31.7 ps at SS, both modes | sign-off |
+| Hold, every corner | met | +11.0 ps at FF, +17.4 ps at TT, +32.9 ps at SS, both modes | sign-off |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
-| East streams, input and output delay | 360 ps | constrained and met at every corner; `drain_ready` +76.5 ps in the flow's timing (run r27) | sign-off |
+| East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
 | Starting utilization | 46% | 46.1% at the floorplan; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | floorplan check, sign-off goals |
-| SLVT | at most 28% of cells | 15.1% of the placed cells | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 74.5% peak, no gcell over capacity | target check |
-| Static IR drop | 3% per rail | 2.16% on VSS, 1.68% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
-| Power at the sustained workload | at most 88.0 mW (release 1.1 goal) | 78.0 mW at TT (an estimate: typical-only SRAM views); 1.3: 74.9 mW at 889 ps | sign-off goals |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 138,898 nets open | sign-off |
+| SLVT | at most 28% of cells | 16.7% of the placed cells | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 68.0% peak, no gcell over capacity | target check |
+| Static IR drop | 3% per rail | 2.79% on VSS, 2.67% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
+| Power at the sustained workload | at most 70.0 mW (release 2.1 goal) | 63.26 mW at TT (an estimate: typical-only SRAM views); 2.0: 78.01 mW | sign-off goals |
+| Clock power | reported beside 2.0's | 10.39 mW (2.0: 13.50 mW) | sign-off |
+| Clock gates | reported beside 2.0's | 78 functional gates, 13,643 registers behind them (2.0: 47 and 7,225); 31 new gates on 8,634 registers | power breakdown |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 142,738 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
-| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps (1.3: 120.1 ns) | bench, workload run |
-| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists as in 1.3 | floorplan and view checks |
-| Coverage | 90% of lines and branches | 99.6% and 99.2% | sign-off |
+| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 7.12 nJ a compression (2.0: 8.78 nJ) | bench, workload run |
+| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists as in 2.0 | floorplan and view checks |
+| Coverage | 90% of lines and branches | 99.6% and 98.5% | sign-off |
 | Mutants | sign-off's bars | 29 of 30 and 20 of 20 | sign-off |
-| Cells | about 50,000 (estimate) | 129,976 placed; 111,876 synthesized | sign-off |
-| Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 73 clusters, 1,387 cells, 220.3 um2; farthest register 22.8 um | target check, floorplan and scan check |
-| Hold buffers | reported beside 1.3's | 2,797 (1.3: 3,287) | `make hold-buffers` |
+| Cells | about 50,000 (estimate) | 133,816 placed; 111,725 synthesized | sign-off |
+| Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 75 clusters, 1,425 cells; farthest register 22.7 um | target check, floorplan and scan check |
+| Hold buffers | reported beside 2.0's | 4,986 (2.0: 2,797) | `make hold-buffers` |
 
 ## Status
 
-The block is released as 2.0 (commit b11e67e, run r29): SIGNOFF PASS with the release bars and the
-goals of the 1.2 GHz grade, the own checks and the view checks passed, and nothing is pending. The
-figures above are from run r28, whose layout r29 rebuilt byte for byte. Later commits change only
-documents and run records.
+Release 2.1 (commit 762f015) is signed off by the record run r33: SIGNOFF PASS with the 70.0 mW power
+goal and the goals of the 1.2 GHz grade, and the own checks and the view checks passed on the same
+layout. The release run r34 rebuilt that layout byte for byte from a clean checkout, and its verdict
+is not recorded here yet. Nothing is pending. The figures above are from run r33; later commits
+change only documents and run records.
 
 Closed:
 
-- the 1.2 GHz grade (runs r26 to r28): clocks at 833 and 1666 ps with every period figure moved, the
-  goals of the grade, the prefix add_mod with its proof, the drain skid's load rule, and the review
-  findings SG1 to SG4 (`doc/design_review.rst`, section Speed-grade review for release 2.0);
-- the FULL interrupt as ordinary RTL, with the 1.3 bench as the locked bench;
+- the power recovery of 2.1 (runs r30 to r33): the 2.0 breakdown by load condition, 31 register
+  group gates with their enable and reset rules, the power goal of 70.0 mW, the clock gate check's
+  one-sided rule for every new gate, the spare room search off the lane network's bins, and the review
+  findings AR1 to AR4 (area not taken) and PR1 to PR5 (`doc/design_review.rst`);
+- the 1.2 GHz grade of 2.0: clocks at 833 and 1666 ps, the prefix add_mod with its proof, and the
+  drain skid's load rule;
 - the specification, interface, review table, integration notes and release notes (`doc/`), with
   the ordering rules model-checked in Murphi (`model/murphi/`, `make model`);
 - the reference model and the bench cases it writes (`model/`, `tests/cases/`);
@@ -80,33 +89,48 @@ Closed:
 - the hand-off views (`make handoff`), among them the spare cell inventory, and their check against
   the layout (`make check-views`).
 
-Not taken, with their figures from the breakdown (release notes, Release 1.1): clock gates for the
-7,467 ungated registers that load in under 5% of cycles, finer sequencer gates, datapath isolation and
-a change of threshold flavour.
+Not taken: a smaller outline with area recovery (review table, AR1 to AR4), and gates on the 730
+registers that load in every cycle by design, on ``drain_out`` and on the lane network's registers,
+which load often and lie inside the permutation core's fence.
 
-The block carries 2,797 hold buffers (run r28 layout, `make hold-buffers`): 1,383 at ports, 840 on
-functional paths in one clock, 160 between the clocks, 365 at SRAM inputs and 49 on scan shift
-paths.
+The block carries 4,986 hold buffers (run r33 layout, `make hold-buffers`): 1,072 at input ports, 3,176
+on functional paths in one clock, 122 between the clocks, 541 at SRAM inputs, 58 on scan shift paths
+and 17 at output ports.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (35.2 ps).
+clock check holds the clock pins to 60 ps at TT (32.6 ps).
 
 Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks,
 the layout trials or by reading the design:
 
-- Setup at SS holds +9.3 ps, on the external layer into the context lanes, and hold at FF +9.1 ps.
-  Sign-off read the trial's worst path 5.5 ps worse than the flow did (run r26), so the flow's own
-  slack is not a safe guide below about 10 ps.
-- The lane network's peak density is 74.5% against the limit of 75%. A spare cluster in the lane
-  network leaves its 5.4 um bin about 10 points above its neighbours, and the peak has ranged from
-  70.0% to 87.1% over earlier layouts.
+- Setup at SS holds +7.4 ps, on the lane network's external layer into the context lanes, and hold at
+  FF +11.0 ps. Sign-off read an earlier trial's worst path 5.5 ps worse than the flow did (run r26),
+  so the flow's own slack is not a safe guide below about 10 ps.
+- The static drop is 2.79% on VSS, 0.21 points under the limit. It rose from 2.16% although the power
+  fell, at a row of about twenty clock buffers that the tree builder lined up at y = 235 um (run r33).
+- The port registers' clock spread at SS is 35.9 ps against sign-off's bound of 41.65 ps (2.0: 20.5
+  ps at TT, now 37.6 ps), because the result register `res_data` now sits behind its own gate.
+- The hold buffers rose from 2,797 to 4,986, nearly all on functional paths between registers on
+  the plain tree and registers behind the new gates, since the skew over all `core_clk` registers rose
+  from 55.7 to 97.8 ps.
+- The lane network's peak (68.0%) depends on how the cells settle after placement. One trial reached
+  81.9% in a bin with no spare cell, from repair cells and one lane cell (run r32), and six spare
+  clusters (the context unit's, both sequencers' and three fills) still stand in lane bins because
+  no other place lies within reach of their registers.
+- Targeted mutants of the new gates (14, through eleven bench runs and the clock gate check) left one
+  survivor: the forward digest gates without the reset in their enable, which changes no value,
+  since those registers have no reset. Only a check of the enables' structure would catch it. The two
+  gates held open were caught by the clock gate check alone (release notes, Release 2.1).
+- A proof of the 2.0 netlist against the 2.1 RTL ended inconclusive (run r31), so that every gated
+  register loads as in 2.0 rests on the bench, the random starts and the clock gate check.
+- In a two-state simulator, a testbench that changes the block's inputs on the rising clock edge can
+  race the gated clocks in the RTL. The node port's unit bench did (run r31); the top-level bench
+  drives on the falling edge.
 - `upd_valid` reaches 35 flops, 33 of them the batch unit's elapsed counter and its start flag. It
-  meets with +148.2 ps in the flow's timing (run r27), so it was left as it is.
-- Targeted mutants of the new RTL left five survivors (release notes, Release 2.0). One, FULL set by
+  met with +148.2 ps in the flow's timing of 2.0 (run r27), so it was left as it is.
+- Targeted mutants of the 2.0 RTL left five survivors (release notes, Release 2.0). One, FULL set by
   status bit 0 alone, needs a bench case that the locked bench lacks: an error result held and
   released back to back with a 0x01 or 0x03 result, then IRQ_STATUS read as 0x2.
-- The intake's and node port's spare clusters stand at the centroid of their registers, inside the
-  permutation core's fence, and not by the east edge as the plan put them.
 - The constraints time the spare clock gates as open, so a metal-only change that puts a spare gate's
   enable on a real signal must take that gate out of the case analysis.
 - The core spare flops all fill the end of chain 14, so only the first cluster there can be used
@@ -124,13 +148,13 @@ the layout trials or by reading the design:
   IR figures that rest on them are estimates. The IR figures also rest on the bump array that the
   integration notes require of the chip (43.2 um pitch, 16 um pads).
 - Sign-off's DRC deck ran on 124 of the die's 620 windows, and its comparison of the netlist with the
-  RTL rests 42 of 52,768 compare points on random cycles rather than a proof.
+  RTL rests 27 of 52,780 compare points on random cycles rather than a proof.
 - The wrapper proof holds for the project's simulation models of the macros, which were not checked
   against the macros' own views.
 - The timing models were checked against the block only at the slew and load of the constraints. They
-  read up to 13.4 ps less slack than the block on some AXI inputs (run r28), and the reset pins' setup
+  read up to 12.7 ps less slack than the block on some ports (run r33), and the reset pins' setup
   arcs cannot carry the block's latency-free bound (see the integration notes).
-- The LEF and pin lists were compared with those of 1.3 by hand (run r28); no check in the build
+- The LEF and pin lists were compared with those of 2.0 by hand (run r33); no check in the build
   compares them with an earlier release.
 
 ## Building and testing
@@ -158,6 +182,7 @@ Other targets:
 | `make hold-buffers` | the ECO stage's hold buffers by path class, into `build/smu/reports/eco/` |
 | `make slack-classes CLASSES_STAGE=global` | setup endpoints below zero at SS by class, with the worst path of each, on a saved placement |
 | `make path-slack` | setup slack of the east ready and valid inputs and of the lane network's adder stages on the ECO database |
+| `make gate-enables GATES_STAGE=clock` | setup slack at SS of every clock gate enable on a saved stage (clock or eco), worst first |
 | `make add-mod-proof` | the formal proof of the prefix add_mod against the two-adder form |
 | `make stage-power STAGE=clock ACTIVITY=FILE` | a stage's power at the workload activity of a sign-off run, to judge a change before routing |
 | `make check-targets` | the SLVT, lane network density and overflow targets and the spare cells on the routed layout |
@@ -165,7 +190,7 @@ Other targets:
 | `make picture` | draws the routed layout into `runs/layout.png` |
 | `make xcheck` | four-state check that no control output is unknown after reset |
 | `make random-start` | the bench's register, crossing and core reset tests on the RTL from random starts |
-| `make gate-check` | the S-box, context and sequencer clock gates closed once the core is quiet, and each SRAM clock gate closed in cycles without a read or write |
+| `make gate-check` | the S-box, context and sequencer clock gates closed once the core is quiet, each SRAM clock gate closed in cycles without a read or write, and each register group gate passing an edge only with its group's load, the reset or `scan_en` |
 | `make scan-shift` | shift simulation through every scan chain of the placed netlist |
 | `make function`, `make mutants` | the sign-off checks that need only the sources |
 
