@@ -412,13 +412,14 @@ Every gate follows three rules:
 * With ``scan_en`` low, the gate passes an edge only in a cycle in which the
   load condition or the core reset is high. The clock gate check
   (``make gate-check``) holds every gate below to this rule on the bench's
-  runs. The rule is one-sided, since a gate that opens too often changes
-  power only.
+  runs. The rule is one-sided, because a group can load without changing
+  (a delete writes zeros over zeros), and a gate that misses a load changes
+  values, which the bench sees.
 
 A register behind a gate still has its hold multiplexer, so it holds and
-loads exactly as in 2.0 in every cycle. The registered copies are the one
-exception to the rule that the enable is the RTL's own select. For them the
-RTL loads a stage only in the cycle after the stage before it has loaded,
+loads exactly as in 2.0 in every cycle. Only the registered copies have a
+new select in the RTL. The dirty group summaries and each stage of the free
+counts now load only in the cycle after the stage before them has loaded,
 which gives the same values from the end of the reset on, because the reset
 opens every stage for at least four edges.
 
