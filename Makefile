@@ -88,7 +88,8 @@ check-views:
 	    --scan-order $(CHECK_BUILD)/scan/chain_order.txt --scan-log $(CHECK_BUILD)/scan/sim.log --work $(BUILD)/views_check \
 	    $(LEF_ARGS)
 
-# Clock gates closed once the core is quiet, on the bench's runs (an open S-box gate shows at no port)
+# Clock gates closed once the core is quiet, and register group gates open only on a load, on the
+# bench's runs (an open gate shows at no port)
 gate-check:
 	THREADS=$(THREADS) BUILD_DIR=$(CHECK_BUILD)/gates tests/unit/run_gates.sh
 
