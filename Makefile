@@ -93,8 +93,27 @@ check-views:
 gate-check:
 	THREADS=$(THREADS) BUILD_DIR=$(CHECK_BUILD)/gates tests/unit/run_gates.sh
 
-# What CI runs on every landing
-ci: test-model add-mod-proof function mutants xcheck random-start place-ci equiv early check-floorplan
+# What CI runs on every landing, in three independent strands side by side: the sign-off checks that
+# need only the sources, the simulations and proofs, and the flow through placement with its checks
+.PHONY: ci-function ci-simulation ci-layout
+ci:
+	$(MAKE) -j 3 ci-function ci-simulation ci-layout
+
+ci-function:
+	$(MAKE) function
+	$(MAKE) mutants
+
+ci-simulation:
+	$(MAKE) test-model
+	$(MAKE) add-mod-proof
+	$(MAKE) xcheck
+	$(MAKE) random-start
+
+ci-layout:
+	$(MAKE) place-ci
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

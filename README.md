@@ -163,10 +163,11 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs the model's tests, the formal proof of the prefix adder, `signoff run signoff/smu.toml --only lock,design,bench,coverage`, the mutant check,
-the four-state reset check, the bench from random starts, the flow through placement, the equivalence
-proof of the placed netlist against the RTL, `signoff run --early` on the placed design, and the
-floorplan and scan check.
+It runs three strands side by side: `signoff run signoff/smu.toml --only lock,design,bench,coverage`
+and then the mutant check; the model's tests, the formal proof of the prefix adder, the four-state
+reset check and the bench from random starts; and the flow through placement, the equivalence proof of
+the placed netlist against the RTL, `signoff run --early` on the placed design, and the floorplan and
+scan check.
 
 Other targets:
 
