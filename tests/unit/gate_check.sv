@@ -70,9 +70,12 @@ bind smu_sram_64x256 smu_tb_sram_gate_check sram_gate_check (
 // in which the group's load condition (the select of its hold multiplexer in the RTL), the core
 // reset or scan_en is high. The rule is one-sided, because the bench sees no port change when a
 // gate opens too often. Nothing is judged before the first reset, whose start state is arbitrary.
+// Every gate must also pass an edge in each cycle of a reset, so that the reset reaches registers
+// behind a closed gate. The reset is sampled at the falling edge, where it is stable.
 module smu_tb_group_gate_check #(
   parameter int GATES = 1
 ) (
+  input wire             clk,
   input wire             rst,
   input wire             scan_en,
   input wire [GATES-1:0] gclk,
@@ -85,37 +88,55 @@ module smu_tb_group_gate_check #(
 
   always @(posedge rst) reset_seen = 1'b1;
 
+  bit reset_before = 1'b0;
+
   for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
     bit reported = 1'b0;
+    bit rose = 1'b0;
 
     always @(posedge gclk[gate]) begin
+      rose = 1'b1;
       if (reset_seen && !reported && load[gate] !== 1'b1 && rst !== 1'b1 && scan_en !== 1'b1) begin
         reported = 1'b1;
         $error("clock gate %m passed an edge without a load of its register group");
       end
     end
+
+    always @(negedge clk) begin
+      if (reset_before && !reported && !rose) begin
+        reported = 1'b1;
+        $error("clock gate %m passed no edge in a cycle of reset");
+      end
+      rose = 1'b0;
+    end
+  end
+
+  // After every gate's own check of the cycle that ends here
+  always @(negedge clk) begin
+    #0;
+    reset_before = rst === 1'b1 && scan_en === 1'b0;
   end
 endmodule
 
 bind smu_hazard smu_tb_group_gate_check #(.GATES(2)) pending_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(pending_clock), .load(pending_load));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(pending_clock), .load(pending_load));
 bind smu_hazard smu_tb_group_gate_check #(.GATES(4)) forward_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(forward_clock), .load(forward_load));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(forward_clock), .load(forward_load));
 bind smu_intake smu_tb_group_gate_check #(.GATES(2)) queue_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(queue_clock), .load(queue_load));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(queue_clock), .load(queue_load));
 bind smu_intake smu_tb_group_gate_check #(.GATES(2)) slot_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(slot_clock), .load(slot_load));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(slot_clock), .load(slot_load));
 bind smu_nodeport smu_tb_group_gate_check #(.GATES(2)) fill_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(fill_half_clock), .load(fill_half_load));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(fill_half_clock), .load(fill_half_load));
 bind smu_nodeport smu_tb_group_gate_check #(.GATES(3)) free_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(free_stage_clock), .load(free_stage_load));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(free_stage_clock), .load(free_stage_load));
 bind smu_nodeport smu_tb_group_gate_check #(.GATES(6)) mask_gate_check (
-  .rst(rst), .scan_en(scan_en),
+  .clk(clk), .rst(rst), .scan_en(scan_en),
   .gclk({valid_clock, dirty_clock, dirty_group_clock, alloc_clock, drain_record_clock, drain_skid_clock}),
   .load({valid_load, dirty_load, dirty_loaded, alloc_load, drain_record_load, drain_push}));
 bind smu_seq smu_tb_group_gate_check #(.GATES(4)) group_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(group_clock), .load(group_load));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(group_clock), .load(group_load));
 bind smu_result smu_tb_group_gate_check #(.GATES(1)) data_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(data_clock), .load(take));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(data_clock), .load(take));
 bind smu_batch smu_tb_group_gate_check #(.GATES(1)) count_gate_check (
-  .rst(rst), .scan_en(scan_en), .gclk(result_count_clock), .load(result_count_load));
+  .clk(clk), .rst(rst), .scan_en(scan_en), .gclk(result_count_clock), .load(result_count_load));

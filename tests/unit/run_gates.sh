@@ -26,10 +26,10 @@ mkdir -p "$build"
 
 # A gate error ends the run without BENCH PASS, or shows only in the exit status
 check() {
-  if [ "$3" -eq 0 ] && tail -n 5 "$1" | grep -q '^BENCH PASS' && ! grep -q 'clock gate .* passed an edge' "$1"; then
+  if [ "$3" -eq 0 ] && tail -n 5 "$1" | grep -q '^BENCH PASS' && ! grep -q 'clock gate .* passed' "$1"; then
     echo "$2: pass"
   else
-    grep -m 1 'clock gate .* passed an edge' "$1" || true
+    grep -m 1 'clock gate .* passed' "$1" || true
     echo "$2: FAIL, see $1"
     failed=1
   fi
