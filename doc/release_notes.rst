@@ -175,10 +175,12 @@ Known weaknesses
   of the pending mask and of the drain skid held open were caught by the
   clock gate check alone, since they change power only, and the valid-mask
   gate without the reset by three of the eleven runs (those with a reset in
-  traffic). The survivor is the forward digest gates without the reset in
+  traffic). The survivor was the forward digest gates without the reset in
   their enable. It changes no value, because those registers have no reset
-  and load only outside it, and only a check of the enables' structure
-  would catch it.
+  and load only outside it. The clock gate check now also requires every
+  gate to open in each cycle of a reset, and fails on it in the workload and
+  core reset runs (commit 0fda43f, after the release commit, which changes
+  the check only).
 * The one-sided gate rule cannot see a gate that misses a load. Such a gate
   changes values, and the bench caught every such mutant.
 * The five survivors of the 2.0 RTL's mutants still stand (Release 2.0).

@@ -412,7 +412,8 @@ Every gate follows three rules:
 * With ``scan_en`` low, the gate passes an edge only in a cycle in which the
   load condition or the core reset is high. The clock gate check
   (``make gate-check``) holds every gate below to this rule on the bench's
-  runs. The rule is one-sided, because a group can load without changing
+  runs, and also requires every gate to pass an edge in each cycle of a
+  reset. The rule is one-sided, because a group can load without changing
   (a delete writes zeros over zeros), and a gate that misses a load changes
   values, which the bench sees.
 

@@ -118,9 +118,10 @@ the layout trials or by reading the design:
   clusters (the context unit's, both sequencers' and three fills) still stand in lane bins because
   no other place lies within reach of their registers.
 - Targeted mutants of the new gates (14, through eleven bench runs and the clock gate check) left one
-  survivor: the forward digest gates without the reset in their enable, which changes no value,
-  since those registers have no reset. Only a check of the enables' structure would catch it. The two
-  gates held open were caught by the clock gate check alone (release notes, Release 2.1).
+  survivor, the forward digest gates without the reset in their enable, which changes no value, since
+  those registers have no reset. The clock gate check now also requires every gate to open in each
+  cycle of a reset, and fails on that mutant (commit 0fda43f, after the release commit). The two gates
+  held open were caught by the clock gate check alone (release notes, Release 2.1).
 - A proof of the 2.0 netlist against the 2.1 RTL ended inconclusive (run r31), so that every gated
   register loads as in 2.0 rests on the bench, the random starts and the clock gate check.
 - In a two-state simulator, a testbench that changes the block's inputs on the rising clock edge can
