@@ -130,7 +130,7 @@ What was run
 The record run r33 signed off the release layout with ``--record`` (SIGNOFF
 PASS, 28 checks, goals 8 of 8 with the 70.0 mW power goal and the period
 goals of the grade), and the own checks, the views and the view check
-passed on the same layout. The release run r34, on a clean checkout of 762f015 with an empty build folder, rebuilt the same final DEF byte for byte; its verdict is not recorded here yet. The trial of the first gated
+passed on the same layout. The release run r34, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean checkout of the release commit 762f015 with an empty build folder, rebuilt the layout from the committed files, the same as r33's byte for byte, and ended in SIGNOFF PASS with the release bars (29 checks, among them lock, goals and record, held to run r33's figures). Its own checks and view checks passed, and ``make`` exited 0. CI passed on a clean clone of 762f015 in 21.3 minutes with its steps in sequence, beside the release run, and on commit b9fc430, with its three strands side by side, in 11.0 minutes, also beside it. The trial of the first gated
 netlist (run r31) and the three trials of the spare search (run r32) ran
 the whole flow, and the first of them also sign-off's power check. The
 clock gate check was seen to fail on the node port's valid-mask gate with

@@ -44,3 +44,4 @@ r30,2026-12-27,commit 1f74e78 (sources of release 2.0 at b11e67e; clean build),p
 r31,2026-12-27,commit d502846 (31 register group gates; spares and flow of 2.0),final,0.8,0.0,7.6,3,0,132434,,first gated netlist: signoff --only power 63.656 mW at its own workload (r30 78.014); worst new enable +44.2 ps at the clock stage and +41.4 ps on the ECO database; lane network peak 66.4% but 3 gcells overflow beside spare cluster d5; wns and hold from the flow; cells from the final DEF
 r32,2026-12-27,trials of the spare room search off the lane bins (A: release 2.0 RTL; B and C: commit d502846),final,9.8,0.0,9.1,1,0,133873,,A: lane peak 81.9% in a bin without spares; B: lane bins rejected: 78.0% with clusters d4 seq0 seq1 in one bin and 1 gcell over capacity (flow eco -3.5 ps); C: neighbour bins rejected too: 79.9% in the same bin (flow eco +9.8 ps and hold +9.1 ps shown); cells of B
 r33,2026-12-27,commit 770a62e (release 2.1 sources; spare search with cluster spacing),sign-off,7.4,0.0,11.0,0,0,133816,18703,signoff --record: SIGNOFF PASS (28 checks; goals 8 of 8 with power at most 70.0 mW); 63.26 mW; IR 2.79% VSS / 2.67% VDD; clock power 10.39 mW; lane network peak 68.0%; same final DEF as the four-thread trial
+r34,2026-12-27,commit 762f015 (clean build; release 2.1),sign-off,7.4,0.0,11.0,0,0,133816,18703,signoff --release: SIGNOFF PASS with lock and record (29 checks; goals 8 of 8); final DEF equal to r33's; 63.26 mW; IR 2.79% worst rail; own and view checks pass; make exited 0

@@ -20,7 +20,7 @@ sustained workload: 31 clock gates on register groups that load rarely take the 
 ps, cfg_clk 1666 ps), modes, outline, pins, pin order and macros are those of 2.0, and the spare
 clusters are placed again, off the lane network's density bins. Figures are from run r33, the
 `--record` sign-off of the release layout, which ended in SIGNOFF PASS with the power goal and the
-period goals of the grade. The release run r34, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit 762f015 with an empty build folder, rebuilt the same final DEF byte for byte; its sign-off had not ended when this text was written. Records are in `runs/` (the 2.0 breakdown is run r30,
+period goals of the grade. The release run r34, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit 762f015 with an empty build folder, rebuilt the same layout byte for byte and ended in SIGNOFF PASS with the release bars (29 checks, among them lock, goals and record), and its own checks and view checks passed. Records are in `runs/` (the 2.0 breakdown is run r30,
 the first gated netlist r31, the spare search trials r32). The block is flat, so there is no
 partition, and no flat timing across a hierarchy to run. Releases 1.0 (commit a6dc53b), 1.1 (commit
 d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555) and 2.0 (commit b11e67e) still build from their
@@ -55,11 +55,10 @@ memory on this 47 GB machine in run r25, so 1.3 is best rebuilt from def0555.
 
 ## Status
 
-Release 2.1 (commit 762f015) is signed off by the record run r33: SIGNOFF PASS with the 70.0 mW power
-goal and the goals of the 1.2 GHz grade, and the own checks and the view checks passed on the same
-layout. The release run r34 rebuilt that layout byte for byte from a clean checkout, and its verdict
-is not recorded here yet. Nothing is pending. The figures above are from run r33; later commits
-change only documents and run records.
+The block is released as 2.1 (commit 762f015, run r34): SIGNOFF PASS with the release bars, the 70.0 mW
+power goal and the goals of the 1.2 GHz grade, the own checks and the view checks passed, and nothing
+is pending. The figures above are from run r33, whose layout r34 rebuilt byte for byte. Later commits
+change only documents, run records, the clock gate check and the way CI runs its strands.
 
 Closed:
 
