@@ -116,6 +116,20 @@ gate-enables: $(BUILD)/$(GATES_STAGE).odb
 	    || { grep -E 'ERROR|Error' $(BUILD)/logs/gate_enables_$(GATES_STAGE).log; exit 1; }
 	head -40 $(BUILD)/reports/$(GATES_STAGE)/gate_enables.txt
 
+# Clock arrival of every clock sink at SS, TT and FF, one corner a session, and the latency of each
+# clock gate's group (LATENCY_STAGE: clock or eco)
+LATENCY_STAGE ?= eco
+LATENCY_CORNERS := ss tt ff
+.PHONY: clock-latency
+clock-latency: $(BUILD)/$(LATENCY_STAGE).odb
+	for corner in $(LATENCY_CORNERS); do \
+	    $(LAYOUT_ENV) STAGE=$(LATENCY_STAGE) CORNER=$$corner $(LAYPNR) --allow $(ROUTE_ALLOW) scripts/clock_latency.tcl \
+	        > $(BUILD)/logs/clock_latency_$(LATENCY_STAGE)_$$corner.log 2>&1 \
+	        || { grep -E 'ERROR|Error' $(BUILD)/logs/clock_latency_$(LATENCY_STAGE)_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_groups.py $(foreach corner,$(LATENCY_CORNERS),$(corner)=$(BUILD)/reports/$(LATENCY_STAGE)/clock_sinks_$(corner).csv) \
+	    --out $(BUILD)/reports/$(LATENCY_STAGE)/clock_groups.csv | tee $(BUILD)/reports/$(LATENCY_STAGE)/clock_skew.txt
+
 # Constraints and taps of the placed block
 early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def -j $(THREADS)
