@@ -45,3 +45,4 @@ r31,2026-12-27,commit d502846 (31 register group gates; spares and flow of 2.0),
 r32,2026-12-27,trials of the spare room search off the lane bins (A: release 2.0 RTL; B and C: commit d502846),final,9.8,0.0,9.1,1,0,133873,,A: lane peak 81.9% in a bin without spares; B: lane bins rejected: 78.0% with clusters d4 seq0 seq1 in one bin and 1 gcell over capacity (flow eco -3.5 ps); C: neighbour bins rejected too: 79.9% in the same bin (flow eco +9.8 ps and hold +9.1 ps shown); cells of B
 r33,2026-12-27,commit 770a62e (release 2.1 sources; spare search with cluster spacing),sign-off,7.4,0.0,11.0,0,0,133816,18703,signoff --record: SIGNOFF PASS (28 checks; goals 8 of 8 with power at most 70.0 mW); 63.26 mW; IR 2.79% VSS / 2.67% VDD; clock power 10.39 mW; lane network peak 68.0%; same final DEF as the four-thread trial
 r34,2026-12-27,commit 762f015 (clean build; release 2.1),sign-off,7.4,0.0,11.0,0,0,133816,18703,signoff --release: SIGNOFF PASS with lock and record (29 checks; goals 8 of 8); final DEF equal to r33's; 63.26 mW; IR 2.79% worst rail; own and view checks pass; make exited 0
+r35,2026-12-27,commit 762f015 (release 2.1 layout; clock stage and ECO database read),analysis,7.4,0.0,11.0,0,0,133816,18703,core_clk latency by clock gate group at SS/TT/FF: skew 56.7/54.9/52.9 ps at the clock stage and 108.6/92.1/81.9 ps on the ECO database (these scripts); late groups are spread groups whose gates and leaves the fence pushes to its edges; hold buffers 4986 with 2192 on intake queue to slot and sequencer group 3 to forward entry paths; worst 15 um window of clock tree cells 1.114 mW; wns and hold from r33

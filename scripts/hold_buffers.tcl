@@ -70,6 +70,7 @@ proc clock_branch {flop} {
 # A buffer's output by the worst hold path through it: from a port, from the other clock or within
 # one clock
 proc hold_path_class {pin} {
+    set ::path_ends [list {} {}]
     set path ""
     foreach candidate [find_timing_paths -through $pin -path_delay min] {
         if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
@@ -80,6 +81,7 @@ proc hold_path_class {pin} {
         return functional_untimed
     }
     set start [get_property $path startpoint]
+    set ::path_ends [list [get_full_name $start] [get_full_name [get_property $path endpoint]]]
     if {[get_property $start is_port]} {
         return port_input
     }
@@ -129,13 +131,14 @@ proc sink_class {sink source buffer} {
 proc report_hold_buffers {pattern file} {
     set counts [dict create]
     set out [open $file w]
-    puts $out "buffer,class,source,sink,clock_skew_ff_ps"
+    puts $out "buffer,class,source,sink,clock_skew_ff_ps,path_start,path_end"
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match $pattern [$inst getName]]} {
             continue
         }
         set source [path_source [[input_term $inst] getNet]]
         set classes {}
+        set ::path_ends [list {} {}]
         foreach sink [path_sinks [[output_term $inst] getNet]] {
             set class [sink_class $sink $source $inst]
             if {$class ni $classes} {
@@ -154,7 +157,7 @@ proc report_hold_buffers {pattern file} {
         }
         set source_name [expr {[string match *dbBTerm* $source] ? [$source getName] : [iterm_name $source]}]
         set sink_name [expr {[string match *dbBTerm* $first_sink] ? [$first_sink getName] : [iterm_name $first_sink]}]
-        puts $out "[$inst getName],$class,$source_name,$sink_name,$skew"
+        puts $out "[$inst getName],$class,$source_name,$sink_name,$skew,[join $::path_ends ,]"
     }
     close $out
     set total 0
