@@ -459,6 +459,69 @@ with extracted wires the worst is the running digest gate of sequencer 1, at
 +29.2 ps (run r33, ``make gate-enables GATES_STAGE=eco``), and sign-off
 times every gate's enable with the rest.
 
+Clock tree
+~~~~~~~~~~
+
+The core_clk tree has three kinds of sinks. The 3,340 ungated registers,
+2,289 of them in the lane network, take an edge in every cycle, so any
+buffer in front of them costs power all the time. Of the 77 functional gates
+on core_clk, 69 hold 13,577 registers and eight the SRAM clock pins, and 75
+spare gates hold 296 spare flops. The target latency is the ungated
+registers' mean, and delay goes only onto gated branches that come early,
+above their gate, where one cell serves the whole group.
+
+The release 2.1 tree missed that in two ways (run r35). The permutation
+core's fence is exclusive, and the tree's cells join no group, so every leaf
+buffer of a register inside the fence was legalized to the fence's edge.
+That made a row of leaves along its top edge, the worst IR node of 2.1, and
+nets of up to 105 um from gates on its west edge to leaves by the east edge.
+Those nets routed 40 to 50 ps later than the tree builder had estimated, so
+the groups that spread over the block (sequencer groups, forward entries,
+intake slots) came out late, and they take most of the hold buffers.
+
+The tree is therefore built like this (``flow/smu/clock.tcl`` and
+``flow/smu/eco.tcl``):
+
+* Gates outside the fence stay where placement put them, by their enable
+  logic. The fence is lifted for the build, so leaf buffers stand among
+  their registers, and made again afterwards, when the tree's cells inside
+  it join its group. No gate is copied, and the clock stage stops if the
+  number of gates changes.
+* Every level above the registers gets the double-width rule. The long nets
+  of the gated branches then route closer to their estimate.
+* The builder gets no skew bound and no sink cluster diameter. A 30 ps
+  bound made a tree of 22 levels and 758 to 803 ps, and 15 um clusters gave
+  more buffers and no gain once the gates were held (run r37).
+* In the ECO stage, on the extracted wires, each gate's group is measured at
+  SS and FF. A group that comes earlier than the ungated mean gets BUFx2
+  cells in front of its gate, as many as keep it no later than that mean at
+  either corner. An SRAM gate is treated the same way, which keeps every
+  macro clock pin within 16 ps of the registers' mean.
+
+A BUFx2 cell in the cfg_clk loop takes 25.1 ps at SS and 10.9 ps at FF, a
+ratio of 0.43, where the tree's mean latency scales by 0.54. For the one
+cell that a group gets, that is under 3 ps at FF. On the 2.2 layout ten
+gates get one cell each: the bridge, the result counts, the allocator, the
+dirty mask and its group summaries, the valid mask, pending mask 1 and three
+SRAM gates. These groups move later by at most the lead they had (27 ps for
+the bridge at SS), and every gate enable keeps more than +15 ps at SS. The
+cfg_clk loop runs in the clock stage after the tree, and the ECO stage adds
+cells at the head of its chain if the core delay has left the cfg_clk
+registers a step or more ahead. On the 2.2 layout they lead by 2.5 ps at
+SS, so none is added.
+
+Hold is repaired with 5 ps in hand at the clock stage and in the ECO stage,
+on the extracted wires. On the global routes in between, the margin is just
+under 0 (-0.5 ps). At exactly 0 the repair also pads every end that meets
+hold narrowly, for coupling that sign-off does not model, which cost 2,211
+buffers in release 2.1.
+
+The registers that set the skew are the ungated registers that come first
+and the late tail of a few groups. The context groups of lanes 3 and 9 hang
+at the leaf level of the tree, like registers, and come out 28 to 34 ps
+late, and the sequencer groups that spread over the block have late leaves.
+Neither can be met by delay without moving the ungated registers too.
+
 
 Floorplan
 ---------

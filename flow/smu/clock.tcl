@@ -7,15 +7,57 @@ open_stage place
 pad_cells $lane_pattern $lane_padding
 set block [ord::get_db_block]
 
+# Gates outside the fence
+# The tree builder moves gates towards its trunks, and with the fence lifted below it would move
+# those of other units into it. They stay where placement put them, by their enable logic.
+set held_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL" && ![$inst isFixed]} {
+        $inst setPlacementStatus FIRM
+        lappend held_gates $inst
+    }
+}
+set gate_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]]
+
+# Fence lifted for the tree
+# The tree's cells join no group, so with the fence in place every leaf buffer of a register inside
+# it was legalized to the fence's edge. That left a row of leaves on the top edge, the worst IR node
+# of release 2.1, and nets of up to 105 um from the west edge to leaves by the east edge, which
+# routed 40 to 50 ps later than estimated (run r35). The fence and its group are made again after
+# the build, and the tree's cells inside it join the group.
+set fence_box [lindex [[$block findRegion perm] getBoundaries] 0]
+set fence_corners [list [$fence_box xMin] [$fence_box yMin] [$fence_box xMax] [$fence_box yMax]]
+set fence_cells [[$block findGroup perm] getInsts]
+odb::dbGroup_destroy [$block findGroup perm]
+odb::dbRegion_destroy [$block findRegion perm]
+
 # Trees
 # Tree wires are priced on the layer where the trunks run. Each SRAM clock pin sits behind its own
 # clock gate, and the tree builder joins the gate's input early by the delay behind it, so the macros
 # are clocked within 16 ps of the registers' mean latency (run r14). Taken off the net for the build
 # and given a buffer each from a leaf's input afterwards, ungated macros came out 40 ps late.
+# Every level above the registers gets the double-width rule, which took the routed skew from 81.9
+# to 68.8 ps at SS (run r37).
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr full
 set_propagated_clock [all_clocks]
+set count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]]
+if {$count != $gate_count} {
+    error "the tree build changed the number of clock gates from $gate_count to $count"
+}
+
+set fence_region [odb::dbRegion_create $block perm]
+$fence_region setRegionType EXCLUSIVE
+odb::dbBox_create $fence_region {*}$fence_corners
+set fence_group [odb::dbGroup_create $fence_region perm]
+foreach inst $fence_cells {
+    $fence_group addInst $inst
+}
+foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+}
+claim_region_cells perm
 
 # Same insertion delay
 # Paths between core_clk and cfg_clk are single-cycle, but the cfg_clk tree (67 registers) comes out

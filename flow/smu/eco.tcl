@@ -21,6 +21,109 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Early gated groups
+# A register group gate whose registers come earlier than the ungated registers' mean, at SS and at
+# FF, gets delay cells on its clock input, above the gate, where they toggle on every edge but stay
+# few: as many as keep the group no later than that mean at either corner. An SRAM's gate is
+# treated alike, with the macro's clock pin as its group. This is done on the extracted wires
+# because the estimate missed the early groups (run r35). The cells are the cfg_clk loop's, and
+# their delay is read on that loop. They are faster at FF (0.43 of SS) than the tree (0.54), so the
+# count is taken at both corners.
+proc gate_above {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [output_term [$iterm getNet]]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set iterm [input_term $inst]
+    }
+    error "no clock source within 64 cells of [[$iterm getInst] getName]"
+}
+
+proc mean_arrival {pins side} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+set block [ord::get_db_block]
+set ungated {}
+set groups [dict create]
+foreach inst [$block getInsts] {
+    set pin_name [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+    set clock_pin [$inst findITerm $pin_name]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[clock_source $clock_pin] ne "core_clk"} {
+        continue
+    }
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    set gate [gate_above $clock_pin]
+    if {$gate eq ""} {
+        if {$pin_name eq "clk"} {
+            error "[$inst getName] has no clock gate"
+        }
+        lappend ungated $pin
+    } else {
+        dict lappend groups [$gate getName] $pin
+    }
+}
+set steps {}
+foreach side {max min} {
+    set sum 0.0
+    set cells [get_cells cfg_clk_delay*]
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        set sum [expr {$sum + [get_property [get_pins $name/Y] arrival_${side}_rise] \
+            - [get_property [get_pins $name/A] arrival_${side}_rise]}]
+    }
+    dict set steps $side [expr {$sum / [llength $cells]}]
+}
+set target [dict create max [mean_arrival $ungated max] min [mean_arrival $ungated min]]
+set delay_cells 0
+dict for {gate pins} $groups {
+    set count 1000
+    foreach side {max min} {
+        set lead [expr {[dict get $target $side] - [mean_arrival $pins $side]}]
+        set count [expr {min($count, int(floor($lead / [dict get $steps $side] + 0.5)))}]
+    }
+    for {set added 0} {$added < $count} {incr added} {
+        set gate_inst [$block findInst $gate]
+        lassign [inst_center $gate_inst] x y
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "$gate/CLK"] \
+            -location [list [to_microns $x] [to_microns [expr {$y + 270 * ($added + 1)}]]] \
+            -buffer_name clock_delay -net_name clock_delay
+        incr delay_cells
+    }
+    if {$count > 0} {
+        puts [format "clock balance: %s gets %d delay cells" $gate $count]
+    }
+}
+puts [format "clock balance: %d delay cells, %.1f ps at SS and %.1f ps at FF a cell" $delay_cells \
+    [dict get $steps max] [dict get $steps min]]
+
+# cfg_clk after the core delay
+# The cells above move the core mean, so the cfg_clk registers are held to it again: a cell goes in
+# at the cfg_clk port, at the head of its delay chain, for each step that they now lead by at SS.
+set lead [expr {[mean_clock_arrival core_clk ss] - [mean_clock_arrival cfg_clk ss]}]
+set count [expr {max(0, int(floor($lead / [dict get $steps max] + 0.5)))}]
+set chain [llength [get_cells cfg_clk_delay*]]
+set port_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+for {set added 0} {$added < $count} {incr added} {
+    insert_buffer -net [[[$block findBTerm cfg_clk] getNet] getName] -buffer_cell $clock_delay_buffer \
+        -location [list [to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
+        [expr {[to_microns [$port_box yMin]] - 4.0 - 0.54 * ($chain + $added)}]] \
+        -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+}
+puts [format "clock balance: cfg_clk %.1f ps ahead of core_clk at SS, %d more delay cells" $lead $count]
+
 # Repair
 # Hold at FF on the global routes reads 20 to 30 ps from the extracted wires in either direction, so
 # the route stage ends a few ps under hold on some paths into the walker and the node port, whose

@@ -68,8 +68,11 @@ set route_setup_margin 5
 set hold_margin 5
 
 # Hold at FF on global routes reads 20 to 30 ps worse than on the extracted wires of the same route,
-# so the repair there keeps no margin.
-set route_hold_margin 0
+# so the repair there keeps no margin. At a margin of exactly 0 the repair also pads every end that
+# meets hold narrowly, for coupling that sign-off does not model: 2,211 buffers in release 2.1 and
+# 2,208 in run r38. Just under 0 it leaves them out, and the ECO stage mends what the extracted
+# wires show.
+set route_hold_margin -0.5
 
 # The ECO on the extracted wires of the routed block keeps this much setup and hold slack in hand
 set eco_setup_margin 3
