@@ -67,15 +67,18 @@ own-checks: final
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/smu.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/smu.v
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/smu.def
+	$(MAKE) hold-buffers
 	$(MAKE) check-targets
 
-# Layout targets that sign-off does not measure: SLVT share, lane network density and overflow, spare cells
+# Layout targets that sign-off does not measure: SLVT share, lane network density and overflow, hold buffers,
+# spare cells. The hold buffer report comes from make hold-buffers, which own-checks runs first.
 LEF_DIR = $(PLATFORM_DIR)/lef
 LEF_ARGS = --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	--lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeram7_64x256.lef
 check-targets: final
 	$(PYTHON) scripts/check_targets.py --def $(BUILD)/final/smu.def --settings flow/smu/setup.tcl \
-	    --congestion $(BUILD)/reports/route/congestion.rpt --sdc constraints/func.sdc --sdc constraints/shift.sdc $(LEF_ARGS)
+	    --congestion $(BUILD)/reports/route/congestion.rpt --sdc constraints/func.sdc --sdc constraints/shift.sdc \
+	    --hold-buffers $(BUILD)/reports/eco/hold_buffers.txt $(LEF_ARGS)
 
 # Hand-off views against the final layout, and the scan chain description against the shift simulation
 .PHONY: check-views

@@ -16,6 +16,9 @@ LANE_OVERFLOW_MAX = 0
 DENSITY_BIN_UM = 5.4
 SPARE_REACH_UM = 25.0
 
+# Target of release 2.2
+HOLD_BUFFERS_MAX = 3000
+
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 REGISTER = re.compile(r"^(DFF|SDF)")
 SPARE_CLUSTER = re.compile(r"[a-z]\d+|fill\d+")
@@ -111,6 +114,24 @@ def check_clock_slew(problems, sdc_paths):
         if re.search(r"set_max_transition\b.*-clock_path", open(path).read()):
             problems.add("clock slew", f"{path} limits clock-path slew, which this script does not check yet")
     print("clock-path slew: no limit in " + ", ".join(sdc_paths))
+
+
+def check_hold_buffers(problems, path):
+    """Hold buffers of the ECO stage, from the total line of the hold buffer report."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"hold buffer report: {error}")
+    totals = [line for line in lines if re.match(r"hold buffers:\s+total\b", line)]
+    if len(totals) != 1:
+        raise SystemExit(f"{path}: {len(totals)} lines 'hold buffers: total N', expected one")
+    found = re.fullmatch(r"hold buffers:\s+total\s+(\d+)\s*", totals[0])
+    if not found:
+        raise SystemExit(f"{path}: no count in the line: {totals[0].strip()}")
+    total = int(found.group(1))
+    print(f"hold buffers: {total} in the ECO stage (at most {HOLD_BUFFERS_MAX})")
+    if total > HOLD_BUFFERS_MAX:
+        problems.add("hold buffers", f"{total} hold buffers, {total - HOLD_BUFFERS_MAX} over")
 
 
 # Spare cells
@@ -330,6 +351,7 @@ def main():
     parser.add_argument("--congestion", required=True,
                         help="global router's congestion report after repair (empty for none)")
     parser.add_argument("--sdc", action="append", required=True)
+    parser.add_argument("--hold-buffers", required=True, help="hold buffer report of the ECO stage (hold_buffers.txt)")
     parser.add_argument("--used-spares", help="list of the spares that a metal-only change uses: instance, pin, net")
     args = parser.parse_args()
 
@@ -346,6 +368,7 @@ def main():
     check_lane_density(problems, cells, pattern, design["regions"][settings["lane_region"]])
     check_lane_overflow(problems, cells, pattern, args.congestion)
     check_clock_slew(problems, args.sdc)
+    check_hold_buffers(problems, args.hold_buffers)
     used = read_used_spares(args.used_spares) if args.used_spares else {}
     check_spares(problems, design, macros, cells, settings, used)
 
