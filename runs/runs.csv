@@ -46,6 +46,7 @@ r32,2026-12-27,trials of the spare room search off the lane bins (A: release 2.0
 r33,2026-12-27,commit 770a62e (release 2.1 sources; spare search with cluster spacing),sign-off,7.4,0.0,11.0,0,0,133816,18703,signoff --record: SIGNOFF PASS (28 checks; goals 8 of 8 with power at most 70.0 mW); 63.26 mW; IR 2.79% VSS / 2.67% VDD; clock power 10.39 mW; lane network peak 68.0%; same final DEF as the four-thread trial
 r34,2026-12-27,commit 762f015 (clean build; release 2.1),sign-off,7.4,0.0,11.0,0,0,133816,18703,signoff --release: SIGNOFF PASS with lock and record (29 checks; goals 8 of 8); final DEF equal to r33's; 63.26 mW; IR 2.79% worst rail; own and view checks pass; make exited 0
 r35,2026-12-27,commit 762f015 (release 2.1 layout; clock stage and ECO database read),analysis,7.4,0.0,11.0,0,0,133816,18703,core_clk latency by clock gate group at SS/TT/FF: skew 56.7/54.9/52.9 ps at the clock stage and 108.6/92.1/81.9 ps on the ECO database (these scripts); late groups are spread groups whose gates and leaves the fence pushes to its edges; hold buffers 4986 with 2192 on intake queue to slot and sequencer group 3 to forward entry paths; worst 15 um window of clock tree cells 1.114 mW; wns and hold from r33
+r36,2026-12-27,commit 762f015 (release 2.1 layout; goals of 2.2),sign-off (clocks slack ir goals),7.4,0.0,11.0,0,0,133816,18703,new goals fail on 2.1: clock_skew_ns 0.0978 (worst of every mode and corner; FF 79.2 ps); port_skew_ns 0.0376; ir_drop_pct 2.79; setup goals pass; hold buffer target fails at 4986 and on three bad reports
 r37,2026-12-27,trials of the clock stage on the 2.1 sources (A to F),eco,4.1,0.0,9.0,0,0,,,fence lifted for the tree build: skew after routing 81.9 ps at SS (2.1: 108.6 by the same script) with 1164 tree buffers; double-width rule 68.8 ps; gates held where placement put them 61.6 ps and 4260 hold buffers (trial E shown); sink clusters of 15 um no gain; a 30 ps skew bound gave 22 levels and 758 to 803 ps; str0 read nets of 532 to 582 ps wire in trials A C F
 r38,2026-12-27,trial E with early gated groups delayed in the ECO stage,final,4.3,0.0,9.0,0,0,,,5 delay cells above gates (bridge; dirty group summaries; three SRAM gates); skew 59.2/48.0/45.0 ps at SS/TT/FF by the flow's extraction; SRAM clock pins -1.5 to +12.6 ps of the registers' mean; 4294 hold buffers; worst gate enable +15.4 ps; clock power at the clock stage 5.13 mW (2.1: 10.27)
 r39,2026-12-27,r38 with the route stage's hold margin at -0.5 ps,final,3.5,0.0,8.2,0,0,,,route stage no longer pads 2208 narrow hold ends; 2896 hold buffers (1121 port inputs; 1367 functional); skew 62.4/47.5/42.9 ps; 10 delay cells; worst gate enable +42.2 ps; moving late gates up a tree level tried and dropped (66.4 ps; 3107 buffers)
