@@ -731,3 +731,93 @@ configuration carry each fix.
        +44.2 ps at SS) and on the released ECO database (run r33, +29.2
        ps), and sign-off's setup, which times every enable (+7.4 ps at SS
        over all endpoints, run r33).
+
+Clock tree review for release 2.2
+---------------------------------
+
+Release 2.2 is release 2.1 with a core_clk tree planned from the data flow
+and the gated groups. Function, gates and their enables, clocks, outline,
+pins and macros are unchanged. The plan was reviewed once, by one reviewer
+who had the requirements, the plan, the released design and its run
+records. The specification (section Clock tree), the flow and the sign-off
+configuration carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CT1
+     - Delay can only be added, so a target at the latest groups' latency
+       puts the delay on the ungated registers, which come early and toggle
+       in every cycle. About 600 buffers would cost some 3 mW, past a 64.0
+       mW goal, and a higher latency raised hold buffers before (r09).
+     - serious
+     - The target is the ungated registers' mean. Late groups come earlier
+       through the tree's structure (fence lifted for the build, the
+       double-width rule), and delay goes only above the gates of early
+       groups, in the ECO stage. The power goal is 64.0 mW, set after run
+       r35 had counted the delay (nine cells, about 0.02 mW).
+     - Clock stage power of 2.1 and 2.2 at the r33 activity (10.27 and 5.13
+       mW of clock, runs r35 and r38); delay cells on gated and ungated
+       branches (10 and 0, run r39); mean latency at SS, TT and FF and hold
+       buffers by class (runs r35 and r39); sign-off's power goal, 58.06 mW
+       against 64.0 (run r40).
+   * - CT2
+     - Delay on leaf nets below a gate moves flops that launch other gates'
+       enables but not the gate's clock pin. The worst enable (+29.2 ps on
+       the 2.1 ECO database) fails with 30 ps on its launching flops, and a
+       moved or copied gate lengthens its enable net.
+     - serious
+     - Delay goes only in front of a gate's clock pin, which helps its own
+       enable, and a group gets at most the lead it had on the ungated
+       mean. Gates of other units stay where placement put them, by their
+       enable logic. Every enable keeps at least +15 ps at SS at the clock
+       stage and on the ECO database.
+     - ``make gate-enables`` at the clock stage and on the ECO database:
+       2.1 +44.2 and +29.2 ps (runs r31 and r33), 2.2 +31.7 and +42.2 ps
+       (run r39; the ECO database of run r38 had +15.4 ps).
+   * - CT3
+     - A port register spread target in the own target check copies
+       sign-off's port skew check, and at SS alone it misses the binding
+       corner (37.6 ps at TT, 35.9 ps at SS in r33).
+     - serious
+     - The spread is a goal on sign-off's ``port_skew_ns`` (at most 0.025
+       ns) in ``signoff/smu.toml``. No own script measures it.
+     - Sign-off's timing check and goals on the 2.1 build, where the goal
+       fails at 37.6 ps (run r36), and on the 2.2 layout, where it still
+       fails at 29.2 ps and stands in ``signoff/pending`` (run r40).
+   * - CT4
+     - Balancing group means does not bound latest minus earliest, 2.0 had
+       55.7 ps without the new gates, the spare flops are in no group, and
+       cfg_clk's delay buffers drift with corner. Hold is fixed at FF, where
+       nothing bounded skew.
+     - serious
+     - The balance works on each group's registers at SS and FF, the spare
+       gates included, with the cell count taken at both corners. The
+       cfg_clk registers are held to the core mean again after the core
+       delay. Skew is a goal on sign-off's ``clock_skew_ns`` (at most 0.060
+       ns), which is the worst over every mode and corner.
+     - Sign-off's goal on the 2.1 build, where it fails at 97.8 ps (run
+       r36), and on the 2.2 layout, where it passes at 55.6 ps (run r40);
+       the flow's skew at SS, TT and FF on each trial's ECO database (runs
+       r37 to r39).
+   * - CT5
+     - Copies of a gate exist only in the layout, but the clock gate check
+       binds into the RTL's gates and equivalence runs before the tree, so a
+       copy on a wrong enable is checked by nothing.
+     - serious
+     - No gate is copied. The clock stage counts the gates before and after
+       the tree build and stops if the number changes.
+     - The clock stage run with one gate added after the tree build, which
+       stopped with "the tree build changed the number of clock gates from
+       153 to 154"; the count is unchanged on the 2.2 layout (runs r38 and
+       r39).
+
+Also noted: the setup floor is +5 ps at SS, reported beside 2.1's +7.4 ps,
+and the IR rule is sign-off's figure with the worst window of clock tree
+cells reported beside it.

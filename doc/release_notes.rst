@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 2.2 (not yet released)
+------------------------------
+
+Release 2.2 is release 2.1 with a ``core_clk`` tree planned from the data
+flow and the gated groups. Function, cycle counts, register map (ID stays
+0x534D5501), clocks (``core_clk`` 833 ps, ``cfg_clk`` 1666 ps), modes,
+outline, pins and pin order, macros, the 78 functional gates and their
+enables are those of 2.1. No gate is copied. ``VERSION`` stays 2.1 until the
+release run of 2.2 has passed.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Run r35 read the 2.1 tree by gate group. The fence of the permutation
+  core pushed every clock buffer of its registers, and 14 gates, to its
+  edges, which made the row of leaves at y = 235 um and nets of up to
+  105 um that routed 40 to 50 ps later than estimated. The late, spread
+  groups took most of the 4,986 hold buffers.
+* The fence is lifted while the tree is built and made again afterwards,
+  and gates of other units stay where placement put them. Every level above
+  the registers takes the double-width rule (runs r37, trials A to F).
+* The ECO stage measures each gate's group on the extracted wires at SS and
+  FF, and puts BUFx2 cells in front of the gates of early groups, SRAM gates
+  included, then holds ``cfg_clk`` to the core mean again (run r38, CT1, CT2,
+  CT4).
+* The route stage no longer pads ends that meet hold narrowly, which had
+  cost 2,211 buffers in 2.1 (run r39).
+* New goals hold sign-off's clock skew (60 ps), port register spread (25
+  ps), static IR drop (2.5%) and setup at SS (+5 ps), the power goal is
+  64.0 mW, and the target check holds the hold buffers to 3,000 (run r36,
+  CT3, CT4).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 2.1 (run r33) against the 2.2 layout of run r40, both by sign-off
+unless named. Power is at TT with each layout's own workload activity.
+
+================================================  ================  ================
+Figure                                            2.1 (r33)         2.2 (r40)
+================================================  ================  ================
+Skew over core_clk registers, worst corner (SS)   97.8 ps           55.6 ps
+Skew at FF                                        79.2 ps           42.8 ps (flow)
+Port register spread, worst mode and corner       37.6 ps (TT)      29.2 ps (SS)
+Hold buffers, total                               4,986             2,896
+of which port inputs / functional / between       1,050 / 3,176 /   1,121 / 1,367 /
+clocks / SRAM inputs / shift and outputs          122 / 541 / 97    126 / 238 / 44
+Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   470.0 / 332.3 /
+                                                  255.1 ps          253.5 ps
+Clock tree cells, core_clk                        2,008             1,465
+Delay cells on gated / ungated branches           0 / 0             10 / 0
+Clock power                                       10.39 mW          5.01 mW
+Power at the workload                             63.26 mW          58.06 mW
+Energy per compression                            7.12 nJ           6.53 nJ
+Static IR drop, VSS / VDD                         2.79 / 2.67%      1.08 / 1.12%
+Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +9.2 / +119.7 /
+                                                  +151.3 ps         +151.4 ps
+Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +7.7 / +14.9 /
+                                                  +32.9 ps          +29.4 ps
+Worst gate enable at SS, ECO database             +29.2 ps          +42.2 ps
+Cells placed                                      133,816           131,352
+Lane network peak density                         68.0%             66.6%
+SLVT share                                        16.7%             16.7%
+================================================  ================  ================
+
+The FF skew of 2.2 is the flow's own figure on the ECO database (sign-off
+reports only the worst corner, which is SS). The hold margin at FF fell by
+3.3 ps, since the route stage no longer pads narrow ends.
+
+Open
+~~~~
+
+* The port register spread is 29.2 ps against the 25 ps goal, set by the
+  east input registers on five ungated leaves that come 30 ps before the
+  mean at SS. One delay cell in front of each of those leaves is the next
+  attempt.
+* A record run on the final layout and the release run are still to be
+  made.
+
 Release 2.1
 -----------
 

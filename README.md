@@ -7,60 +7,84 @@ updates in flight, rehashes each changed path with Poseidon2 over the Mersenne-3
 the new root digest after every update. The DMA engine on the east edge fills the working set before a
 batch and drains the changed nodes after it; software drives the batch through AXI4-Lite registers.
 
-![Routed layout of release 2.1: the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
+![Routed layout of the 2.2 tree (run r40): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
 
 The specification is in `doc/` (start with `doc/spec.rst` and `doc/interface.rst`), the review table
 in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Targets and measured results
 
-Release 2.1 (`VERSION`, release notes in `doc/release_notes.rst`) is release 2.0 at less power at the
-sustained workload: 31 clock gates on register groups that load rarely take the block from 78.01 to
-63.26 mW at TT, against a goal of 70.0 mW. Function, cycle counts, register map, clocks (core_clk 833
-ps, cfg_clk 1666 ps), modes, outline, pins, pin order and macros are those of 2.0, and the spare
-clusters are placed again, off the lane network's density bins. Figures are from run r33, the
-`--record` sign-off of the release layout, which ended in SIGNOFF PASS with the power goal and the
-period goals of the grade. The release run r34, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of the release commit 762f015 with an empty build folder, rebuilt the same layout byte for byte and ended in SIGNOFF PASS with the release bars (29 checks, among them lock, goals and record), and its own checks and view checks passed. Records are in `runs/` (the 2.0 breakdown is run r30,
-the first gated netlist r31, the spare search trials r32). The block is flat, so there is no
-partition, and no flat timing across a hierarchy to run. Releases 1.0 (commit a6dc53b), 1.1 (commit
-d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555) and 2.0 (commit b11e67e) still build from their
-own checkouts. The 1.3 release commit f09c491 runs its two sign-offs side by side, which ran out of
-memory on this 47 GB machine in run r25, so 1.3 is best rebuilt from def0555.
+The released block is 2.1 (commit 762f015, release run r34, release notes in `doc/release_notes.rst`).
+`main` now carries the work of release 2.2, a `core_clk` tree planned from the data flow and the gated
+groups, with function, cycle counts, register map, clocks (core_clk 833 ps, cfg_clk 1666 ps), modes,
+outline, pins, pin order, macros and the 78 functional gates of 2.1. It is not released: `VERSION`
+stays 2.1. The figures below are from run r40, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
+commit 5208ef4, which ended in SIGNOFF FAIL on one goal, the port register spread (29.2 ps against 25
+ps); every other check and goal passed, and so did the own checks, the views and the view check.
+Records are in `runs/` (the 2.1 tree by group r35, the new goals on 2.1 r36, the tree trials r37 to
+r39). The block is flat, so there is no partition, and no flat timing across a hierarchy to run.
+Releases 1.0 (commit a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0
+(commit b11e67e) and 2.1 (commit 762f015) build from their own checkouts. The 1.3 release commit
+f09c491 runs its two sign-offs side by side, which ran out of memory on this 47 GB machine in run r25,
+so 1.3 is best rebuilt from def0555.
 
-| Item | Target | Measured (2.1, run r33) | From |
+| Item | Target | Measured (2.2 tree, run r40) | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 833 ps | setup WNS +7.4 ps, TNS 0, both modes, extracted (2.0: +9.3 ps) | sign-off |
+| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +9.2 ps, TNS 0, both modes, extracted (2.1: +7.4 ps) | sign-off goals |
 | Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns | sign-off goals |
-| Hold, every corner | met | +11.0 ps at FF, +17.4 ps at TT, +32.9 ps at SS, both modes | sign-off |
+| Hold, every corner | met | +7.7 ps at FF, +14.9 ps at TT, +29.4 ps at SS, both modes | sign-off |
+| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 55.6 ps at SS (2.1: 97.8 ps) | sign-off goals |
+| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | **29.2 ps at SS, open** (2.1: 37.6 ps) | sign-off goals |
+| Hold buffers | at most 3,000 | 2,896 (2.1: 4,986) | target check |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
 | Starting utilization | 46% | 46.1% at the floorplan; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | floorplan check, sign-off goals |
 | SLVT | at most 28% of cells | 16.7% of the placed cells | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 68.0% peak, no gcell over capacity | target check |
-| Static IR drop | 3% per rail | 2.79% on VSS, 2.67% on VDD (an estimate: SRAM power from fixed figures) | sign-off |
-| Power at the sustained workload | at most 70.0 mW (release 2.1 goal) | 63.26 mW at TT (an estimate: typical-only SRAM views); 2.0: 78.01 mW | sign-off goals |
-| Clock power | reported beside 2.0's | 10.39 mW (2.0: 13.50 mW) | sign-off |
-| Clock gates | reported beside 2.0's | 78 functional gates, 13,643 registers behind them (2.0: 47 and 7,225); 31 new gates on 8,634 registers | power breakdown |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 142,738 nets open | sign-off |
+| Lane network region | peak density 75%, no global-routing overflow | 66.6% peak, no gcell over capacity | target check |
+| Static IR drop | 3% per rail; 2.5% (goal) | 1.08% on VSS, 1.12% on VDD (an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
+| Power at the sustained workload | at most 64.0 mW (goal) | 58.06 mW at TT (an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
+| Clock power | reported beside 2.1's | 5.01 mW (2.1: 10.39 mW) | sign-off |
+| Gate enables | at least +15 ps at SS at the clock stage and on the ECO database | +31.7 ps and +42.2 ps | `make gate-enables` |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 140,253 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
-| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 7.12 nJ a compression (2.0: 8.78 nJ) | bench, workload run |
-| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists as in 2.0 | floorplan and view checks |
+| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.53 nJ a compression (2.1: 7.12 nJ) | bench, workload run |
+| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists as in 2.1 | floorplan and view checks |
 | Coverage | 90% of lines and branches | 99.6% and 98.5% | sign-off |
 | Mutants | sign-off's bars | 29 of 30 and 20 of 20 | sign-off |
-| Cells | about 50,000 (estimate) | 133,816 placed; 111,725 synthesized | sign-off |
+| Cells | about 50,000 (estimate) | 131,352 placed; 111,725 synthesized | sign-off |
 | Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 75 clusters, 1,425 cells; farthest register 22.7 um | target check, floorplan and scan check |
-| Hold buffers | reported beside 2.0's | 4,986 (2.0: 2,797) | `make hold-buffers` |
 
 ## Status
 
 The block is released as 2.1 (commit 762f015, run r34): SIGNOFF PASS with the release bars, the 70.0 mW
-power goal and the goals of the 1.2 GHz grade, the own checks and the view checks passed, and nothing
-is pending. The figures above are from run r33, whose layout r34 rebuilt byte for byte. Later commits
-change only documents, run records, the clock gate check and the way CI runs its strands.
+power goal and the goals of the 1.2 GHz grade, and its own checks and view checks passed.
 
-Closed:
+Release 2.2 is in progress and not signed off. Its record run r40 failed one goal, the port register
+spread, which stands in `signoff/pending` with its figure. The release run on a clean checkout has
+not been made.
+
+Closed for 2.2:
+
+- the analysis of the 2.1 tree by gate group (run r35), the new goals and the hold buffer target,
+  seen to fail on 2.1 (run r36), and the tree plan in the specification (section Clock tree);
+- the tree itself (`flow/smu/clock.tcl`, `flow/smu/eco.tcl`): the fence lifted for the build, gates
+  held outside it, the double-width rule, delay cells above the gates of early groups on the
+  extracted wires, `cfg_clk` held to the core mean again, and no hold padding on the global routes
+  (runs r37 to r39);
+- clock skew 55.6 ps, IR drop 1.12%, power 58.06 mW, setup +9.2 ps, 2,896 hold buffers and every gate
+  enable above +15 ps (run r40); no gate is copied, and the clock stage stops if the number of gates
+  changes;
+- the review findings CT1 to CT5 (`doc/design_review.rst`).
+
+Open for 2.2:
+
+- the port register spread, 29.2 ps at SS against the goal of 25 ps (run r40);
+- the record run on the final layout, the release run, `VERSION` 2.2, and the views and integration
+  notes from that layout.
+
+Closed in earlier releases:
 
 - the power recovery of 2.1 (runs r30 to r33): the 2.0 breakdown by load condition, 31 register
   group gates with their enable and reset rules, the power goal of 70.0 mW, the clock gate check's
@@ -92,26 +116,31 @@ Not taken: a smaller outline with area recovery (review table, AR1 to AR4), and 
 registers that load in every cycle by design, on ``drain_out`` and on the lane network's registers,
 which load often and lie inside the permutation core's fence.
 
-The block carries 4,986 hold buffers (run r33 layout, `make hold-buffers`): 1,072 at input ports, 3,176
-on functional paths in one clock, 122 between the clocks, 541 at SRAM inputs, 58 on scan shift paths
-and 17 at output ports.
+The layout of run r40 carries 2,896 hold buffers (`make hold-buffers`): 1,121 at input ports, 1,367 on
+functional paths in one clock, 126 between the clocks, 238 at SRAM inputs and 44 on scan shift paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (32.6 ps).
+clock check holds the clock pins to 60 ps at TT (31.4 ps in run r40).
 
 Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks,
 the layout trials or by reading the design:
 
-- Setup at SS holds +7.4 ps, on the lane network's external layer into the context lanes, and hold at
-  FF +11.0 ps. Sign-off read an earlier trial's worst path 5.5 ps worse than the flow did (run r26),
-  so the flow's own slack is not a safe guide below about 10 ps.
-- The static drop is 2.79% on VSS, 0.21 points under the limit. It rose from 2.16% although the power
-  fell, at a row of about twenty clock buffers that the tree builder lined up at y = 235 um (run r33).
-- The port registers' clock spread at SS is 35.9 ps against sign-off's bound of 41.65 ps (2.0: 20.5
-  ps at TT, now 37.6 ps), because the result register `res_data` now sits behind its own gate.
-- The hold buffers rose from 2,797 to 4,986, nearly all on functional paths between registers on
-  the plain tree and registers behind the new gates, since the skew over all `core_clk` registers rose
-  from 55.7 to 97.8 ps.
+- Setup at SS holds +9.2 ps, on the lane network's external layer into the context lanes, and hold at
+  FF +7.7 ps, 3.3 ps less than in 2.1 since the route stage no longer pads narrow hold ends (run
+  r39). Sign-off read an earlier trial's worst path 5.5 ps worse than the flow did (run r26), so the
+  flow's own slack is not a safe guide below about 10 ps.
+- The port registers' clock spread is 29.2 ps at SS against the 25 ps goal, set by the east input
+  registers on five early ungated leaves (run r40).
+- The context groups of lanes 3 and 9 hang at the leaf level of the tree and come out 28 to 34 ps
+  late, and some leaves of the sequencer groups that spread over the block are late too. These set
+  the late end of the skew. Moving such gates up a level of the tree made the skew worse (run r39).
+- The structure SRAM 0's read data runs 200 um to the walker's read multiplexer, and in three of six
+  tree trials the detailed router took some of these nets in short pieces with many vias, 532 to 582
+  ps of wire, which the ECO stage's repair left as they were (run r37). The released layouts met, but
+  a change near the west channel can bring it back.
+- The ECO stage's delay cells are BUFx2, which scale by 0.43 from SS to FF where the tree scales by
+  0.54, and the `cfg_clk` delay chain is made of them too: the `cfg_clk` registers come 2.5 ps ahead
+  of the core mean at SS and 17 ps at FF (flow's extraction, run r39).
 - The lane network's peak (68.0%) depends on how the cells settle after placement. One trial reached
   81.9% in a bin with no spare cell, from repair cells and one lane cell (run r32), and six spare
   clusters (the context unit's, both sequencers' and three fills) still stand in lane bins because
@@ -152,9 +181,9 @@ the layout trials or by reading the design:
 - The wrapper proof holds for the project's simulation models of the macros, which were not checked
   against the macros' own views.
 - The timing models were checked against the block only at the slew and load of the constraints. They
-  read up to 12.7 ps less slack than the block on some ports (run r33), and the reset pins' setup
+  read up to 12.6 ps less slack than the block on some ports (run r40), and the reset pins' setup
   arcs cannot carry the block's latency-free bound (see the integration notes).
-- The LEF and pin lists were compared with those of 2.0 by hand (run r33); no check in the build
+- The LEF and pin lists were compared with those of 2.1 by hand (run r40); no check in the build
   compares them with an earlier release.
 
 ## Building and testing
@@ -184,9 +213,10 @@ Other targets:
 | `make slack-classes CLASSES_STAGE=global` | setup endpoints below zero at SS by class, with the worst path of each, on a saved placement |
 | `make path-slack` | setup slack of the east ready and valid inputs and of the lane network's adder stages on the ECO database |
 | `make gate-enables GATES_STAGE=clock` | setup slack at SS of every clock gate enable on a saved stage (clock or eco), worst first |
+| `make clock-latency LATENCY_STAGE=eco` | clock arrival of every clock sink at SS, TT and FF and the latency of each clock gate's group |
 | `make add-mod-proof` | the formal proof of the prefix add_mod against the two-adder form |
 | `make stage-power STAGE=clock ACTIVITY=FILE` | a stage's power at the workload activity of a sign-off run, to judge a change before routing |
-| `make check-targets` | the SLVT, lane network density and overflow targets and the spare cells on the routed layout |
+| `make check-targets` | the SLVT, lane network density and overflow targets, the hold buffer count and the spare cells on the routed layout |
 | `make wrapper-equiv` | proves each SRAM wrapper against its release 1.0 wrapper with the macro model built in |
 | `make picture` | draws the routed layout into `runs/layout.png` |
 | `make xcheck` | four-state check that no control output is unknown after reset |
