@@ -1,7 +1,7 @@
 r40: record sign-off of the planned tree
 ========================================
 
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit 5208ef4 (the layout of run r39), in the
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit 4c7bee6 (the layout of run r39), in the
 working build folder, 121 minutes. Sign-off ended in SIGNOFF FAIL with 27 checks passed and one
 failed, the goals, on the port register spread::
 

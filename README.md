@@ -19,7 +19,7 @@ The released block is 2.1 (commit 762f015, release run r34, release notes in `do
 groups, with function, cycle counts, register map, clocks (core_clk 833 ps, cfg_clk 1666 ps), modes,
 outline, pins, pin order, macros and the 78 functional gates of 2.1. It is not released: `VERSION`
 stays 2.1. The figures below are from run r40, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
-commit 5208ef4, which ended in SIGNOFF FAIL on one goal, the port register spread (29.2 ps against 25
+commit 4c7bee6, which ended in SIGNOFF FAIL on one goal, the port register spread (29.2 ps against 25
 ps); every other check and goal passed, and so did the own checks, the views and the view check.
 Records are in `runs/` (the 2.1 tree by group r35, the new goals on 2.1 r36, the tree trials r37 to
 r39). The block is flat, so there is no partition, and no flat timing across a hierarchy to run.
