@@ -51,3 +51,4 @@ r37,2026-12-27,trials of the clock stage on the 2.1 sources (A to F),eco,4.1,0.0
 r38,2026-12-27,trial E with early gated groups delayed in the ECO stage,final,4.3,0.0,9.0,0,0,,,5 delay cells above gates (bridge; dirty group summaries; three SRAM gates); skew 59.2/48.0/45.0 ps at SS/TT/FF by the flow's extraction; SRAM clock pins -1.5 to +12.6 ps of the registers' mean; 4294 hold buffers; worst gate enable +15.4 ps; clock power at the clock stage 5.13 mW (2.1: 10.27)
 r39,2026-12-27,r38 with the route stage's hold margin at -0.5 ps,final,3.5,0.0,8.2,0,0,,,route stage no longer pads 2208 narrow hold ends; 2896 hold buffers (1121 port inputs; 1367 functional); skew 62.4/47.5/42.9 ps; 10 delay cells; worst gate enable +42.2 ps; moving late gates up a tree level tried and dropped (66.4 ps; 3107 buffers)
 r40,2026-12-27,commit 4c7bee6 (layout of r39),sign-off,9.2,0.0,7.7,0,0,131352,18468,signoff --record: SIGNOFF FAIL on one goal (port_skew_ns 29.2 ps against 25); clock skew 55.6 ps; IR 1.12%; power 58.06 mW; clock power 5.01 mW; 2896 hold buffers; own checks views and view check pass; LEF and pin lists equal 2.1s
+r41,2026-12-27,r40 with one delay cell in front of five early ungated leaves,sign-off (clocks slack),9.2,0.0,7.7,0,0,,,signoff --only clocks,slack: SIGNOFF PARTIAL with both passed; port register spread 17.5 ps (r40: 29.2); clock skew 47.1 ps (r40: 55.6); 2886 hold buffers; power IR goals and record not run on this layout

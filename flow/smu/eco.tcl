@@ -106,6 +106,36 @@ dict for {gate pins} $groups {
         puts [format "clock balance: %s gets %d delay cells" $gate $count]
     }
 }
+
+# Early ungated leaves
+# The earliest registers of all are a few ungated leaves, and the east input registers on them came
+# 29 ps before the mean at SS in run r40, against a port register spread of 25 ps. A leaf that is a
+# whole cell ahead of the ungated mean at SS and at FF gets one cell in front of its buffer. Only
+# whole cells count here, since the cells run on every edge.
+set leaves [dict create]
+foreach pin $ungated {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set leaf [get_cells -of_objects $driver]
+    if {[string match BUFx* [get_property $leaf ref_name]]} {
+        dict lappend leaves [get_full_name $leaf] $pin
+    }
+}
+dict for {leaf pins} $leaves {
+    set count 1000
+    foreach side {max min} {
+        set lead [expr {[dict get $target $side] - [mean_arrival $pins $side]}]
+        set count [expr {min($count, int(floor($lead / [dict get $steps $side])))}]
+    }
+    if {$count < 1} {
+        continue
+    }
+    lassign [inst_center [$block findInst $leaf]] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "$leaf/A"] \
+        -location [list [to_microns $x] [to_microns [expr {$y + 270}]]] \
+        -buffer_name clock_delay -net_name clock_delay
+    incr delay_cells
+    puts [format "clock balance: %s gets 1 delay cell" $leaf]
+}
 puts [format "clock balance: %d delay cells, %.1f ps at SS and %.1f ps at FF a cell" $delay_cells \
     [dict get $steps max] [dict get $steps min]]
 
