@@ -764,7 +764,8 @@ configuration carry each fix.
        r35 had counted the delay (nine cells, about 0.02 mW).
      - Clock stage power of 2.1 and 2.2 at the r33 activity (10.27 and 5.13
        mW of clock, runs r35 and r38); delay cells on gated and ungated
-       branches (10 and 0, run r39); mean latency at SS, TT and FF and hold
+       branches (10 and 5, the five on early ungated leaves for the port
+       register spread, run r41); mean latency at SS, TT and FF and hold
        buffers by class (runs r35 and r39); sign-off's power goal, 58.06 mW
        against 64.0 (run r40).
    * - CT2
@@ -789,8 +790,9 @@ configuration carry each fix.
      - The spread is a goal on sign-off's ``port_skew_ns`` (at most 0.025
        ns) in ``signoff/smu.toml``. No own script measures it.
      - Sign-off's timing check and goals on the 2.1 build, where the goal
-       fails at 37.6 ps (run r36), and on the 2.2 layout, where it still
-       fails at 29.2 ps and stands in ``signoff/pending`` (run r40).
+       fails at 37.6 ps (run r36), and on the 2.2 layouts, where it failed
+       at 29.2 ps (run r40) and passed at 17.5 ps once five early ungated
+       leaves had a delay cell (run r41, clocks and slack only).
    * - CT4
      - Balancing group means does not bound latest minus earliest, 2.0 had
        55.7 ps without the new gates, the spare flops are in no group, and
@@ -803,7 +805,8 @@ configuration carry each fix.
        delay. Skew is a goal on sign-off's ``clock_skew_ns`` (at most 0.060
        ns), which is the worst over every mode and corner.
      - Sign-off's goal on the 2.1 build, where it fails at 97.8 ps (run
-       r36), and on the 2.2 layout, where it passes at 55.6 ps (run r40);
+       r36), and on the 2.2 layouts, where it passed at 55.6 ps (run r40)
+       and at 47.1 ps (run r41);
        the flow's skew at SS, TT and FF on each trial's ECO database (runs
        r37 to r39).
    * - CT5

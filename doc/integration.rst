@@ -112,17 +112,17 @@ the mean of that latency.
 =========  ===========  ===========  ===========
 Clock      SS           TT           FF
 =========  ===========  ===========  ===========
-core_clk   470.0 ps     332.3 ps     253.5 ps
+core_clk   470.1 ps     332.3 ps     253.5 ps
 cfg_clk    464.0 ps     319.1 ps     234.9 ps
 =========  ===========  ===========  ===========
 
 These are the mean latencies from the clock pin to the registers of the
-layout of run r40, which has the tree of release 2.2 and is not yet
+current layout (run r41), which has the tree of release 2.2 and is not yet
 released. The released 2.1 views (run r33) give 462.6, 330.5 and 255.1 ps
-for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r40 the
-skew over all ``core_clk`` registers is 55.6 ps at SS, and the registers on
-port paths lie within 29.2 ps of the mean at SS (21.3 ps at TT, 17.8 ps at
-FF). The earliest of them are east input registers (``in_data``).
+for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r41
+the skew over all ``core_clk`` registers is 47.1 ps at SS, and the registers
+on port paths lie within 17.5 ps of the mean at every corner (17.0 ps at SS,
+17.4 ps at TT, 16.8 ps at FF).
 
 Both clocks must run while their resets are asserted, because every reset in
 the block acts on clock edges.

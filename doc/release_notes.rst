@@ -28,6 +28,9 @@ What changed and why
   CT4).
 * The route stage no longer pads ends that meet hold narrowly, which had
   cost 2,211 buffers in 2.1 (run r39).
+* Five ungated leaves that came a whole cell early, with east input
+  registers on them, get one cell each, which took the port register
+  spread from 29.2 to 17.5 ps (run r41).
 * New goals hold sign-off's clock skew (60 ps), port register spread (25
   ps), static IR drop (2.5%) and setup at SS (+5 ps), the power goal is
   64.0 mW, and the target check holds the hold buffers to 3,000 (run r36,
@@ -37,34 +40,36 @@ Before and after
 ~~~~~~~~~~~~~~~~
 
 Release 2.1 (run r33) against the 2.2 layout of run r40, both by sign-off
-unless named. Power is at TT with each layout's own workload activity.
+unless named. Run r41 judged the clocks and slack of the current layout,
+which adds five delay cells to that of r40, and its figures are in the
+last column (setup at SS and hold at FF only). Power is at TT with each layout's own workload activity.
 
-================================================  ================  ================
-Figure                                            2.1 (r33)         2.2 (r40)
-================================================  ================  ================
-Skew over core_clk registers, worst corner (SS)   97.8 ps           55.6 ps
-Skew at FF                                        79.2 ps           42.8 ps (flow)
-Port register spread, worst mode and corner       37.6 ps (TT)      29.2 ps (SS)
-Hold buffers, total                               4,986             2,896
+================================================  ================  ================  ========
+Figure                                            2.1 (r33)         2.2 (r40)         r41
+================================================  ================  ================  ========
+Skew over core_clk registers, worst corner (SS)   97.8 ps           55.6 ps           47.1 ps
+Skew at FF                                        79.2 ps           42.9 ps (flow)
+Port register spread, worst mode and corner       37.6 ps (TT)      29.2 ps (SS)      17.5 ps
+Hold buffers, total                               4,986             2,896             2,886
 of which port inputs / functional / between       1,050 / 3,176 /   1,121 / 1,367 /
 clocks / SRAM inputs / shift and outputs          122 / 541 / 97    126 / 238 / 44
 Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   470.0 / 332.3 /
                                                   255.1 ps          253.5 ps
 Clock tree cells, core_clk                        2,008             1,465
-Delay cells on gated / ungated branches           0 / 0             10 / 0
+Delay cells on gated / ungated branches           0 / 0             10 / 0            10 / 5
 Clock power                                       10.39 mW          5.01 mW
 Power at the workload                             63.26 mW          58.06 mW
 Energy per compression                            7.12 nJ           6.53 nJ
 Static IR drop, VSS / VDD                         2.79 / 2.67%      1.08 / 1.12%
-Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +9.2 / +119.7 /
+Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +9.2 / +119.7 /   +9.2 ps
                                                   +151.3 ps         +151.4 ps
-Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +7.7 / +14.9 /
+Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +7.7 / +14.9 /    +7.7 ps
                                                   +32.9 ps          +29.4 ps
 Worst gate enable at SS, ECO database             +29.2 ps          +42.2 ps
 Cells placed                                      133,816           131,352
 Lane network peak density                         68.0%             66.6%
 SLVT share                                        16.7%             16.7%
-================================================  ================  ================
+================================================  ================  ================  ========
 
 The FF skew of 2.2 is the flow's own figure on the ECO database (sign-off
 reports only the worst corner, which is SS). The hold margin at FF fell by
@@ -73,12 +78,8 @@ reports only the worst corner, which is SS). The hold margin at FF fell by
 Open
 ~~~~
 
-* The port register spread is 29.2 ps against the 25 ps goal, set by the
-  east input registers on five ungated leaves that come 30 ps before the
-  mean at SS. One delay cell in front of each of those leaves is the next
-  attempt.
-* A record run on the final layout and the release run are still to be
-  made.
+* Run r41 checked only the clocks and slack of the current layout. A
+  record run on it and the release run are still to be made.
 
 Release 2.1
 -----------

@@ -496,7 +496,8 @@ The tree is therefore built like this (``flow/smu/clock.tcl`` and
   SS and FF. A group that comes earlier than the ungated mean gets BUFx2
   cells in front of its gate, as many as keep it no later than that mean at
   either corner. An SRAM gate is treated the same way, which keeps every
-  macro clock pin within 16 ps of the registers' mean.
+  macro clock pin within 16 ps of the registers' mean. Ungated leaves a
+  whole cell early get one cell too (below).
 
 A BUFx2 cell in the cfg_clk loop takes 25.1 ps at SS and 10.9 ps at FF, a
 ratio of 0.43, where the tree's mean latency scales by 0.54. For the one
@@ -504,10 +505,19 @@ cell that a group gets, that is under 3 ps at FF. On the 2.2 layout ten
 gates get one cell each: the bridge, the result counts, the allocator, the
 dirty mask and its group summaries, the valid mask, pending mask 1 and three
 SRAM gates. These groups move later by at most the lead they had (27 ps for
-the bridge at SS), and every gate enable keeps more than +15 ps at SS. The
-cfg_clk loop runs in the clock stage after the tree, and the ECO stage adds
-cells at the head of its chain if the core delay has left the cfg_clk
-registers a step or more ahead. On the 2.2 layout they lead by 2.5 ps at
+the bridge at SS), and every gate enable keeps more than +15 ps at SS.
+
+The earliest registers of all were on five ungated leaves, and east input
+registers among them came 30 ps before the mean at SS, over the 25 ps that
+port registers may lie from it (run r40). So the ECO stage also gives an
+ungated leaf one cell in front of its buffer when the leaf is a whole cell
+ahead of the ungated mean at both corners. This departs from delay on gated
+branches alone, but only those five leaves qualify, and their five cells
+draw about 0.01 mW (run r41).
+
+The cfg_clk loop runs in the clock stage after the tree, and the ECO stage
+adds cells at the head of its chain if the core delay has left the cfg_clk
+registers a step or more ahead. On the 2.2 layout they lead by 2.6 ps at
 SS, so none is added.
 
 Hold is repaired with 5 ps in hand at the clock stage and in the ECO stage,

@@ -20,8 +20,11 @@ groups, with function, cycle counts, register map, clocks (core_clk 833 ps, cfg_
 outline, pins, pin order, macros and the 78 functional gates of 2.1. It is not released: `VERSION`
 stays 2.1. The figures below are from run r40, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
 commit 4c7bee6, which ended in SIGNOFF FAIL on one goal, the port register spread (29.2 ps against 25
-ps); every other check and goal passed, and so did the own checks, the views and the view check.
-Records are in `runs/` (the 2.1 tree by group r35, the new goals on 2.1 r36, the tree trials r37 to
+ps); every other check and goal passed, and so did the own checks, the views and the view check. The
+current flow adds one delay cell in front of five early ungated leaves, and run r41 judged that
+layout's clocks and slack alone (SIGNOFF PARTIAL, both passed): the spread fell to 17.5 ps and the
+skew to 47.1 ps, and the rows that name r41 come from it. The full record of that layout is still to
+run. Records are in `runs/` (the 2.1 tree by group r35, the new goals on 2.1 r36, the tree trials r37 to
 r39). The block is flat, so there is no partition, and no flat timing across a hierarchy to run.
 Releases 1.0 (commit a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0
 (commit b11e67e) and 2.1 (commit 762f015) build from their own checkouts. The 1.3 release commit
@@ -33,9 +36,9 @@ so 1.3 is best rebuilt from def0555.
 | core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +9.2 ps, TNS 0, both modes, extracted (2.1: +7.4 ps) | sign-off goals |
 | Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns | sign-off goals |
 | Hold, every corner | met | +7.7 ps at FF, +14.9 ps at TT, +29.4 ps at SS, both modes | sign-off |
-| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 55.6 ps at SS (2.1: 97.8 ps) | sign-off goals |
-| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | **29.2 ps at SS, open** (2.1: 37.6 ps) | sign-off goals |
-| Hold buffers | at most 3,000 | 2,896 (2.1: 4,986) | target check |
+| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 47.1 ps at SS in run r41, 55.6 ps in run r40 (2.1: 97.8 ps) | sign-off clocks, goals |
+| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 17.5 ps at TT in run r41; 29.2 ps at SS in run r40, which failed the goal (2.1: 37.6 ps) | sign-off clocks, goals |
+| Hold buffers | at most 3,000 | 2,886 in the layout of run r41, 2,896 in run r40 (2.1: 4,986) | target check, `make hold-buffers` |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
@@ -62,8 +65,9 @@ The block is released as 2.1 (commit 762f015, run r34): SIGNOFF PASS with the re
 power goal and the goals of the 1.2 GHz grade, and its own checks and view checks passed.
 
 Release 2.2 is in progress and not signed off. Its record run r40 failed one goal, the port register
-spread, which stands in `signoff/pending` with its figure. The release run on a clean checkout has
-not been made.
+spread. The delay cells on five early ungated leaves that followed met it in run r41, which judged
+only the clocks and slack, so nothing stands in `signoff/pending`. The record run of the current
+layout and the release run on a clean checkout have not been made.
 
 Closed for 2.2:
 
@@ -74,15 +78,15 @@ Closed for 2.2:
   extracted wires, `cfg_clk` held to the core mean again, and no hold padding on the global routes
   (runs r37 to r39);
 - clock skew 55.6 ps, IR drop 1.12%, power 58.06 mW, setup +9.2 ps, 2,896 hold buffers and every gate
-  enable above +15 ps (run r40); no gate is copied, and the clock stage stops if the number of gates
-  changes;
+  enable above +15 ps (run r40), then port register spread 17.5 ps and skew 47.1 ps with the leaf
+  cells (run r41); no gate is copied, and the clock stage stops if the number of gates changes;
 - the review findings CT1 to CT5 (`doc/design_review.rst`).
 
 Open for 2.2:
 
-- the port register spread, 29.2 ps at SS against the goal of 25 ps (run r40);
-- the record run on the final layout, the release run, `VERSION` 2.2, and the views and integration
-  notes from that layout.
+- the record run on the current layout (power, IR, goals, own checks and views were last run on the
+  layout of run r40), the release run, `VERSION` 2.2, and the views and integration notes from that
+  layout.
 
 Closed in earlier releases:
 
@@ -129,8 +133,8 @@ the layout trials or by reading the design:
   FF +7.7 ps, 3.3 ps less than in 2.1 since the route stage no longer pads narrow hold ends (run
   r39). Sign-off read an earlier trial's worst path 5.5 ps worse than the flow did (run r26), so the
   flow's own slack is not a safe guide below about 10 ps.
-- The port registers' clock spread is 29.2 ps at SS against the 25 ps goal, set by the east input
-  registers on five early ungated leaves (run r40).
+- Five ungated leaves carry a delay cell each, on every edge, although the plan puts delay on gated
+  branches only; without them the port register spread was 29.2 ps against 25 ps (runs r40, r41).
 - The context groups of lanes 3 and 9 hang at the leaf level of the tree and come out 28 to 34 ps
   late, and some leaves of the sequencer groups that spread over the block are late too. These set
   the late end of the skew. Moving such gates up a level of the tree made the skew worse (run r39).
