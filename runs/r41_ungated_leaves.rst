@@ -32,6 +32,10 @@ Hold buffers (make hold-buffers)                      2,896     2,886
 Delay cells on gated / ungated branches               10 / 0    10 / 5
 ====================================================  ========  ========
 
-This run left out every other check, among them power, IR drop, the goals and the record, and the
-own checks and views were not run on this layout. ``runs/signoff.csv`` still holds r40's figures,
-so a new record run on this layout comes before the release run.
+Sign-off's other checks, among them power, IR drop, the goals and the record, were not run on this
+layout, and ``runs/signoff.csv`` still holds r40's figures, so a record run on this layout comes
+before the release run. The own checks (``make own-checks``: four-state checks of RTL and netlist,
+random starts, the clock gate check, scan shift, floorplan check, and the target check with 2,886
+hold buffers and a lane peak of 66.6%), the views and the view check (26 checks, timing models
+within -12.60 and +0.41 ps of the block) passed on it. Its LEF equals 2.1's once the pins are in
+name order, and its pin lists equal 2.1's byte for byte.

@@ -84,9 +84,9 @@ Closed for 2.2:
 
 Open for 2.2:
 
-- the record run on the current layout (power, IR, goals, own checks and views were last run on the
-  layout of run r40), the release run, `VERSION` 2.2, and the views and integration notes from that
-  layout.
+- the record run on the current layout (sign-off's power, IR drop and goals were last run on the
+  layout of run r40; the own checks, views and view check passed on both), the release run, and
+  `VERSION` 2.2.
 
 Closed in earlier releases:
 
@@ -187,8 +187,8 @@ the layout trials or by reading the design:
 - The timing models were checked against the block only at the slew and load of the constraints. They
   read up to 12.6 ps less slack than the block on some ports (run r40), and the reset pins' setup
   arcs cannot carry the block's latency-free bound (see the integration notes).
-- The LEF and pin lists were compared with those of 2.1 by hand (run r40); no check in the build
-  compares them with an earlier release.
+- The LEF and pin lists were compared with those of 2.1 by hand (runs r40 and r41); no check in the
+  build compares them with an earlier release.
 
 ## Building and testing
 
