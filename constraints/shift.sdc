@@ -12,8 +12,9 @@ set_clock_uncertainty -setup 57 -from [get_clocks cfg_clk] -to [get_clocks core_
 set_clock_uncertainty -hold 38 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_clock_uncertainty -hold 38 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
-# The tester holds scan_en high and both resets inactive for the whole shift
-set_case_analysis 1 [get_ports {scan_en core_rst_n cfg_rst_n}]
+# The tester holds both resets inactive for the whole shift. scan_en is timed as an input, since it
+# falls ahead of each capture edge and rises after it.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -218,6 +218,13 @@ The block is full scan with 16 chains, from ``scan_in[i]`` to
 200 MHz. ``scan_en`` must be low in functional mode. The reset synchronizers
 are off the chains, so both reset pins are held inactive during shift.
 
+In shift mode ``scan_en`` is timed as an input with the 2.0 ns budget of
+every scan port, counted from the mean clock arrival at the registers. It
+must therefore settle within 2.0 ns after a ``core_clk`` edge, which is at
+least 3.0 ns before the next edge, the capture edge included, and it may
+change right at an edge (a minimum delay of 0). Its worst setup path inside
+the block takes 1.52 ns at SS (run r42).
+
 =========  ========  =====================  ======================
 Chains     Clock     Flops a chain (r33)    Inversion, in to out
 =========  ========  =====================  ======================

@@ -286,6 +286,8 @@ so paths between them are timed as ordinary single-cycle paths at the
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. The SRAM clock pins
 hang on the core register tree, not on a separate macro tree. The modes are
 functional and scan shift, in which both clock pins run at 200 MHz (5.0 ns).
+In shift mode every scan port, ``scan_en`` included, is timed with 2.0 ns
+outside the block, and only the two resets are held by case analysis.
 
 Timing alone does not make a transfer between the clocks safe. The core keeps
 a cfg phase bit, sampled from a toggle flop in the cfg domain, so that it

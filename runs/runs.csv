@@ -52,3 +52,4 @@ r38,2026-12-27,trial E with early gated groups delayed in the ECO stage,final,4.
 r39,2026-12-27,r38 with the route stage's hold margin at -0.5 ps,final,3.5,0.0,8.2,0,0,,,route stage no longer pads 2208 narrow hold ends; 2896 hold buffers (1121 port inputs; 1367 functional); skew 62.4/47.5/42.9 ps; 10 delay cells; worst gate enable +42.2 ps; moving late gates up a tree level tried and dropped (66.4 ps; 3107 buffers)
 r40,2026-12-27,commit 4c7bee6 (layout of r39),sign-off,9.2,0.0,7.7,0,0,131352,18468,signoff --record: SIGNOFF FAIL on one goal (port_skew_ns 29.2 ps against 25); clock skew 55.6 ps; IR 1.12%; power 58.06 mW; clock power 5.01 mW; 2896 hold buffers; own checks views and view check pass; LEF and pin lists equal 2.1s
 r41,2026-12-27,r40 with one delay cell in front of five early ungated leaves,sign-off (clocks slack),9.2,0.0,7.7,0,0,,,signoff --only clocks,slack: SIGNOFF PARTIAL with both passed; port register spread 17.5 ps (r40: 29.2); clock skew 47.1 ps (r40: 55.6); 2886 hold buffers; power IR goals and record not run on this layout
+r42,2026-12-28,layout of commit bb8eb94 rebuilt; shift mode with scan_en timed,eco,,,,,,,,scan_en setup +1101.7 ps at SS (1519.0 ps inside the block) and hold +10.6 ps at FF; before: no path from scan_en timed in either mode; shift WNS 2440.7 to 1101.7 ps; no repair needed
