@@ -107,6 +107,13 @@ path-slack: $(BUILD)/eco.odb
 	    || { grep -E 'ERROR|Error' $(BUILD)/logs/path_slack.log; exit 1; }
 	cat $(BUILD)/reports/eco/path_slack.txt
 
+# scan_en in scan shift mode: worst setup and hold at SS and FF, on the ECO database
+.PHONY: scan-enable
+scan-enable: $(BUILD)/eco.odb
+	$(LAYOUT_ENV) $(LAYPNR) --allow $(ROUTE_ALLOW) scripts/scan_enable_slack.tcl > $(BUILD)/logs/scan_enable.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/scan_enable.log; exit 1; }
+	cat $(BUILD)/reports/eco/scan_enable.txt
+
 # Setup slack of every clock gate enable at SS on a saved stage, worst first (GATES_STAGE: clock or eco)
 GATES_STAGE ?= clock
 .PHONY: gate-enables
