@@ -349,7 +349,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True, help="the block's flow settings (setup.tcl)")
     parser.add_argument("--congestion", required=True,
-                        help="global router's congestion report after repair (empty for none)")
+                        help="congestion report of the ECO stage's global route (empty for none)")
     parser.add_argument("--sdc", action="append", required=True)
     parser.add_argument("--hold-buffers", required=True, help="hold buffer report of the ECO stage (hold_buffers.txt)")
     parser.add_argument("--used-spares", help="list of the spares that a metal-only change uses: instance, pin, net")

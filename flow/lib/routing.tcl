@@ -13,22 +13,31 @@ proc count_markers {file} {
     return $count
 }
 
-# Global route of the whole design, untimed, after repairs or moves, and the gcells over capacity in
-# its report. The router writes its report only where gcells overflow, so an empty file stands for
-# none. A route that overflows nowhere would write the markers that the database keeps from an
-# earlier route, so those go first.
-proc route_again {report} {
+# Before a global route, the markers and report of an earlier one go. A route that overflows nowhere
+# would otherwise write the markers that the database keeps.
+proc clear_route_markers {report} {
     set markers [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$markers ne "NULL"} {
         odb::dbMarkerCategory_destroy $markers
     }
     file delete $report
-    global_route -guide_file $::build/route.guide -congestion_report_file $report \
-        -allow_congestion -critical_nets_percentage 0 -verbose
+}
+
+# After a global route, the gcells over capacity in its report. The router writes its report only
+# where gcells overflow, so an empty file stands for none.
+proc route_report_overflow {report} {
     if {![file exists $report]} {
         close [open $report w]
     }
     return [count_markers $report]
+}
+
+# Global route of the whole design, untimed, after repairs or moves
+proc route_again {report} {
+    clear_route_markers $report
+    global_route -guide_file $::build/route.guide -congestion_report_file $report \
+        -allow_congestion -critical_nets_percentage 0 -verbose
+    return [route_report_overflow $report]
 }
 
 # Cells whose outline comes within margin microns of a marker's box in a report of the router

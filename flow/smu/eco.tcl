@@ -180,6 +180,8 @@ foreach inst $held {
 }
 global_connect
 check_placement -verbose
+clear_route_markers $folder/congestion.rpt
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt
+puts "eco global route: [route_report_overflow $folder/congestion.rpt] gcells over capacity"
 
 detailed_route_stage eco $folder
