@@ -40,8 +40,8 @@ bind ICGx1_ASAP7_75t_R smu_tb_gate_check gate_check (.CLK(CLK), .ENA(ENA), .SE(S
 
 // SRAM clock gate check, bound into both macro wrappers. A macro's gated clock may rise only in a
 // cycle whose chip enable is high, outside scan shift. The enable is unknown until the first core
-// reset, and the four-state simulator lets an unknown latch pass that edge, so only a known low
-// enable is judged.
+// reset has ended, and the four-state simulator lets an unknown latch pass an edge then, so the
+// check is armed when the design's core reset first falls. From then on an unknown enable fails.
 module smu_tb_sram_gate_check (
   input wire clk,
   input wire macro_clk,
@@ -51,10 +51,16 @@ module smu_tb_sram_gate_check (
   timeunit 1ns;
   timeprecision 1ps;
 
+  bit reset_seen = 1'b0;
+  bit armed = 1'b0;
   bit reported = 1'b0;
 
+  always @(posedge smu_tb.dut.core_rst) reset_seen = 1'b1;
+
+  always @(negedge smu_tb.dut.core_rst) armed = reset_seen;
+
   always @(posedge macro_clk) begin
-    if (!reported && test_enable === 1'b0 && ce === 1'b0) begin
+    if (armed && !reported && test_enable === 1'b0 && ce !== 1'b1) begin
       reported = 1'b1;
       $error("clock gate %m passed an edge in a cycle without a read or write");
     end
