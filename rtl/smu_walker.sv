@@ -281,17 +281,23 @@ module smu_walker (
   end
 
   // Walk step length
+  // A statistics clear zeroes the maximum alone. The step counter keeps running, because the
+  // step that the clear meets must still be measured whole.
   always_ff @(posedge gclk) begin
-    if (rst || stats_clear) begin
-      max_walk_step <= 8'd0;
+    if (rst) begin
       step_cycles <= 8'd0;
     end else if (state == STEP_READ) begin
       step_cycles <= 8'd1;
-      if (level != 7'd0 && step_cycles > max_walk_step) begin
-        max_walk_step <= step_cycles;
-      end
     end else if (step_cycles != 8'hff) begin
       step_cycles <= step_cycles + 8'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || stats_clear) begin
+      max_walk_step <= 8'd0;
+    end else if (state == STEP_READ && level != 7'd0 && step_cycles > max_walk_step) begin
+      max_walk_step <= step_cycles;
     end
   end
 

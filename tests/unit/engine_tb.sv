@@ -235,6 +235,70 @@ module engine_tb;
     end
   end
 
+  // Walk step maximum
+  // Every walk step is four cycles, so MAX_WALK_STEP may only ever read 0 or 4.
+  bit         stats_checks = 1'b0;
+  logic [7:0] walk_step_seen = 8'd0;
+
+  always @(negedge core_clk) begin
+    if (stats_checks && u_dut.max_walk_step !== walk_step_seen) begin
+      walk_step_seen = u_dut.max_walk_step;
+      if (walk_step_seen != 8'd0 && walk_step_seen != 8'd4) begin
+        fail($sformatf("MAX_WALK_STEP %0d at cycle %0d", walk_step_seen, cycle));
+      end
+    end
+  end
+
+  // Statistics clears inside walks
+  // With +clear_walk the stats_clear of the walker and the permutation core is pulsed in every
+  // fifth cycle of a walk, one cycle later in each new walk, so over a few walks the pulses meet
+  // every cycle of a step and of the outcome. A pulse counts as checked once the walk has compared
+  // the step that it met.
+  bit clear_walk;
+  int walk_cycle = 0;
+  int walk_count = 0;
+  int clear_pending = 0;
+  int clears_checked [1:4] = '{0, 0, 0, 0};
+
+  function automatic int step_cycle(input string state);
+    case (state)
+      "STEP_READ": return 1;
+      "STEP_CAPTURE": return 2;
+      "STEP_COMPARE": return 3;
+      "STEP_NEXT": return 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    string walker_state;
+    if (clear_walk) begin
+      release u_dut.stats_clear;
+      walker_state = u_dut.u_walker.state.name();
+      if (u_dut.core_rst || walker_state == "IDLE") begin
+        walk_cycle = 0;
+        clear_pending = 0;
+      end else begin
+        if (walk_cycle == 0) begin
+          walk_count++;
+        end
+        walk_cycle++;
+
+        if (walker_state == "STEP_READ" && clear_pending != 0) begin
+          clears_checked[clear_pending]++;
+        end
+        if (step_cycle(walker_state) <= 1) begin
+          clear_pending = 0;
+        end
+
+        if ((walk_cycle + walk_count) % 5 == 0) begin
+          force u_dut.stats_clear = 1'b1;
+          clear_pending = step_cycle(walker_state);
+        end
+      end
+    end
+  end
+
   // Watchdog
   longint cycle_limit = 2000000;
 
@@ -352,6 +416,7 @@ module engine_tb;
     end
     back_pressure = $test$plusargs("backpressure");
     trace = $test$plusargs("trace");
+    clear_walk = $test$plusargs("clear_walk");
     void'($value$plusargs("cycles=%d", cycle_limit));
     $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta);
     $readmemh({"tests/cases/", case_name, "/fill.hex"}, fill_mem);
@@ -369,6 +434,7 @@ module engine_tb;
                     s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq, scan_out})) begin
       fail("a control output is unknown after reset");
     end
+    stats_checks = 1'b1;
 
     // With +reset_mid_run the core alone is reset after half the updates, which drops the
     // updates in flight, and the batch is then loaded and run again from the start.
@@ -407,6 +473,9 @@ module engine_tb;
     if (compressions !== meta[2]) begin
       fail($sformatf("COMPRESSIONS %0d, want %0d", compressions, meta[2]));
     end
+    if (walk_step != 32'd0 && walk_step != 32'd4) begin
+      fail($sformatf("MAX_WALK_STEP %0d, want 0 or 4", walk_step));
+    end
 
     // Drain
     axi_write(12'h004, 32'd2);
@@ -424,6 +493,16 @@ module engine_tb;
     axi_read(12'h02c, value);
     if (value !== 32'd511) begin
       fail($sformatf("FREE_NODES %0d after the drain", value));
+    end
+
+    if (clear_walk) begin
+      $display("clears checked in walk step cycles 1 to 4: %0d %0d %0d %0d over %0d walks", clears_checked[1],
+               clears_checked[2], clears_checked[3], clears_checked[4], walk_count);
+      for (int step = 1; step <= 4; step++) begin
+        if (clears_checked[step] == 0) begin
+          fail($sformatf("no clear met cycle %0d of a walk step that was followed by another", step));
+        end
+      end
     end
 
     $display("FIGURE cycles_per_compression %0.1f", real'(last_result - first_accept) / real'(compressions));

@@ -61,6 +61,11 @@ case $mode in
         case $line in PASS*) ;; *) failed=1 ;; esac
       done
     done
+    for name in alloc_holes deep_path dr1 dr2 dr3_fuse dr3_leaf dr3_split dr4 dr5 errors fill_drain offsets random same_key workload; do
+      line=$(run engine_tb "+case=$name" +clear_walk | grep -E '^(PASS|FAIL)' || echo "FAIL engine_tb $name: no verdict")
+      echo "$line (+clear_walk)"
+      case $line in PASS*) ;; *) failed=1 ;; esac
+    done
     run engine_tb +case=workload | grep FIGURE
     exit $failed
     ;;
