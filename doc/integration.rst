@@ -206,8 +206,8 @@ The points below matter most for the DMA design.
   branch. A sibling that is a leaf or an extension is filled as a real node.
   The block cannot check this, and a working set that breaks it gives wrong
   roots without an error.
-* Results return in update order with no fixed latency, and every ready may
-  fall at any cycle.
+* Results return in update order with no fixed latency. ``upd_ready`` may
+  fall in any cycle, and ``fill_ready`` is high throughout LOAD.
 
 
 Scan

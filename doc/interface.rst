@@ -91,10 +91,11 @@ unchanged, until the transfer. The only exception is a core reset, which drops
 every valid at once (see Resets). The block expects the same of the DMA on
 ``upd_`` and ``fill_``, although it does not depend on it.
 
-A ready output of the block may fall in any cycle, also while valid is high
-and before a transfer. No latency is fixed, so a testbench must not expect ready
-to stay high, to rise within a given time, or a result to appear a given
-number of cycles after its update.
+``upd_ready`` may fall in any cycle, also while ``upd_valid`` is high and
+before a transfer. No latency is fixed, so a testbench must not expect it to
+stay high, to rise within a given time, or a result to appear a given number
+of cycles after its update. ``fill_ready`` is high throughout LOAD, outside a
+core reset.
 
 Every east port is registered at the block edge. An input is captured in a
 flop at the transfer edge, and every east output comes from a flop, gated
@@ -501,8 +502,8 @@ Code    Name          Meaning
 
 Codes 0x80 and above are errors. They count in the ERRORS register and set
 IRQ_STATUS.ERROR when the result is taken. Code 0x81 also sets
-IRQ_STATUS.FULL, because a full working set makes every later insert of the
-batch fail too.
+IRQ_STATUS.FULL. A later insert of the batch fails too only if it needs more
+nodes than are free at its own commit.
 
 
 Batch phases
@@ -584,7 +585,7 @@ Offset  Name               Access  Contents
                                    the next
 0x038   RUN_CYCLES         RO      Core cycles from the edge that accepted the
                                    first update to the edge that sent the
-                                   latest result
+                                   latest result, both counted
 ======  =================  ======  ==============================================
 
 Register values after reset:
@@ -602,9 +603,8 @@ including the LOAD and DRAIN time between them, so a bench that measures one
 batch clears the statistics before it.
 
 MAX_WALK_STEP and MAX_PARTIAL_ROUND saturate at 255. After a batch that ran
-a permutation, MAX_PARTIAL_ROUND reads 9 in this design (the limit is 11).
-MAX_PARTIAL_ROUND
-counts from one partial round to the next, so the step from the last
+a permutation, MAX_PARTIAL_ROUND reads 9 at every SBOX_UNITS (the limit is
+11). It counts from one partial round to the next, so the step from the last
 partial round into the final full rounds is not included.
 
 A sequencer starts the new leaf's permutation as soon as an update reaches
@@ -613,7 +613,9 @@ on the update alone. When an update with a non-zero value then ends without
 a change (status 0x80 or 0x81), that permutation is dropped and not counted, so
 COMPRESSIONS always equals the sum of the model's compression counts. The
 counters and FREE_NODES follow their events by up to three core cycles,
-which software sees only as a read that comes just too early.
+which software sees only as a read that comes just too early. A commit
+allocates and frees its nodes one at a time, so FREE_NODES read during a
+commit may show a count between those before and after it.
 
 STATUS.busy is high while any accepted update has not yet had its result
 taken. STATUS bit 3 is high while the core domain is in reset, and the phase
@@ -653,7 +655,7 @@ them in the same place.
 ===  ==========  ===================================================
 Bit  Name        Set when
 ===  ==========  ===================================================
-0    DRAIN_DONE  a drain completes
+0    DRAIN_DONE  a drain completes, also one with no dirty node
 1    ERROR       a result with status 0x80 or above is taken
 2    FULL        a result with status 0x81 is taken
 ===  ==========  ===================================================
@@ -669,7 +671,7 @@ meet).
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` over bits 2 to 0, registered in the
 cfg domain, so it follows a change of either register by one ``cfg_clk``
 cycle. The host can enable FULL alone to stop its update stream and drain
-early, since every later insert of the batch would end with 0x81 as well.
+early.
 
 Software tells releases apart by writing 1 to IRQ_ENABLE bit 2 and reading it
 back after the write's B response, which returns 1 in releases 1.3 and 2.0
@@ -798,7 +800,9 @@ node or resource, or says that the order is free.
      - Ignored, response OKAY. Unmapped addresses read 0.
    * - Core reset during a CTRL or ROOT_INDEX write
      - The write waits and is taken after the reset. For example, ROOT_INDEX
-       = 5 written during a core reset leaves the root index at 5 in LOAD.
+       = 5 written during a core reset leaves the root index at 5 in LOAD. A
+       write that the core takes at edge 1 or 2 acts and is then cleared with
+       the core domain.
    * - Cfg reset during a CTRL or ROOT_INDEX write
      - Dropped if the core has not taken it, otherwise its effect stands. No
        response is sent.

@@ -252,13 +252,13 @@ expect 133 to 137 cycles a compression against the goal of 140. At D = 16
 that is about 2,300 cycles (1.9 us) between results in steady state, and the
 latency of one update without waits is about 4,500 cycles (3.7 us).
 
-=====  ============  ==================  ========================================
+=====  ============  ==================  ===========================================
 N      Full round    Compression alone   Per compression, two contexts
-=====  ============  ==================  ========================================
-1      24            324                 about 190 (172 to 194)
+=====  ============  ==================  ===========================================
+1      24            324                 about 190 (172 to 194 before walk overhead)
 2      16            260                 about 133 (130 before walk overhead)
 3      14            244                 about 125 (122 before walk overhead)
-=====  ============  ==================  ========================================
+=====  ============  ==================  ===========================================
 
 N = 1 does not halve to 162, because one unit cannot serve both contexts'
 full rounds at once. While both contexts are in full rounds, each round takes
@@ -607,11 +607,12 @@ every east port register sits within a few microns of its pin.
 
 The 871 east pins (update, result, fill and drain streams) are placed on M4
 and M6 in the DMA neighbour's port order, from north to south in the order of
-the interface's port table, from a written pin list. Split over the two
-layers that is one pin every 0.61 um on each layer, far coarser than the
-0.048 um (M4) and 0.064 um (M6) track pitches. The 150 north pins (AXI4-Lite,
-interrupt, scan, clocks and resets) are on M5, about one every 1.1 um, with
-the clocks and resets at the centre.
+the interface's port table, from a written pin list. They stand 0.35 um
+apart and alternate between the layers, so each layer has one pin every
+0.70 um, far coarser than the 0.048 um (M4) and 0.064 um (M6) track pitches.
+The 150 north pins (AXI4-Lite, interrupt, scan, clocks and resets) are on M5
+at a 0.384 um pitch near the centre of the edge, with the clocks and resets
+in the middle.
 
 The power grid has rails on M1 and M2 and straps on M5 to M9, joined by via
 arrays whose cut pitches pass the design rules. The core's straps are 0.12 um
