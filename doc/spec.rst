@@ -952,10 +952,14 @@ Input            Flops it reaches in the same cycle
 
 The drain output keeps ``drain_ready`` off the skid's data. ``drain_skid``
 loads on every ``drain_push``, whatever ``drain_ready`` is, since a push only
-comes while the skid entry is empty and the entry is read only while
-``drain_skid_valid`` is set. Before this change the skid's 139 enables also
-waited for ``drain_ready``, and the pin reached 280 flops. ``drain_out`` must
-still be placed at its pins and the ready's buffer tree sized by the flow.
+comes while the skid entry is empty, so the entry always holds the latest
+beat pushed. ``drain_out`` loads a push, or else the skid entry, which then
+holds either the waiting beat or the beat that ``drain_out`` already has. The
+port thus keeps the last beat taken without a hold from the register's own
+output, which synthesis would fold into the enable behind ``drain_ready``.
+Both are cleared in reset, and the three beat outputs are gated with the
+domain's reset like ``drain_valid``. ``drain_out`` must still be placed at
+its pins and the ready's buffer tree sized by the flow.
 
 Register port, crossings, scan and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

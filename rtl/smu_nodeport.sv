@@ -353,15 +353,10 @@ module smu_nodeport (
     end
   end
 
-  // The skid entry loads on every push, which keeps drain_ready off its 139 enables. A push
-  // only comes while the entry is empty, and the entry is read only under drain_skid_valid.
+  // The skid entry loads on every push, which keeps drain_ready off its 139 enables. It always
+  // holds the latest beat pushed, so while drain_skid_valid is low it holds the same beat as the
+  // output register. It is cleared in reset along with the register.
   logic drain_skid_clock;
-
-  always_ff @(posedge clk) begin
-    if (!drain_out_valid || drain_ready) begin
-      drain_out <= drain_skid_valid ? drain_skid : drain_push_data;
-    end
-  end
 
   smu_clock_gate u_drain_skid_gate (
     .clk         (clk),
@@ -371,15 +366,30 @@ module smu_nodeport (
   );
 
   always_ff @(posedge drain_skid_clock) begin
-    if (drain_push) begin
+    if (rst) begin
+      drain_skid <= '0;
+    end else if (drain_push) begin
       drain_skid <= drain_push_data;
     end
   end
 
+  // A cycle without a beat reloads the register from the skid entry, which holds the same beat,
+  // so the port keeps the last beat taken. A hold through the register's own output would let
+  // synthesis fold it into the enable and put drain_ready several gates deeper.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_out <= '0;
+    end else if (!drain_out_valid || drain_ready) begin
+      drain_out <= drain_push ? drain_push_data : drain_skid;
+    end
+  end
+
+  // A beat loaded at edge 2 of a reset is never taken but stays in the register until edge 3, so
+  // the beat outputs are gated like drain_valid.
   assign drain_valid = drain_out_valid && !port_rst;
-  assign drain_addr = drain_out[138:130];
-  assign drain_beat = drain_out[129:128];
-  assign drain_data = drain_out[127:0];
+  assign drain_addr = port_rst ? 9'd0 : drain_out[138:130];
+  assign drain_beat = port_rst ? 2'd0 : drain_out[129:128];
+  assign drain_data = port_rst ? 128'd0 : drain_out[127:0];
 
   // ---------------------------------------------------------------------------------------
   // Macro arbiters

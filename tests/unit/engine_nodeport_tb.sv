@@ -193,19 +193,54 @@ module engine_nodeport_tb;
   int drained_count;
   logic [138:0] drained [0:2047];
   logic stall_pattern;
+  logic ready_held;
+  logic [138:0] last_taken;
 
   always @(posedge clk) begin
     if (drain_valid && drain_ready) begin
       drained[drained_count] = {drain_addr, drain_beat, drain_data};
       drained_count++;
     end
-    drain_ready <= stall_pattern ? ($urandom_range(0, 2) != 0) : 1'b1;
+    if (rst) begin
+      last_taken = '0;
+    end else if (drain_valid && drain_ready) begin
+      last_taken = {drain_addr, drain_beat, drain_data};
+    end
+    drain_ready <= ready_held ? 1'b0 : stall_pattern ? ($urandom_range(0, 2) != 0) : 1'b1;
   end
+
+  // Drain outputs between beats
+  function automatic string beat_text(input logic [138:0] beat);
+    return $sformatf("node %0d beat %0d data %h", beat[138:130], beat[129:128], beat[127:0]);
+  endfunction
+
+  // A reset that moves on this falling edge may be read before or after the move. Either reading
+  // works, because the outputs must be zero whenever the reset is high.
+  int idle_mismatches = 0;
+
+  always @(negedge clk) begin
+    logic [138:0] expected;
+    expected = rst ? '0 : last_taken;
+    if (!drain_valid && {drain_addr, drain_beat, drain_data} != expected) begin
+      idle_mismatches++;
+      if (idle_mismatches <= 6) begin
+        $display("FAIL drain outputs at %0t with drain_valid low: %s, expected %s", $time,
+                 beat_text({drain_addr, drain_beat, drain_data}), beat_text(expected));
+      end
+    end
+  end
+
+  task automatic check_outputs_zero(input string when);
+    check(!drain_valid && drain_addr == 9'd0 && drain_beat == 2'd0 && drain_data == 128'd0,
+          $sformatf("drain outputs zero %s, got valid %0b %s", when, drain_valid,
+                    beat_text({drain_addr, drain_beat, drain_data})));
+  endtask
 
   logic [511:0] expected_dirty;
   int           expected_free;
 
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     fill_valid = 1'b0;
     fill_data = '0;
     fill_addr = '0;
@@ -219,12 +254,14 @@ module engine_nodeport_tb;
     dirty_merge_mask = '0;
     drained_count = 0;
     stall_pattern = 1'b0;
+    ready_held = 1'b0;
     for (int node = 0; node < 512; node++) begin
       stored_valid[node] = 1'b0;
     end
     repeat (4) @(negedge clk);
     rst <= 1'b0;
     @(negedge clk);
+    check_outputs_zero("after the first reset");
 
     // Whole records, a free record and a refill
     fill_node(1, 0, 3'd3);
@@ -340,6 +377,65 @@ module engine_nodeport_tb;
       check(drain_finished, "empty drain finishes");
     end
     check(drained_count == 0, "empty drain sends nothing");
+
+    // Core reset after a drain
+    check(last_taken[138:130] == 9'd300 && last_taken[129:128] == 2'd2, "last beat taken is node 300 beat 2");
+    rst <= 1'b1;
+    repeat (4) begin
+      @(negedge clk);
+      check_outputs_zero("during a core reset after a drain");
+    end
+    rst <= 1'b0;
+    @(negedge clk);
+    check_outputs_zero("after a core reset that follows a drain");
+
+    // Core reset while a beat is offered and not taken
+    load_phase <= 1'b1;
+    @(negedge clk);
+    fill_node(5, 3, 3'd2);
+    repeat (2) @(negedge clk);
+    load_phase <= 1'b0;
+    dirty_merge <= 1'b1;
+    dirty_merge_mask <= '0;
+    dirty_merge_mask[5] <= 1'b1;
+    @(negedge clk);
+    dirty_merge <= 1'b0;
+    ready_held = 1'b1;
+    drained_count = 0;
+    drain_start <= 1'b1;
+    @(negedge clk);
+    drain_start <= 1'b0;
+    begin
+      int waited;
+      waited = 0;
+      while (!drain_valid && waited < 20) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    check(drain_valid && drain_addr == 9'd5 && drain_beat == 2'd0 && drain_data == stored[5][0],
+          "node 5 beat 0 offered before the reset");
+
+    // The beat was loaded at the rising edge just before, edge 2 of this reset. The first sample
+    // waits a moment after the falling edge, so it sees the reset high ahead of edge 3.
+    rst <= 1'b1;
+    #1;
+    check_outputs_zero("with the reset high after edge 2");
+    repeat (4) begin
+      @(negedge clk);
+      check_outputs_zero("during a core reset with a beat held");
+    end
+    rst <= 1'b0;
+    ready_held = 1'b0;
+    repeat (8) begin
+      @(negedge clk);
+      check_outputs_zero("after a core reset with a beat held");
+    end
+    check(drained_count == 0, $sformatf("no beat taken around the reset, got %0d", drained_count));
+
+    check(idle_mismatches == 0,
+          $sformatf("drain outputs keep the last beat taken while drain_valid is low, %0d cycles differ",
+                    idle_mismatches));
 
     if (errors == 0) begin
       $display("PASS engine_nodeport_tb");
