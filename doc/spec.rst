@@ -1085,14 +1085,15 @@ search.
 Coverage
 --------
 
-The bench's twelve runs reach 99.6% of the RTL's lines and 99.2% of its
-branches in sign-off's coverage check, against 90% for each. The directed run
-includes a full store (no free node for an insert into the empty tree),
-inserts that meet the allocator while it is still searching, and 80 error
-results in a row, which saturate the walk step counter. Five points stay
-unreached. No input sequence reaches them, so we list them here instead of
-excluding them, since an exclusion matches by the line's text and would also
-hide arms that the bench does reach.
+The bench's twelve runs reach 99.57% of the RTL's lines (1,602 of 1,609) and
+98.33% of its branches (648 of 659) in sign-off's coverage check, against 90%
+for each (commit 833b6f2). The directed run includes a full store (no free
+node for an insert into the empty tree), inserts that meet the allocator
+while it is still searching, and 80 error results in a row, which saturate
+the walk step counter. Eleven branch points stay unreached. No input
+sequence reaches them, so we list them here instead of excluding them, since
+an exclusion matches by the line's text and would also hide arms that the
+bench does reach.
 
 .. list-table::
    :header-rows: 1
@@ -1114,6 +1115,19 @@ hide arms that the bench does reach.
      - Both contexts would have to be in PARTIAL at once. Unit 0 issues the
        last lane of every full round, so two layers never end in the same
        cycle, and an assertion on ``partial_request`` checks it in every run.
+   * - ``smu_nodeport.sv`` allocator step ``default``
+     - Steps 0 to 2 have arms. Step 3, the search's end, closes the
+       allocator's clock gate until a change of the valid mask, which sets
+       step 0 first, so the default runs only while ``scan_en`` holds the
+       gate open.
+   * - Hold arms behind register group gates: ``smu_batch.sv`` counters
+       without ``result_sent``, ``smu_hazard.sv`` pending mask without
+       ``pending_load``, and in ``smu_nodeport.sv`` the valid mask without
+       ``valid_load``, the dirty mask without ``dirty_load`` and the drain
+       skid entry without ``drain_push``
+     - Each group's clock gate opens only for its load condition or for
+       reset, so the hold arm runs only while ``scan_en`` holds the gate
+       open. The clock gate check holds every such gate to that rule.
 
 
 Status
