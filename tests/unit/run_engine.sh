@@ -47,6 +47,12 @@ case $mode in
     build_engine
     failed=0
     run engine_nodeport_tb | grep -E '^(PASS|FAIL)' || failed=1
+    for seed in 1 2 3; do
+      line=$(run engine_nodeport_tb +verilator+rand+reset+2 "+verilator+seed+$seed" | grep -E '^(PASS|FAIL)' \
+        || echo "FAIL engine_nodeport_tb: no verdict")
+      echo "$line (random start, seed $seed)"
+      case $line in PASS*) ;; *) failed=1 ;; esac
+    done
     for dir in "$root"/tests/cases/*/; do
       name=$(basename "$dir")
       [ -f "$dir/meta.hex" ] || continue
