@@ -34,6 +34,11 @@ cases:
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
+# Engine unit benches: the node port's drain and allocator, and the engine on every case
+.PHONY: unit-engine
+unit-engine:
+	ENGINE_BUILD=$(CHECK_BUILD)/engine tests/unit/run_engine.sh all
+
 # Formal proof that the prefix adder of the permutation core equals the plain two-adder form
 add-mod-proof:
 	BUILD_DIR=$(CHECK_BUILD)/add_mod tests/unit/run_add_mod.sh
@@ -108,6 +113,7 @@ ci-function:
 
 ci-simulation:
 	$(MAKE) test-model
+	$(MAKE) unit-engine
 	$(MAKE) add-mod-proof
 	$(MAKE) xcheck
 	$(MAKE) random-start

@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 mode=${1:-all}
 shift || true
-build_root=${ENGINE_BUILD:-/var/cache/smu/engine}
+build_root=${ENGINE_BUILD:-$root/build/checks/engine}
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 build() {
