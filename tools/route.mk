@@ -14,10 +14,11 @@ DETAILED_ROUTE_ARGS = -droute_stop_file $(ROUTE_STOP_FILE) $(if $(ROUTE_TIME_LIM
 # density rules.
 ROUTE_ALLOW := $(CLOCK_ALLOW),ANT-9700,DRT-9890
 
-.PHONY: route eco final
+.PHONY: route eco slew final
 
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+slew: $(BUILD)/slew.odb
 final: $(BUILD)/final/$(DESIGN_TOP).gds
 
 # Global route, repair on the global routes, antennas, detailed route. The run stops before detailed
@@ -51,8 +52,21 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	grep -h -E 'RSZ-00(32|39|51)|LPN-0001\] (global|detailed)_route' $(BUILD)/logs/eco.log | tail -8 || true
 	cat $(BUILD)/reports/route/summary.txt $(BUILD)/reports/eco/summary.txt
 
+# Drivers over the slew or capacitance limit on the extracted wires sized up, and their nets routed again
+$(BUILD)/slew.sum: $(BUILD)/eco.odb FORCE
+	$(call write_sum,$< $(BUILD)/eco.spef $(FLOW_FILES) $(HOOK_FILES) flow/smu/slew.tcl constraints/func.sdc,$(THREADS) $(PLATFORM_DIR) $(ROUTE_ALLOW) $(DETAILED_ROUTE_ARGS))
+
+$(BUILD)/slew.odb: $(BUILD)/slew.sum
+	rm -f $(ROUTE_STOP_FILE)
+	start=$$(date +%s); $(LAYOUT_ENV) DETAILED_ROUTE_ARGS='$(DETAILED_ROUTE_ARGS)' $(LAYPNR) --allow $(ROUTE_ALLOW) \
+	    flow/smu/slew.tcl > $(BUILD)/logs/slew.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/logs/slew.log; exit 1; }; \
+	    echo "run_time_s $$(( $$(date +%s) - start ))" >> $(BUILD)/reports/slew/summary.txt
+	grep -h -E '^slew ECO:|LPN-0001\] (global|detailed)_route' $(BUILD)/logs/slew.log | tail -12 || true
+	cat $(BUILD)/reports/slew/summary.txt
+
 # Fillers, final database, DEF and netlist, and the GDS
-$(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
+$(BUILD)/final.sum: $(BUILD)/slew.odb FORCE
 	$(call write_sum,$< $(FLOW_FILES) $(HOOK_FILES) flow/smu/finish.tcl flow/lib/merge_gds.py,$(THREADS) $(PLATFORM_DIR) $(ROUTE_ALLOW))
 
 $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final.sum
