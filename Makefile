@@ -82,7 +82,7 @@ LEF_ARGS = --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $
 	--lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeram7_64x256.lef
 check-targets: final
 	$(PYTHON) scripts/check_targets.py --def $(BUILD)/final/smu.def --settings flow/smu/setup.tcl \
-	    --congestion $(BUILD)/reports/eco/congestion.rpt --sdc constraints/func.sdc --sdc constraints/shift.sdc \
+	    --congestion $(BUILD)/reports/slew/congestion.rpt --sdc constraints/func.sdc --sdc constraints/shift.sdc \
 	    --hold-buffers $(BUILD)/reports/eco/hold_buffers.txt $(LEF_ARGS)
 
 # Hand-off views against the final layout, and the scan chain description against the shift simulation

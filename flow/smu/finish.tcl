@@ -1,7 +1,7 @@
 # smu finishing: filler cells, supplies, final database, DEF, netlist and GDS
 
 source flow/smu/setup.tcl
-open_stage eco
+open_stage slew
 set final $build/final
 file mkdir $final
 
