@@ -898,6 +898,14 @@ With the 27 ps of uncertainty that leaves about 680 ps, and after the 5%
 derate about 650 ps of logic as the Liberty gives it. At 889 ps the same
 stage held about 700 ps.
 
+Slew and capacitance are repaired on the global routes with a 20% margin
+against the library's limits, 320 ps of slew among them. A detailed route
+can still run a net past a limit, as one SRAM data input net did at 320.6 ps
+(run r43). A last stage after the ECO route therefore sizes up the driver of
+every net that misses on the extracted wires, moves only that cell, and
+routes only its nets again (``flow/smu/slew.tcl``). It stops the flow if a
+pin is still over.
+
 Partial-round loop
 ~~~~~~~~~~~~~~~~~~
 
