@@ -112,17 +112,17 @@ the mean of that latency.
 =========  ===========  ===========  ===========
 Clock      SS           TT           FF
 =========  ===========  ===========  ===========
-core_clk   470.1 ps     332.3 ps     253.5 ps
-cfg_clk    464.0 ps     319.1 ps     234.9 ps
+core_clk   478.7 ps     338.5 ps     258.4 ps
+cfg_clk    466.2 ps     318.3 ps     233.1 ps
 =========  ===========  ===========  ===========
 
 These are the mean latencies from the clock pin to the registers of the
-current layout (run r41), which has the tree of release 2.2 and is not yet
+current layout (sign-off's port register check, run r43), which is not
 released. The released 2.1 views (run r33) give 462.6, 330.5 and 255.1 ps
-for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r41
-the skew over all ``core_clk`` registers is 47.1 ps at SS, and the registers
-on port paths lie within 17.5 ps of the mean at every corner (17.0 ps at SS,
-17.4 ps at TT, 16.8 ps at FF).
+for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r43
+the skew over all ``core_clk`` registers is 60.7 ps at SS, and the
+functional port registers lie within 25.8 ps of the mean at SS, 22.6 ps at
+TT and 21.1 ps at FF.
 
 Both clocks must run while their resets are asserted, because every reset in
 the block acts on clock edges.
@@ -223,7 +223,8 @@ every scan port, counted from the mean clock arrival at the registers. It
 must therefore settle within 2.0 ns after a ``core_clk`` edge, which is at
 least 3.0 ns before the next edge, the capture edge included, and it may
 change right at an edge (a minimum delay of 0). Its worst setup path inside
-the block takes 1.52 ns at SS (run r42).
+the block takes 1.72 ns at SS on the layout of run r43 (``make
+scan-enable``), which leaves 0.96 ns of slack.
 
 =========  ========  =====================  ======================
 Chains     Clock     Flops a chain (r33)    Inversion, in to out
@@ -347,6 +348,23 @@ release's cells and places, ports, pins and their order, outline and clock
 tree, and to its V7, M8, V8 and M9. The pins and outline are those of the
 release, so the chip's floorplan and the LEF stay as they were, while the
 netlist, parasitics, timing models and GDS are delivered again.
+
+
+Release 2.2 (not yet released)
+------------------------------
+
+The current layout carries the tree of release 2.2 and two corrections in
+the RTL. It is not released, and its figures (run r43) miss three goals.
+The LEF and pin lists equal 2.1's. The chip would see these changes:
+
+* While ``drain_valid`` is low, ``drain_addr``, ``drain_beat`` and
+  ``drain_data`` keep the last beat taken, and they read zero from a core
+  reset on. In 2.1 they changed between beats.
+* A CLEAR_STATS that meets a walk step leaves MAX_WALK_STEP at 0 or 4.
+* In scan shift ``scan_en`` is timed, and it must settle within 2.0 ns of a
+  ``core_clk`` edge (section Scan).
+* The netlist, parasitics, timing models and GDS are new, and so are the
+  latencies (section Clocks).
 
 
 Release 2.1

@@ -5,11 +5,12 @@ Release 2.2 (not yet released)
 ------------------------------
 
 Release 2.2 is release 2.1 with a ``core_clk`` tree planned from the data
-flow and the gated groups. Function, cycle counts, register map (ID stays
-0x534D5501), clocks (``core_clk`` 833 ps, ``cfg_clk`` 1666 ps), modes,
-outline, pins and pin order, macros, the 78 functional gates and their
-enables are those of 2.1. No gate is copied. ``VERSION`` stays 2.1 until the
-release run of 2.2 has passed.
+flow and the gated groups, two corrections in the RTL, and ``scan_en`` timed
+in scan shift. Cycle counts, register map (ID stays 0x534D5501), clocks
+(``core_clk`` 833 ps, ``cfg_clk`` 1666 ps), modes, outline, pins and pin
+order, macros, the 78 functional gates and their enables are those of 2.1.
+No gate is copied. ``VERSION`` stays 2.1 until the release run of 2.2 has
+passed.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -35,51 +36,71 @@ What changed and why
   ps), static IR drop (2.5%) and setup at SS (+5 ps), the power goal is
   64.0 mW, and the target check holds the hold buffers to 3,000 (run r36,
   CT3, CT4).
+* While ``drain_valid`` is low, ``drain_addr``, ``drain_beat`` and
+  ``drain_data`` now keep the last beat taken, and they read zero from a
+  core reset on. In 2.1 the drain output register had no reset and, while
+  empty, followed the record multiplexer in every cycle, so the three
+  outputs changed between beats and showed a stale node before a drain.
+* A CLEAR_STATS that meets a walk step leaves MAX_WALK_STEP at 0 or 4. In
+  2.1 it also cleared the step counter, so the next step recorded 1, 2 or 3
+  cycles.
+* In scan shift, ``scan_en`` is timed as an input with the 2.0 ns budget of
+  every scan port (run r42). Before, case analysis held it in both modes,
+  and no path from it was timed.
+* A slew stage after the ECO route sizes up the driver of any net that
+  misses the slew or capacitance limit on the extracted wires (run r43: one
+  SRAM data net at 320.6 ps against 320 ps).
+* The interface states what the design already did in seven places: the
+  edges that RUN_CYCLES counts, FREE_NODES during a commit, DRAIN_DONE after
+  a drain without dirty nodes, MAX_PARTIAL_ROUND at every SBOX_UNITS,
+  ``fill_ready`` throughout LOAD, a register write taken at edge 1 or 2 of a
+  core reset, and when a later insert fails after status 0x81.
 
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Release 2.1 (run r33) against the 2.2 layout of run r40, both by sign-off
-unless named. Run r41 judged the clocks and slack of the current layout,
-which adds five delay cells to that of r40, and its figures are in the
-last column (setup at SS and hold at FF only). Power is at TT with each layout's own workload activity.
+Release 2.1 (run r33) against the current 2.2 layout (run r43), both by
+sign-off unless named. Power is at TT with each layout's own workload
+activity. The slew stage that followed r43 changed one cell (run r44).
 
-================================================  ================  ================  ========
-Figure                                            2.1 (r33)         2.2 (r40)         r41
-================================================  ================  ================  ========
-Skew over core_clk registers, worst corner (SS)   97.8 ps           55.6 ps           47.1 ps
-Skew at FF                                        79.2 ps           42.9 ps (flow)
-Port register spread, worst mode and corner       37.6 ps (TT)      29.2 ps (SS)      17.5 ps
-Hold buffers, total                               4,986             2,896             2,886
-of which port inputs / functional / between       1,050 / 3,176 /   1,121 / 1,367 /
-clocks / SRAM inputs / shift and outputs          122 / 541 / 97    126 / 238 / 44
-Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   470.0 / 332.3 /
-                                                  255.1 ps          253.5 ps
-Clock tree cells, core_clk                        2,008             1,465
-Delay cells on gated / ungated branches           0 / 0             10 / 0            10 / 5
-Clock power                                       10.39 mW          5.01 mW
-Power at the workload                             63.26 mW          58.06 mW
-Energy per compression                            7.12 nJ           6.53 nJ
-Static IR drop, VSS / VDD                         2.79 / 2.67%      1.08 / 1.12%
-Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +9.2 / +119.7 /   +9.2 ps
-                                                  +151.3 ps         +151.4 ps
-Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +7.7 / +14.9 /    +7.7 ps
-                                                  +32.9 ps          +29.4 ps
-Worst gate enable at SS, ECO database             +29.2 ps          +42.2 ps
-Cells placed                                      133,816           131,352
-Lane network peak density                         68.0%             66.6%
-SLVT share                                        16.7%             16.7%
-================================================  ================  ================  ========
+================================================  ================  ================
+Figure                                            2.1 (r33)         2.2 work (r43)
+================================================  ================  ================
+Skew over core_clk registers, worst corner (SS)   97.8 ps           60.7 ps
+Port register spread, functional, worst corner    37.6 ps (TT)      25.8 ps (SS)
+Port register spread, shift, worst corner         not a port path   35.0 ps (SS)
+Hold buffers, total                               4,986             4,751
+of which port inputs / functional / between       1,050 / 3,176 /   1,673 / 2,021 /
+clocks / SRAM inputs / shift and outputs          122 / 541 / 97    106 / 831 / 120
+Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   478.7 / 338.5 /
+                                                  255.1 ps          258.4 ps
+Clock power                                       10.39 mW          4.88 mW
+Power at the workload                             63.26 mW          57.68 mW
+Energy per compression (power times 112.5 ns)     7.12 nJ           6.49 nJ
+Static IR drop, VSS / VDD                         2.79 / 2.67%      1.10 / 0.99%
+Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +1.9 / +118.2 /
+                                                  +151.3 ps         +159.3 ps
+Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +6.9 / +15.8 /
+                                                  +32.9 ps          +28.6 ps
+Cells placed                                      133,816           133,445
+Lane network peak density                         68.0%             68.7%
+SLVT share                                        16.7%             16.2%
+================================================  ================  ================
 
-The FF skew of 2.2 is the flow's own figure on the ECO database (sign-off
-reports only the worst corner, which is SS). The hold margin at FF fell by
-3.3 ps, since the route stage no longer pads narrow ends.
+The tree of release 2.2 was built on the RTL of 2.1 first. On that RTL the
+record run r40 and run r41 gave a skew of 47.1 ps, a port register spread
+of 17.5 ps, setup +9.2 ps at SS and 2,886 hold buffers. The drain and walk
+step corrections changed the netlist, and the layout that followed came out
+with a later and wider tree (run r43).
 
 Open
 ~~~~
 
-* Run r41 checked only the clocks and slack of the current layout. A
-  record run on it and the release run are still to be made.
+* Three goals miss on the current layout (run r43): clock skew 60.7 ps
+  against 60, port register spread 35.0 ps in shift against 25, and setup
+  +1.9 ps at SS against +5, on ``drain_ready``. The hold buffers (4,751)
+  miss the 3,000 of the target check. All four stand in ``signoff/pending``.
+* The release run has not been made, and cannot pass while those stand.
 
 Release 2.1
 -----------
