@@ -56,6 +56,17 @@ Causes, as far as the reports show them:
   functional paths, 831 at SRAM inputs, and 57 at the drain outputs, which now pass an AND gate with
   the reset.
 
+The clock latency report of the ECO database at SS (``scripts/clock_latency.tcl`` and
+``scripts/clock_groups.py``, the flow's extraction with its derate) reads the tree as 63.1 ps wide.
+The late end is the context lane groups that hang at the leaf level, as in run r39::
+
+    u_perm.g_context[0].u_context.g_lane[9]    31 registers  545.3 to 547.4 ps
+    u_perm.g_context[1].u_context.g_lane[9]    31 registers  542.8 to 544.6 ps
+    u_seq1.g_group[3]                         257 registers  512.5 to 543.8 ps
+    ungated registers                       3,340 registers  484.3 to 538.9 ps (mean 509.4)
+
+so the ungated registers alone span 54.6 ps, and the earliest of them set the early end.
+
 The own checks passed except the target check, on the hold buffers (4,751 against 3,000). The
 views and the view check passed (26 checks; timing models within -9.84 and +0.57 ps of the block).
 ``runs/signoff.csv`` holds r43's figures.
