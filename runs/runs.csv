@@ -54,3 +54,4 @@ r40,2026-12-27,commit 4c7bee6 (layout of r39),sign-off,9.2,0.0,7.7,0,0,131352,18
 r41,2026-12-27,r40 with one delay cell in front of five early ungated leaves,sign-off (clocks slack),9.2,0.0,7.7,0,0,,,signoff --only clocks,slack: SIGNOFF PARTIAL with both passed; port register spread 17.5 ps (r40: 29.2); clock skew 47.1 ps (r40: 55.6); 2886 hold buffers; power IR goals and record not run on this layout
 r42,2026-12-28,layout of commit bb8eb94 rebuilt; shift mode with scan_en timed,eco,,,,,,,,scan_en setup +1101.7 ps at SS (1519.0 ps inside the block) and hold +10.6 ps at FF; before: no path from scan_en timed in either mode; shift WNS 2440.7 to 1101.7 ps; no repair needed
 r43,2026-12-28,sources of commit 833b6f2 (drain register; walk step counter; scan_en timed in shift),sign-off,1.9,0.0,6.9,0,0,133445,18622,signoff --record: SIGNOFF FAIL on slew (one SRAM data net 320.6 ps against 320) and three goals (clock skew 60.7 ps; port register spread 35.0 ps in shift and 25.8 ps functional; setup +1.9 ps from drain_ready); 4751 hold buffers against 3000; power 57.68 mW; IR 1.10%; own checks views and view check pass except the hold buffer target
+r44,2026-12-28,commit 8f44b46 (r43 layout with the slew stage; one BUFx2 made BUFx3),sign-off,1.9,0.0,6.9,0,0,133445,18622,signoff --record: SIGNOFF OPEN with only the goals open (clock skew 60.7 ps; port register spread 35.0 ps; setup +1.9 ps); electrical passes; figures equal to r43; own checks views and view check pass except the hold buffer target (4751)

@@ -7,7 +7,7 @@ updates in flight, rehashes each changed path with Poseidon2 over the Mersenne-3
 the new root digest after every update. The DMA engine on the east edge fills the working set before a
 batch and drains the changed nodes after it; software drives the batch through AXI4-Lite registers.
 
-![Routed layout of the 2.2 tree (run r40): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
+![Routed layout of the current 2.2 work (run r43): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
 
 The specification is in `doc/` (start with `doc/spec.rst` and `doc/interface.rst`), the review table
 in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
@@ -15,78 +15,86 @@ in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 ## Targets and measured results
 
 The released block is 2.1 (commit 762f015, release run r34, release notes in `doc/release_notes.rst`).
-`main` now carries the work of release 2.2, a `core_clk` tree planned from the data flow and the gated
-groups, with function, cycle counts, register map, clocks (core_clk 833 ps, cfg_clk 1666 ps), modes,
-outline, pins, pin order, macros and the 78 functional gates of 2.1. It is not released: `VERSION`
-stays 2.1. The figures below are from run r40, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
-commit 4c7bee6, which ended in SIGNOFF FAIL on one goal, the port register spread (29.2 ps against 25
-ps); every other check and goal passed, and so did the own checks, the views and the view check. The
-current flow adds one delay cell in front of five early ungated leaves, and run r41 judged that
-layout's clocks and slack alone (SIGNOFF PARTIAL, both passed): the spread fell to 17.5 ps and the
-skew to 47.1 ps, and the rows that name r41 come from it. The full record of that layout is still to
-run. Records are in `runs/` (the 2.1 tree by group r35, the new goals on 2.1 r36, the tree trials r37 to
-r39). The block is flat, so there is no partition, and no flat timing across a hierarchy to run.
-Releases 1.0 (commit a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0
-(commit b11e67e) and 2.1 (commit 762f015) build from their own checkouts. The 1.3 release commit
-f09c491 runs its two sign-offs side by side, which ran out of memory on this 47 GB machine in run r25,
-so 1.3 is best rebuilt from def0555.
+`main` carries the work of release 2.2: a `core_clk` tree planned from the data flow and the gated
+groups, two corrections in the RTL (the drain outputs between beats and after a reset, and
+MAX_WALK_STEP after CLEAR_STATS), `scan_en` timed in scan shift, and a slew stage after the ECO route.
+Register map, clocks (core_clk 833 ps, cfg_clk 1666 ps), modes, outline, pins, pin order and macros
+are those of 2.1. It is not released: `VERSION` stays 2.1, and three goals and the hold buffer target
+miss. The figures below are from run r43, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on the sources
+of commit 833b6f2, which ended in SIGNOFF FAIL on one slew pin and three goals. The slew stage that
+followed changed one cell of that layout, and run r44 on commit 8f44b46 judged the result: SIGNOFF OPEN, with the slew passed, only the three
+goals open and every recorded figure equal to r43's. Records are in
+`runs/` (the scan_en timing r42, the record runs r43 and r44; the tree's history r35 to r41). The
+block is flat, so there is no partition, and no flat timing across a hierarchy to run. Releases 1.0
+(commit a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0 (commit
+b11e67e) and 2.1 (commit 762f015) build from their own checkouts. The 1.3 release commit f09c491 runs
+its two sign-offs side by side, which ran out of memory on this 47 GB machine in run r25, so 1.3 is
+best rebuilt from def0555.
 
-| Item | Target | Measured (2.2 tree, run r40) | From |
+| Item | Target | Measured (run r43; run r44 gave the same figures) | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +9.2 ps, TNS 0, both modes, extracted (2.1: +7.4 ps) | sign-off goals |
+| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +1.9 ps, TNS 0, both modes, extracted, from `drain_ready`: meets the period, misses the goal (2.1: +7.4 ps) | sign-off, goals |
 | Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns | sign-off goals |
-| Hold, every corner | met | +7.7 ps at FF, +14.9 ps at TT, +29.4 ps at SS, both modes | sign-off |
-| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 47.1 ps at SS in run r41, 55.6 ps in run r40 (2.1: 97.8 ps) | sign-off clocks, goals |
-| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 17.5 ps at TT in run r41; 29.2 ps at SS in run r40, which failed the goal (2.1: 37.6 ps) | sign-off clocks, goals |
-| Hold buffers | at most 3,000 | 2,886 in the layout of run r41, 2,896 in run r40 (2.1: 4,986) | target check, `make hold-buffers` |
+| Hold, every corner | met | +6.9 ps at FF, +15.8 ps at TT, +28.6 ps at SS, both modes | sign-off |
+| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 60.7 ps at SS, misses (47.1 ps on the 2.1 RTL in run r41; 2.1: 97.8 ps) | sign-off clocks, goals |
+| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 35.0 ps at SS in shift, where every scan flop is now a port register, and 25.8 ps at SS in functional mode: misses (2.1: 37.6 ps) | sign-off clocks, goals |
+| Hold buffers | at most 3,000 | 4,751, misses (2,886 on the 2.1 RTL in run r41; 2.1: 4,986) | target check, `make hold-buffers` |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
+| Scan ports in shift, `scan_en` included | 2.0 ns | met, `scan_en` with +1.0 ns at SS | sign-off, `make scan-enable` |
 | Starting utilization | 46% | 46.1% at the floorplan; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | floorplan check, sign-off goals |
-| SLVT | at most 28% of cells | 16.7% of the placed cells | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 66.6% peak, no gcell over capacity | target check |
-| Static IR drop | 3% per rail; 2.5% (goal) | 1.08% on VSS, 1.12% on VDD (an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
-| Power at the sustained workload | at most 64.0 mW (goal) | 58.06 mW at TT (an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
-| Clock power | reported beside 2.1's | 5.01 mW (2.1: 10.39 mW) | sign-off |
-| Gate enables | at least +15 ps at SS at the clock stage and on the ECO database | +31.7 ps and +42.2 ps | `make gate-enables` |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 140,253 nets open | sign-off |
+| SLVT | at most 28% of cells | 16.2% of the placed cells | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 68.7% peak, no gcell over capacity in the last global route | target check |
+| Slew, capacitance | the library's limits | one pin 0.6 ps over the slew limit in run r43, which the slew stage mends: none over in run r44 | sign-off |
+| Static IR drop | 3% per rail; 2.5% (goal) | 1.10% on VSS, 0.99% on VDD (an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
+| Power at the sustained workload | at most 64.0 mW (goal) | 57.68 mW at TT (an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
+| Clock power | reported beside 2.1's | 4.88 mW (2.1: 10.39 mW) | sign-off |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 142,547 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
-| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.53 nJ a compression (2.1: 7.12 nJ) | bench, workload run |
-| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists as in 2.1 | floorplan and view checks |
-| Coverage | 90% of lines and branches | 99.6% and 98.5% | sign-off |
+| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.49 nJ a compression (2.1: 7.12 nJ) | bench, workload run |
+| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists equal those of the 2.2 tree on the 2.1 RTL, which equal 2.1's | floorplan and view checks |
+| Coverage | 90% of lines and branches | 99.57% and 98.33% | sign-off |
 | Mutants | sign-off's bars | 29 of 30 and 20 of 20 | sign-off |
-| Cells | about 50,000 (estimate) | 131,352 placed; 111,725 synthesized | sign-off |
-| Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 75 clusters, 1,425 cells; farthest register 22.7 um | target check, floorplan and scan check |
+| Cells | about 50,000 (estimate) | 133,445 placed; 111,700 synthesized | sign-off |
+| Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 67 clusters, 1,273 cells; farthest register 23.0 um | target check, floorplan and scan check |
 
 ## Status
 
 The block is released as 2.1 (commit 762f015, run r34): SIGNOFF PASS with the release bars, the 70.0 mW
 power goal and the goals of the 1.2 GHz grade, and its own checks and view checks passed.
 
-Release 2.2 is in progress and not signed off. Its record run r40 failed one goal, the port register
-spread. The delay cells on five early ungated leaves that followed met it in run r41, which judged
-only the clocks and slack, so nothing stands in `signoff/pending`. The record run of the current
-layout and the release run on a clean checkout have not been made.
+Release 2.2 is in progress and not signed off: its last sign-off, run r44, ended in SIGNOFF OPEN. Four items stand in `signoff/pending`: the goals of clock
+skew, port register spread and setup at SS, and the hold buffer target. The release run has not been
+made, and cannot pass while they stand.
 
 Closed for 2.2:
 
 - the analysis of the 2.1 tree by gate group (run r35), the new goals and the hold buffer target,
   seen to fail on 2.1 (run r36), and the tree plan in the specification (section Clock tree);
-- the tree itself (`flow/smu/clock.tcl`, `flow/smu/eco.tcl`): the fence lifted for the build, gates
-  held outside it, the double-width rule, delay cells above the gates of early groups on the
-  extracted wires, `cfg_clk` held to the core mean again, and no hold padding on the global routes
-  (runs r37 to r39);
-- clock skew 55.6 ps, IR drop 1.12%, power 58.06 mW, setup +9.2 ps, 2,896 hold buffers and every gate
-  enable above +15 ps (run r40), then port register spread 17.5 ps and skew 47.1 ps with the leaf
-  cells (run r41); no gate is copied, and the clock stage stops if the number of gates changes;
+- the tree itself (`flow/smu/clock.tcl`, `flow/smu/eco.tcl`) with the delay cells on early gated
+  groups and early ungated leaves (runs r37 to r41), which on the 2.1 RTL met the skew, spread and
+  hold buffer goals (skew 47.1 ps, port register spread 17.5 ps, 2,886 hold buffers, runs r40 and
+  r41);
+- the drain outputs, which keep the last beat taken while `drain_valid` is low and read zero after a
+  core reset, and MAX_WALK_STEP, which reads 0 or 4 when CLEAR_STATS meets a walk step, each with a
+  unit bench test that failed on the old RTL (`make unit-engine`, which CI runs);
+- `scan_en` timed in scan shift, with the tester's settle time in the integration notes (run r42);
+- the target check reading the last global route, the SRAM clock gate check failing on an unknown
+  chip enable, and the slew stage after the ECO route (run r43);
+- the interface's statements on RUN_CYCLES, FREE_NODES during a commit, DRAIN_DONE, fill_ready, a
+  register write at the start of a core reset, FULL and MAX_PARTIAL_ROUND, and the specification's
+  rate table, coverage list and pin pitches;
 - the review findings CT1 to CT5 (`doc/design_review.rst`).
 
 Open for 2.2:
 
-- the record run on the current layout (sign-off's power, IR drop and goals were last run on the
-  layout of run r40; the own checks, views and view check passed on both), the release run, and
-  `VERSION` 2.2.
+- the tree of the current layout: skew 60.7 ps against 60, and the port register spread, 35.0 ps in
+  shift mode, where `scan_en` makes every scan flop a port register, and 25.8 ps in functional mode;
+- setup at SS, +1.9 ps against the +5 ps goal, from `drain_ready` to the drain register;
+- 4,751 hold buffers against 3,000;
+- the release run and `VERSION` 2.2.
 
 Closed in earlier releases:
 
@@ -120,19 +128,30 @@ Not taken: a smaller outline with area recovery (review table, AR1 to AR4), and 
 registers that load in every cycle by design, on ``drain_out`` and on the lane network's registers,
 which load often and lie inside the permutation core's fence.
 
-The layout of run r40 carries 2,896 hold buffers (`make hold-buffers`): 1,121 at input ports, 1,367 on
-functional paths in one clock, 126 between the clocks, 238 at SRAM inputs and 44 on scan shift paths.
+The layout of run r43 carries 4,751 hold buffers (`make hold-buffers`): 1,673 at input ports, 2,021 on
+functional paths in one clock, 106 between the clocks, 831 at SRAM inputs, 61 on scan shift paths, 57 at
+the drain outputs and 2 on mixed paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (31.4 ps in run r40).
+clock check holds the clock pins to 60 ps at TT (28.8 ps in run r43).
 
 Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks,
 the layout trials or by reading the design:
 
-- Setup at SS holds +9.2 ps, on the lane network's external layer into the context lanes, and hold at
-  FF +7.7 ps, 3.3 ps less than in 2.1 since the route stage no longer pads narrow hold ends (run
-  r39). Sign-off read an earlier trial's worst path 5.5 ps worse than the flow did (run r26), so the
-  flow's own slack is not a safe guide below about 10 ps.
+- Setup at SS holds +1.9 ps, from `drain_ready` to the drain register, and hold at FF +6.9 ps (run
+  r43). Sign-off read the worst path 5.2 ps worse than the flow did (run r43; 5.5 ps in run r26), so
+  the flow's own slack is not a safe guide below about 10 ps. A setup margin of 11 ps in the ECO
+  stage's repair made the flow's worst path worse, not better (run r43).
+- A small change of the RTL moves the whole layout. The drain and walk step corrections gave a tree
+  13.6 ps wider than r41's and 1,865 more hold buffers, and moving the drain register's reset inside
+  its load condition made the router take the structure SRAM 0's read nets badly (-141.5 ps, run r43).
+- In scan shift every scan flop is now a port register, since `scan_en` is timed, so the port register
+  spread goal there measures the whole tree about its mean.
+- RUN_CYCLES reads 0 after a CLEAR_STATS that comes after the last update of a run was accepted,
+  while UPDATES counts the results that follow. The interface does not say what it should read when
+  no update was accepted in the window (found by a probe of the statistics).
+- The drain register's reset takes 139 more loads on the core reset, for the gating of the three beat
+  outputs, and the drain outputs now have a path from the reset synchronizer (57 hold buffers).
 - Five ungated leaves carry a delay cell each, on every edge, although the plan puts delay on gated
   branches only; without them the port register spread was 29.2 ps against 25 ps (runs r40, r41).
 - The context groups of lanes 3 and 9 hang at the leaf level of the tree and come out 28 to 34 ps
@@ -145,7 +164,7 @@ the layout trials or by reading the design:
 - The ECO stage's delay cells are BUFx2, which scale by 0.43 from SS to FF where the tree scales by
   0.54, and the `cfg_clk` delay chain is made of them too: the `cfg_clk` registers come 2.5 ps ahead
   of the core mean at SS and 17 ps at FF (flow's extraction, run r39).
-- The lane network's peak (68.0%) depends on how the cells settle after placement. One trial reached
+- The lane network's peak (68.7% in run r43) depends on how the cells settle after placement. One trial reached
   81.9% in a bin with no spare cell, from repair cells and one lane cell (run r32), and six spare
   clusters (the context unit's, both sequencers' and three fills) still stand in lane bins because
   no other place lies within reach of their registers.
@@ -181,14 +200,15 @@ the layout trials or by reading the design:
   IR figures that rest on them are estimates. The IR figures also rest on the bump array that the
   integration notes require of the chip (43.2 um pitch, 16 um pads).
 - Sign-off's DRC deck ran on 124 of the die's 620 windows, and its comparison of the netlist with the
-  RTL rests 27 of 52,780 compare points on random cycles rather than a proof.
+  RTL rests 17 of 52,780 compare points on 20,000 random cycles rather than a proof (run r43).
 - The wrapper proof holds for the project's simulation models of the macros, which were not checked
   against the macros' own views.
 - The timing models were checked against the block only at the slew and load of the constraints. They
-  read up to 12.6 ps less slack than the block on some ports (run r40), and the reset pins' setup
+  read up to 9.8 ps less slack than the block on some ports (run r43), and the reset pins' setup
   arcs cannot carry the block's latency-free bound (see the integration notes).
-- The LEF and pin lists were compared with those of 2.1 by hand (runs r40 and r41); no check in the
-  build compares them with an earlier release.
+- The LEF and pin lists were compared with those of 2.1 by hand (runs r40 and r41), and those of run
+  r43 with those of commit bb8eb94's layout, byte for byte; no check in the build compares them with
+  an earlier release.
 
 ## Building and testing
 
@@ -197,8 +217,8 @@ The test command, which `.ci/run` calls on every landing, is
     make ci
 
 It runs three strands side by side: `signoff run signoff/smu.toml --only lock,design,bench,coverage`
-and then the mutant check; the model's tests, the formal proof of the prefix adder, the four-state
-reset check and the bench from random starts; and the flow through placement, the equivalence proof of
+and then the mutant check; the model's tests, the engine unit benches, the formal proof of the prefix
+adder, the four-state reset check and the bench from random starts; and the flow through placement, the equivalence proof of
 the placed netlist against the RTL, `signoff run --early` on the placed design, and the floorplan and
 scan check.
 
@@ -209,13 +229,15 @@ Other targets:
 | `make cases` | regenerates the constants package and the bench cases from the reference model |
 | `make model` | runs the Murphi models of the update ordering (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make clock` | the flow stages, each saved as a database and DEF under `build/smu/` |
-| `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, then fill and the merged GDS under `build/smu/final/` |
+| `make route`, `make eco`, `make slew`, `make final` | routing, the timing ECO on the routed database, the slew ECO on the routed wires, then fill and the merged GDS under `build/smu/final/` |
 | `make handoff` | the final layout and every hand-off view under `build/smu/views/` (`make views` writes the views of the latest stage) |
 | `make signoff` | the whole sign-off of the routed block, then `make own-checks`, the views and `make check-views` (`-D build=FOLDER` on `signoff run` judges a layout built in another folder) |
 | `make check-views` | the LEF, the timing models, the scan chain description and the spare cell inventory against the final layout and the shift simulation |
 | `make hold-buffers` | the ECO stage's hold buffers by path class, into `build/smu/reports/eco/` |
 | `make slack-classes CLASSES_STAGE=global` | setup endpoints below zero at SS by class, with the worst path of each, on a saved placement |
 | `make path-slack` | setup slack of the east ready and valid inputs and of the lane network's adder stages on the ECO database |
+| `make scan-enable` | the worst setup and hold paths from `scan_en` in scan shift at SS and FF on the ECO database |
+| `make unit-engine` | the node port's unit bench (also from random starts) and the engine bench on every case, with CLEAR_STATS pulsed inside walks |
 | `make gate-enables GATES_STAGE=clock` | setup slack at SS of every clock gate enable on a saved stage (clock or eco), worst first |
 | `make clock-latency LATENCY_STAGE=eco` | clock arrival of every clock sink at SS, TT and FF and the latency of each clock gate's group |
 | `make add-mod-proof` | the formal proof of the prefix add_mod against the two-adder form |
