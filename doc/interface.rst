@@ -597,10 +597,12 @@ Register values after reset:
 
 CLEAR_STATS zeroes UPDATES, COMPRESSIONS, ERRORS, MAX_WALK_STEP,
 MAX_PARTIAL_ROUND and RUN_CYCLES, and starts a new RUN_CYCLES window. It does
-not touch FREE_NODES, which is a live count. RUN_CYCLES reads 0 until a
-result has been sent in the window. A window can span several batches,
-including the LOAD and DRAIN time between them, so a bench that measures one
-batch clears the statistics before it.
+not touch FREE_NODES, which is a live count. RUN_CYCLES reads 0 until a result
+has been sent in the window. Only an update accepted in the window starts the
+count, so a result sent before the window's first accepted update leaves
+RUN_CYCLES at 0. A window can span several batches, including the LOAD and
+DRAIN time between them, so a bench that measures one batch clears the
+statistics before it.
 
 MAX_WALK_STEP and MAX_PARTIAL_ROUND saturate at 255. After a batch that ran
 a permutation, MAX_PARTIAL_ROUND reads 9 at every SBOX_UNITS (the limit is

@@ -147,9 +147,6 @@ the layout trials or by reading the design:
   its load condition made the router take the structure SRAM 0's read nets badly (-141.5 ps, run r43).
 - In scan shift every scan flop is now a port register, since `scan_en` is timed, so the port register
   spread goal there measures the whole tree about its mean.
-- RUN_CYCLES reads 0 after a CLEAR_STATS that comes after the last update of a run was accepted,
-  while UPDATES counts the results that follow. The interface does not say what it should read when
-  no update was accepted in the window (found by a probe of the statistics).
 - The drain register's reset takes 139 more loads on the core reset, for the gating of the three beat
   outputs, and the drain outputs now have a path from the reset synchronizer (57 hold buffers).
 - Five ungated leaves carry a delay cell each, on every edge, although the plan puts delay on gated
