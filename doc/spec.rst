@@ -965,9 +965,13 @@ beat pushed. ``drain_out`` loads a push, or else the skid entry, which then
 holds either the waiting beat or the beat that ``drain_out`` already has. The
 port thus keeps the last beat taken without a hold from the register's own
 output, which synthesis would fold into the enable behind ``drain_ready``.
-Both are cleared in reset, and the three beat outputs are gated with the
-domain's reset like ``drain_valid``. ``drain_out`` must still be placed at
-its pins and the ready's buffer tree sized by the flow.
+The skid entry is cleared in reset, but ``drain_out`` has no reset term,
+because one would put a gate after its load enables. In reset the register
+is empty and nothing is pushed, so it reloads the cleared skid entry and holds
+zero from edge 4 of a core reset (edges counted at the pin). The three beat
+outputs are gated with the domain's reset like ``drain_valid``.
+``drain_out`` must still be placed at its pins and the ready's buffer tree
+sized by the flow.
 
 Register port, crossings, scan and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -355,7 +355,7 @@ module smu_nodeport (
 
   // The skid entry loads on every push, which keeps drain_ready off its 139 enables. It always
   // holds the latest beat pushed, so while drain_skid_valid is low it holds the same beat as the
-  // output register. It is cleared in reset along with the register.
+  // output register.
   logic drain_skid_clock;
 
   smu_clock_gate u_drain_skid_gate (
@@ -376,10 +376,10 @@ module smu_nodeport (
   // A cycle without a beat reloads the register from the skid entry, which holds the same beat,
   // so the port keeps the last beat taken. A hold through the register's own output would let
   // synthesis fold it into the enable and put drain_ready several gates deeper.
+  // There is no reset term, since it would add a gate after the enable. In reset the register is
+  // empty and there is no push, so it reloads the cleared skid entry and holds zero.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      drain_out <= '0;
-    end else if (!drain_out_valid || drain_ready) begin
+    if (!drain_out_valid || drain_ready) begin
       drain_out <= drain_push ? drain_push_data : drain_skid;
     end
   end
