@@ -97,6 +97,50 @@ proc set_route_layers {} {
     }
 }
 
+proc via_count {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set vias 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            incr vias
+        }
+    }
+    return $vias
+}
+
+# Detoured nets
+# The detailed router sometimes takes a long net in short pieces with a via every micron or so,
+# mostly the structure SRAM 0's read data on its 200 um run to the walker (run r45: 391 vias on
+# 243 um, 88 ps late at SS). A net of at most four sinks over 100 um long with more than three
+# times the median vias per micron of such nets loses its wires, and the caller routes it again.
+proc remove_detoured_wires {} {
+    set long_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || [llength [$net getITerms]] > 5} {
+            continue
+        }
+        set length [to_microns [$wire getLength]]
+        if {$length > 100.0} {
+            lappend long_nets [list $net [expr {[via_count $wire] / $length}]]
+        }
+    }
+    set densities [lsort -real [lmap entry $long_nets {lindex $entry 1}]]
+    set via_limit [expr {3.0 * [lindex $densities [expr {[llength $densities] / 2}]]}]
+    set detoured 0
+    foreach entry $long_nets {
+        lassign $entry net density
+        if {$density > $via_limit} {
+            odb::dbWire_destroy [$net getWire]
+            incr detoured
+        }
+    }
+    puts [format "detoured nets: %d of %d routed again, over %.2f vias per um" $detoured \
+        [llength $long_nets] $via_limit]
+    return $detoured
+}
+
 # Detailed route, the stage's database and DEF, and timing on the extracted wires. Options that bear
 # on run time alone, such as a limit for trial runs, come from DETAILED_ROUTE_ARGS.
 proc detailed_route_stage {stage folder} {
@@ -104,6 +148,14 @@ proc detailed_route_stage {stage folder} {
     lassign [split $::signal_layers -] bottom_layer top_layer
     detailed_route -output_drc $folder/drc.rpt -verbose 1 \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_args
+
+    global_route -start_incremental -allow_congestion
+    set detoured [remove_detoured_wires]
+    global_route -end_incremental -allow_congestion
+    if {$detoured > 0} {
+        detailed_route -output_drc $folder/drc.rpt -verbose 1 \
+            -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_args
+    }
     global_connect
     run_hook $stage
 
