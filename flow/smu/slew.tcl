@@ -1,5 +1,6 @@
-# smu slew ECO on the routed database: drivers whose nets miss the slew or capacitance limit on the
-# extracted wires are sized up, and only their nets are routed again
+# smu slew and hold ECO on the routed database: drivers whose nets miss the slew or capacitance limit
+# on the extracted wires are sized up, hold ends under the margin take a delay cell, and only their
+# nets are routed again
 
 set corners {ss ff}
 source flow/smu/setup.tcl
@@ -68,9 +69,24 @@ foreach pin_name [electrical_violators $folder/before.txt] {
     }
 }
 
+# Hold ends left by the ECO stage
+# The ECO stage repairs hold on the route stage's wires, and its own route can leave an end under
+# its margin (run r46: a scan link between two spare clusters at +2.0 ps at FF in the flow and
+# -1.0 ps in sign-off). Each end under that margin at FF on the extracted wires takes one delay cell
+# in front of its pin.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 100 \
+        -slack_max $eco_hold_margin -sort_by_slack] {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    if {$pin ni $hold_pins} {
+        lappend hold_pins $pin
+        puts [format "slew ECO: hold at FF %.1f ps at %s" [get_property $path_end slack] $pin]
+    }
+}
+
 # Resize and route
 # Cells that are placed stay where they are, so that the router keeps their wires, and only the
-# sized cells are legalised.
+# sized cells and the new delay cells are legalised.
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
@@ -83,6 +99,11 @@ global_route -start_incremental -allow_congestion
 foreach inst $resized {
     replace_cell [$inst getName] [stronger_cell [[$inst getMaster] getName]]
 }
+foreach pin $hold_pins {
+    lassign [inst_center [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -location [list [to_microns $x] [to_microns $y]] -buffer_name hold_end -net_name hold_end
+}
 claim_region_cells perm
 detailed_placement
 foreach inst $held {
@@ -92,7 +113,7 @@ global_connect
 check_placement -verbose
 clear_route_markers $folder/congestion.rpt
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt
-puts "slew ECO: [llength $resized] cells sized, [route_report_overflow $folder/congestion.rpt] gcells over capacity"
+puts "slew ECO: [llength $resized] cells sized, [llength $hold_pins] delay cells, [route_report_overflow $folder/congestion.rpt] gcells over capacity"
 
 detailed_route_stage slew $folder
 set left [electrical_violators $folder/after.txt]
