@@ -55,3 +55,5 @@ r41,2026-12-27,r40 with one delay cell in front of five early ungated leaves,sig
 r42,2026-12-28,layout of commit bb8eb94 rebuilt; shift mode with scan_en timed,eco,,,,,,,,scan_en setup +1101.7 ps at SS (1519.0 ps inside the block) and hold +10.6 ps at FF; before: no path from scan_en timed in either mode; shift WNS 2440.7 to 1101.7 ps; no repair needed
 r43,2026-12-28,sources of commit 833b6f2 (drain register; walk step counter; scan_en timed in shift),sign-off,1.9,0.0,6.9,0,0,133445,18622,signoff --record: SIGNOFF FAIL on slew (one SRAM data net 320.6 ps against 320) and three goals (clock skew 60.7 ps; port register spread 35.0 ps in shift and 25.8 ps functional; setup +1.9 ps from drain_ready); 4751 hold buffers against 3000; power 57.68 mW; IR 1.10%; own checks views and view check pass except the hold buffer target
 r44,2026-12-28,commit 8f44b46 (r43 layout with the slew stage; one BUFx2 made BUFx3),sign-off,1.9,0.0,6.9,0,0,133445,18622,signoff --record: SIGNOFF OPEN with only the goals open (clock skew 60.7 ps; port register spread 35.0 ps; setup +1.9 ps); electrical passes; figures equal to r43; own checks views and view check pass except the hold buffer target (4751)
+r45,2026-12-28,sources of commit 2780dc7 (drain register without its reset term),eco,-88.9,-0.502,3.1,0,0,,,flow only: structure SRAM 0 read nets routed in short pieces (391 vias on 243 um); setup -88.9 ps from u_str0 rd_out[17] to the walker; drain_ready +8.6 ps in the flow
+r46,2026-12-28,sources of commit 9b52313 (r45 with detoured nets routed again and the hold ends of the slew stage),sign-off (clocks slack),10.8,0.0,10.6,0,0,133928,,signoff --only slack: PASS (setup +10.8 ps SS; hold +10.6 ps FF); --only clocks on the layout before the slew stage's one delay cell: PASS with clock skew 72.0 ps and port register spread 44.4 ps shift / 28.1 ps functional (goals not run); 4138 hold buffers; own checks views and view check pass except the hold buffer target; power IR DRC LVS electrical and goals not run on this layout
