@@ -112,17 +112,17 @@ the mean of that latency.
 =========  ===========  ===========  ===========
 Clock      SS           TT           FF
 =========  ===========  ===========  ===========
-core_clk   478.7 ps     338.5 ps     258.4 ps
-cfg_clk    466.2 ps     318.3 ps     233.1 ps
+core_clk   478.3 ps     337.8 ps     257.9 ps
+cfg_clk    483.1 ps     331.1 ps     243.1 ps
 =========  ===========  ===========  ===========
 
 These are the mean latencies from the clock pin to the registers of the
-current layout (sign-off's port register check, run r43), which is not
+current layout (sign-off's port register check, run r46), which is not
 released. The released 2.1 views (run r33) give 462.6, 330.5 and 255.1 ps
-for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r43
-the skew over all ``core_clk`` registers is 60.7 ps at SS, and the
-functional port registers lie within 25.8 ps of the mean at SS, 22.6 ps at
-TT and 21.1 ps at FF.
+for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r46
+sign-off reads the skew over all ``core_clk`` registers as 72.0 ps, and the
+functional port registers lie within 26.3 ps of the mean at SS, 27.8 ps at
+TT and 28.1 ps at FF.
 
 Both clocks must run while their resets are asserted, because every reset in
 the block acts on clock edges.
@@ -223,8 +223,8 @@ every scan port, counted from the mean clock arrival at the registers. It
 must therefore settle within 2.0 ns after a ``core_clk`` edge, which is at
 least 3.0 ns before the next edge, the capture edge included, and it may
 change right at an edge (a minimum delay of 0). Its worst setup path inside
-the block takes 1.72 ns at SS on the layout of run r43 (``make
-scan-enable``), which leaves 0.96 ns of slack.
+the block takes 1.69 ns at SS on the layout of run r46 (``make
+scan-enable``).
 
 =========  ========  =====================  ======================
 Chains     Clock     Flops a chain (r33)    Inversion, in to out
@@ -354,7 +354,7 @@ Release 2.2 (not yet released)
 ------------------------------
 
 The current layout carries the tree of release 2.2 and two corrections in
-the RTL. It is not released, and its figures (run r43) miss three goals.
+the RTL. It is not released, and its figures (run r46) miss two goals.
 The LEF and pin lists equal 2.1's. The chip would see these changes:
 
 * While ``drain_valid`` is low, ``drain_addr``, ``drain_beat`` and

@@ -47,11 +47,21 @@ What changed and why
 * In scan shift, ``scan_en`` is timed as an input with the 2.0 ns budget of
   every scan port (run r42). Before, case analysis held it in both modes,
   and no path from it was timed.
-* A slew stage after the ECO route sizes up the driver of any net that
-  misses the slew or capacitance limit on the extracted wires (run r43: one
-  SRAM data net at 320.6 ps against 320 ps).
-* The interface states what the design already did in seven places: the
-  edges that RUN_CYCLES counts, FREE_NODES during a commit, DRAIN_DONE after
+* The drain output register has no reset term, so that ``drain_ready``
+  reaches only its load enables. In reset it reloads the skid entry, which
+  is cleared, and holds zero from edge 4 of a core reset (run r46: setup
+  +10.8 ps at SS, against +1.9 ps with the reset term in run r43).
+* A slew and hold stage after the ECO route sizes up the driver of any net
+  that misses the slew or capacitance limit on the extracted wires (run r43:
+  one SRAM data net at 320.6 ps against 320 ps), and puts a delay cell in
+  front of any hold end under the ECO stage's margin at FF (run r46: one
+  scan link between spare clusters).
+* After each detailed route, nets that the router took in short pieces
+  with many vias are ripped up and routed again (run r45: the structure
+  SRAM 0's read data at -88.9 ps; run r46: met).
+* The interface states what the design already did in eight places: the
+  edges that RUN_CYCLES counts, RUN_CYCLES after a CLEAR_STATS that follows
+  the last accepted update, FREE_NODES during a commit, DRAIN_DONE after
   a drain without dirty nodes, MAX_PARTIAL_ROUND at every SBOX_UNITS,
   ``fill_ready`` throughout LOAD, a register write taken at edge 1 or 2 of a
   core reset, and when a later insert fails after status 0x81.
@@ -59,47 +69,52 @@ What changed and why
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Release 2.1 (run r33) against the current 2.2 layout (run r43), both by
-sign-off unless named. Power is at TT with each layout's own workload
-activity. The slew stage that followed r43 changed one cell (run r44).
+Release 2.1 (run r33) against the current 2.2 layout (run r46), both by
+sign-off unless named. Run r46 ran only sign-off's timing and clock checks,
+so the power and IR drop figures of the 2.2 work are those of run r43, on
+the layout before the drain register lost its reset term. Power is at TT
+with each layout's own workload activity.
 
 ================================================  ================  ================
-Figure                                            2.1 (r33)         2.2 work (r43)
+Figure                                            2.1 (r33)         2.2 work (r46)
 ================================================  ================  ================
-Skew over core_clk registers, worst corner (SS)   97.8 ps           60.7 ps
-Port register spread, functional, worst corner    37.6 ps (TT)      25.8 ps (SS)
-Port register spread, shift, worst corner         not a port path   35.0 ps (SS)
-Hold buffers, total                               4,986             4,751
-of which port inputs / functional / between       1,050 / 3,176 /   1,673 / 2,021 /
-clocks / SRAM inputs / shift and outputs          122 / 541 / 97    106 / 831 / 120
-Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   478.7 / 338.5 /
-                                                  255.1 ps          258.4 ps
-Clock power                                       10.39 mW          4.88 mW
-Power at the workload                             63.26 mW          57.68 mW
-Energy per compression (power times 112.5 ns)     7.12 nJ           6.49 nJ
+Skew over core_clk registers, worst corner        97.8 ps (SS)      72.0 ps
+Port register spread, functional, worst corner    37.6 ps (TT)      28.1 ps (FF)
+Port register spread, shift, worst corner         not a port path   44.4 ps (SS)
+Hold buffers, total                               4,986             4,138
+of which port inputs / functional / between       1,050 / 3,176 /   1,171 / 2,008 /
+clocks / SRAM inputs / shift and outputs          122 / 541 / 97    167 / 734 / 58
+Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   478.3 / 337.8 /
+                                                  255.1 ps          257.9 ps
+Clock power                                       10.39 mW          4.88 mW (r43)
+Power at the workload                             63.26 mW          57.68 mW (r43)
+Energy per compression (power times 112.5 ns)     7.12 nJ           6.49 nJ (r43)
 Static IR drop, VSS / VDD                         2.79 / 2.67%      1.10 / 0.99%
-Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +1.9 / +118.2 /
-                                                  +151.3 ps         +159.3 ps
-Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +6.9 / +15.8 /
-                                                  +32.9 ps          +28.6 ps
-Cells placed                                      133,816           133,445
-Lane network peak density                         68.0%             68.7%
-SLVT share                                        16.7%             16.2%
+                                                                    (r43)
+Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +10.8 / +141.8 /
+                                                  +151.3 ps         +191.8 ps
+Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +10.6 / +15.9 /
+                                                  +32.9 ps          +32.1 ps
+Cells placed                                      133,816           133,928
+Lane network peak density                         68.0%             70.8%
+SLVT share                                        16.7%             17.1%
 ================================================  ================  ================
 
 The tree of release 2.2 was built on the RTL of 2.1 first. On that RTL the
 record run r40 and run r41 gave a skew of 47.1 ps, a port register spread
 of 17.5 ps, setup +9.2 ps at SS and 2,886 hold buffers. The drain and walk
-step corrections changed the netlist, and the layout that followed came out
-with a later and wider tree (run r43).
+step corrections changed the netlist, and the layouts that followed came out
+with later and wider trees (runs r43 and r46).
 
 Open
 ~~~~
 
-* Three goals miss on the current layout (run r43): clock skew 60.7 ps
-  against 60, port register spread 35.0 ps in shift against 25, and setup
-  +1.9 ps at SS against +5, on ``drain_ready``. The hold buffers (4,751)
-  miss the 3,000 of the target check. All four stand in ``signoff/pending``.
+* Two goals miss on the current layout (run r46): clock skew 72.0 ps
+  against 60, and port register spread 44.4 ps in shift and 28.1 ps in
+  functional mode against 25. The hold buffers (4,138) miss the 3,000 of
+  the target check. All three stand in ``signoff/pending``.
+* Power, IR drop, DRC, LVS, the electrical check, the goals and the record
+  have not been run on the current layout.
 * The release run has not been made, and cannot pass while those stand.
 
 Release 2.1

@@ -904,7 +904,17 @@ can still run a net past a limit, as one SRAM data input net did at 320.6 ps
 (run r43). A last stage after the ECO route therefore sizes up the driver of
 every net that misses on the extracted wires, moves only that cell, and
 routes only its nets again (``flow/smu/slew.tcl``). It stops the flow if a
-pin is still over.
+pin is still over. The same stage puts a delay cell in front of every hold
+end that the ECO stage's own route left under its 5 ps margin at FF, as it
+did for one scan link between spare clusters (run r46).
+
+The detailed router sometimes takes a long net in short pieces with a via
+about every micron, most often the structure SRAM 0's read data on its
+200 um run to the walker. After each detailed route the flow therefore
+rips up every net of at most four sinks over 100 um long with more than
+three times the median vias per micron of such nets, and routes it again
+on the finished design (run r45: 52 nets, and setup at SS from -88.9 ps in
+the flow to a met layout in run r46).
 
 Partial-round loop
 ~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ updates in flight, rehashes each changed path with Poseidon2 over the Mersenne-3
 the new root digest after every update. The DMA engine on the east edge fills the working set before a
 batch and drains the changed nodes after it; software drives the batch through AXI4-Lite registers.
 
-![Routed layout of the current 2.2 work (run r43): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
+![Routed layout of the current 2.2 work (run r46): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
 
 The specification is in `doc/` (start with `doc/spec.rst` and `doc/interface.rst`), the review table
 in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
@@ -16,58 +16,67 @@ in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 The released block is 2.1 (commit 762f015, release run r34, release notes in `doc/release_notes.rst`).
 `main` carries the work of release 2.2: a `core_clk` tree planned from the data flow and the gated
-groups, two corrections in the RTL (the drain outputs between beats and after a reset, and
-MAX_WALK_STEP after CLEAR_STATS), `scan_en` timed in scan shift, and a slew stage after the ECO route.
+groups, corrections in the RTL (the drain outputs between beats and after a reset, with the drain
+register free of a reset term, and MAX_WALK_STEP after CLEAR_STATS), `scan_en` timed in scan shift,
+detoured nets routed again after each detailed route, and a slew and hold stage after the ECO route.
 Register map, clocks (core_clk 833 ps, cfg_clk 1666 ps), modes, outline, pins, pin order and macros
-are those of 2.1. It is not released: `VERSION` stays 2.1, and three goals and the hold buffer target
-miss. The figures below are from run r43, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on the sources
-of commit 833b6f2, which ended in SIGNOFF FAIL on one slew pin and three goals. The slew stage that
-followed changed one cell of that layout, and run r44 on commit 8f44b46 judged the result: SIGNOFF OPEN, with the slew passed, only the three
-goals open and every recorded figure equal to r43's. Records are in
-`runs/` (the scan_en timing r42, the record runs r43 and r44; the tree's history r35 to r41). The
+are those of 2.1. It is not released: `VERSION` stays 2.1, and two goals of the tree and the hold
+buffer target miss.
+
+The current layout is that of commit 9b52313 (`make final THREADS=8`; later commits change documents
+only). On it, run r46 ran sign-off's timing and clock checks (`signoff run --only slack`, and `--only
+clocks` on the same layout before the slew stage's one delay cell, which touches no clock net), the
+own checks, the views and the view check. The rest of sign-off (power, IR drop, DRC, LVS, the
+electrical check, the goals and the record) was not run on this layout, and the figures below that
+name run r43 or r44 come from the layout before the drain register lost its reset term: run r43,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` on the sources of commit 833b6f2, and run r44 on commit
+8f44b46, which ended in SIGNOFF OPEN. Records are in `runs/` (the scan_en timing r42, the record
+runs r43 and r44, the detoured nets r45, the current layout r46; the tree's history r35 to r41). The
 block is flat, so there is no partition, and no flat timing across a hierarchy to run. Releases 1.0
 (commit a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0 (commit
 b11e67e) and 2.1 (commit 762f015) build from their own checkouts. The 1.3 release commit f09c491 runs
 its two sign-offs side by side, which ran out of memory on this 47 GB machine in run r25, so 1.3 is
 best rebuilt from def0555.
 
-| Item | Target | Measured (run r43; run r44 gave the same figures) | From |
+| Item | Target | Measured | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +1.9 ps, TNS 0, both modes, extracted, from `drain_ready`: meets the period, misses the goal (2.1: +7.4 ps) | sign-off, goals |
-| Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns | sign-off goals |
-| Hold, every corner | met | +6.9 ps at FF, +15.8 ps at TT, +28.6 ps at SS, both modes | sign-off |
-| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 60.7 ps at SS, misses (47.1 ps on the 2.1 RTL in run r41; 2.1: 97.8 ps) | sign-off clocks, goals |
-| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 35.0 ps at SS in shift, where every scan flop is now a port register, and 25.8 ps at SS in functional mode: misses (2.1: 37.6 ps) | sign-off clocks, goals |
-| Hold buffers | at most 3,000 | 4,751, misses (2,886 on the 2.1 RTL in run r41; 2.1: 4,986) | target check, `make hold-buffers` |
+| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +10.8 ps functional and +1173.2 ps shift, TNS 0, extracted (run r46; goals check not run, r43: +1.9 ps; 2.1: +7.4 ps) | sign-off slack |
+| Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns (run r43; same constraints in r46) | sign-off goals |
+| Hold, every corner | met | +10.6 ps at FF, +15.9 ps at TT, +32.1 ps at SS, both modes (run r46) | sign-off slack |
+| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 72.0 ps, misses (run r46; r43: 60.7 ps; 47.1 ps on the 2.1 RTL in run r41; 2.1: 97.8 ps) | sign-off clocks |
+| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 44.4 ps at SS in shift, where every scan flop is now a port register, and 28.1 ps at FF in functional mode: misses (run r46; r43: 35.0 and 25.8 ps; 2.1: 37.6 ps) | sign-off clocks |
+| Hold buffers | at most 3,000 | 4,138, misses (run r46; r43: 4,751; 2,886 on the 2.1 RTL in run r41; 2.1: 4,986) | target check, `make hold-buffers` |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
-| Scan ports in shift, `scan_en` included | 2.0 ns | met, `scan_en` with +1.0 ns at SS | sign-off, `make scan-enable` |
+| Scan ports in shift, `scan_en` included | 2.0 ns | met, `scan_en` with +1.1 ns at SS (run r46) | sign-off slack, `make scan-enable` |
 | Starting utilization | 46% | 46.1% at the floorplan; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | floorplan check, sign-off goals |
-| SLVT | at most 28% of cells | 16.2% of the placed cells | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 68.7% peak, no gcell over capacity in the last global route | target check |
-| Slew, capacitance | the library's limits | one pin 0.6 ps over the slew limit in run r43, which the slew stage mends: none over in run r44 | sign-off |
-| Static IR drop | 3% per rail; 2.5% (goal) | 1.10% on VSS, 0.99% on VDD (an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
-| Power at the sustained workload | at most 64.0 mW (goal) | 57.68 mW at TT (an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
-| Clock power | reported beside 2.1's | 4.88 mW (2.1: 10.39 mW) | sign-off |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 142,547 nets open | sign-off |
+| SLVT | at most 28% of cells | 17.1% of the placed cells (run r46) | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 70.8% peak, no gcell over capacity in the last global route (run r46) | target check |
+| Slew, capacitance | the library's limits | none over in run r44; not run on the current layout, where the slew stage found no pin over on the flow's extraction (run r46) | sign-off |
+| Static IR drop | 3% per rail; 2.5% (goal) | 1.10% on VSS, 0.99% on VDD (run r43, not run on the current layout; an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
+| Power at the sustained workload | at most 64.0 mW (goal) | 57.68 mW at TT (run r43, not run on the current layout; an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
+| Clock power | reported beside 2.1's | 4.88 mW (run r43, not run on the current layout; 2.1: 10.39 mW) | sign-off |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 142,547 nets open (run r43); not run on the current layout, where the router reports no violation (run r46) | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
-| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.49 nJ a compression (2.1: 7.12 nJ) | bench, workload run |
-| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists equal those of the 2.2 tree on the 2.1 RTL, which equal 2.1's | floorplan and view checks |
+| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.49 nJ a compression at run r43's power (2.1: 7.12 nJ) | bench, workload run |
+| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists of run r46 equal r43's, which equal 2.1's | floorplan and view checks |
 | Coverage | 90% of lines and branches | 99.57% and 98.33% | sign-off |
 | Mutants | sign-off's bars | 29 of 30 and 20 of 20 | sign-off |
-| Cells | about 50,000 (estimate) | 133,445 placed; 111,700 synthesized | sign-off |
-| Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 67 clusters, 1,273 cells; farthest register 23.0 um | target check, floorplan and scan check |
+| Cells | about 50,000 (estimate) | 133,928 placed; 111,629 synthesized (run r46) | target check, synthesis |
+| Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 70 clusters, 1,330 cells; farthest register 22.5 um (run r46) | target check, floorplan and scan check |
 
 ## Status
 
 The block is released as 2.1 (commit 762f015, run r34): SIGNOFF PASS with the release bars, the 70.0 mW
 power goal and the goals of the 1.2 GHz grade, and its own checks and view checks passed.
 
-Release 2.2 is in progress and not signed off: its last sign-off, run r44, ended in SIGNOFF OPEN. Four items stand in `signoff/pending`: the goals of clock
-skew, port register spread and setup at SS, and the hold buffer target. The release run has not been
-made, and cannot pass while they stand.
+Release 2.2 is in progress and not signed off. Its last whole sign-off, run r44 on the earlier
+layout, ended in SIGNOFF OPEN, and the current layout has had only sign-off's timing and clock checks
+(run r46, both passed). Three items stand in `signoff/pending`: the goals of clock skew and port
+register spread, and the hold buffer target. The release run has not been made, and cannot pass
+while they stand.
 
 Closed for 2.2:
 
@@ -80,20 +89,26 @@ Closed for 2.2:
 - the drain outputs, which keep the last beat taken while `drain_valid` is low and read zero after a
   core reset, and MAX_WALK_STEP, which reads 0 or 4 when CLEAR_STATS meets a walk step, each with a
   unit bench test that failed on the old RTL (`make unit-engine`, which CI runs);
+- the drain register without a reset term, so that `drain_ready` reaches only its load enables and
+  setup at SS is +10.8 ps in sign-off's timing check (run r46);
+- nets that the detailed router takes in short pieces, routed again after each detailed route, and
+  hold ends under the ECO stage's margin given a delay cell in the slew stage (runs r45, r46);
 - `scan_en` timed in scan shift, with the tester's settle time in the integration notes (run r42);
 - the target check reading the last global route, the SRAM clock gate check failing on an unknown
   chip enable, and the slew stage after the ECO route (run r43);
-- the interface's statements on RUN_CYCLES, FREE_NODES during a commit, DRAIN_DONE, fill_ready, a
+- the interface's statements on RUN_CYCLES (also after a CLEAR_STATS that follows the last accepted
+  update), FREE_NODES during a commit, DRAIN_DONE, fill_ready, a
   register write at the start of a core reset, FULL and MAX_PARTIAL_ROUND, and the specification's
   rate table, coverage list and pin pitches;
 - the review findings CT1 to CT5 (`doc/design_review.rst`).
 
 Open for 2.2:
 
-- the tree of the current layout: skew 60.7 ps against 60, and the port register spread, 35.0 ps in
-  shift mode, where `scan_en` makes every scan flop a port register, and 25.8 ps in functional mode;
-- setup at SS, +1.9 ps against the +5 ps goal, from `drain_ready` to the drain register;
-- 4,751 hold buffers against 3,000;
+- the tree of the current layout: skew 72.0 ps against 60, and the port register spread, 44.4 ps in
+  shift mode, where `scan_en` makes every scan flop a port register, and 28.1 ps in functional mode;
+- 4,138 hold buffers against 3,000;
+- the whole sign-off of the current layout (power, IR drop, DRC, LVS, the electrical check, the goals
+  and the record were last run in runs r43 and r44 on the earlier layout);
 - the release run and `VERSION` 2.2.
 
 Closed in earlier releases:
@@ -128,40 +143,42 @@ Not taken: a smaller outline with area recovery (review table, AR1 to AR4), and 
 registers that load in every cycle by design, on ``drain_out`` and on the lane network's registers,
 which load often and lie inside the permutation core's fence.
 
-The layout of run r43 carries 4,751 hold buffers (`make hold-buffers`): 1,673 at input ports, 2,021 on
-functional paths in one clock, 106 between the clocks, 831 at SRAM inputs, 61 on scan shift paths, 57 at
-the drain outputs and 2 on mixed paths.
+The layout of run r46 carries 4,138 hold buffers (`make hold-buffers`): 1,171 at input ports, 2,008 on
+functional paths in one clock, 167 between the clocks, 734 at SRAM inputs, 55 on scan shift paths and 3
+on mixed paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (28.8 ps in run r43).
+clock check holds the clock pins to 60 ps at TT (31.8 ps in run r46).
 
 Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks,
 the layout trials or by reading the design:
 
-- Setup at SS holds +1.9 ps, from `drain_ready` to the drain register, and hold at FF +6.9 ps (run
-  r43). Sign-off read the worst path 5.2 ps worse than the flow did (run r43; 5.5 ps in run r26), so
-  the flow's own slack is not a safe guide below about 10 ps. A setup margin of 11 ps in the ECO
-  stage's repair made the flow's worst path worse, not better (run r43).
+- Setup at SS holds +10.8 ps and hold at FF +10.6 ps (run r46). The flow and sign-off differ by
+  several ps in either direction: sign-off read the worst setup path 5.2 ps worse than the flow in
+  run r43 and 7.1 ps better in run r46, so the flow's own slack is not a safe guide below about
+  10 ps. A setup margin of 11 ps in the ECO stage's repair made the flow's worst path worse, not
+  better (run r43), and one of 8 ps gained 1.1 ps in the flow (run r46, not taken).
 - A small change of the RTL moves the whole layout. The drain and walk step corrections gave a tree
-  13.6 ps wider than r41's and 1,865 more hold buffers, and moving the drain register's reset inside
-  its load condition made the router take the structure SRAM 0's read nets badly (-141.5 ps, run r43).
+  13.6 ps wider than r41's and 1,865 more hold buffers (run r43), and removing the drain register's
+  reset term gave one 11.3 ps wider again (run r46).
+- `make scan-enable` reads hold from `scan_en` at FF on the ECO database at -4.9 ps (at
+  `spare_c7_flop3/SE`), where sign-off's hold check of shift mode reads no miss (run r46). The cause
+  of the difference was not traced.
 - In scan shift every scan flop is now a port register, since `scan_en` is timed, so the port register
   spread goal there measures the whole tree about its mean.
-- The drain register's reset takes 139 more loads on the core reset, for the gating of the three beat
-  outputs, and the drain outputs now have a path from the reset synchronizer (57 hold buffers).
 - Five ungated leaves carry a delay cell each, on every edge, although the plan puts delay on gated
   branches only; without them the port register spread was 29.2 ps against 25 ps (runs r40, r41).
 - The context groups of lanes 3 and 9 hang at the leaf level of the tree and come out 28 to 34 ps
   late, and some leaves of the sequencer groups that spread over the block are late too. These set
   the late end of the skew. Moving such gates up a level of the tree made the skew worse (run r39).
-- The structure SRAM 0's read data runs 200 um to the walker's read multiplexer, and in three of six
-  tree trials the detailed router took some of these nets in short pieces with many vias, 532 to 582
-  ps of wire, which the ECO stage's repair left as they were (run r37). The released layouts met, but
-  a change near the west channel can bring it back.
+- The structure SRAM 0's read data runs 200 um to the walker's read multiplexer, and the detailed
+  router often takes some of these nets in short pieces with many vias (runs r37, r43, r45). Routing
+  them again after each detailed route brought run r45's -88.9 ps back to a met layout (run r46), but
+  some rerouted nets still carry up to four times the median vias per micron.
 - The ECO stage's delay cells are BUFx2, which scale by 0.43 from SS to FF where the tree scales by
   0.54, and the `cfg_clk` delay chain is made of them too: the `cfg_clk` registers come 2.5 ps ahead
   of the core mean at SS and 17 ps at FF (flow's extraction, run r39).
-- The lane network's peak (68.7% in run r43) depends on how the cells settle after placement. One trial reached
+- The lane network's peak (70.8% in run r46) depends on how the cells settle after placement. One trial reached
   81.9% in a bin with no spare cell, from repair cells and one lane cell (run r32), and six spare
   clusters (the context unit's, both sequencers' and three fills) still stand in lane bins because
   no other place lies within reach of their registers.
@@ -204,8 +221,8 @@ the layout trials or by reading the design:
   read up to 9.8 ps less slack than the block on some ports (run r43), and the reset pins' setup
   arcs cannot carry the block's latency-free bound (see the integration notes).
 - The LEF and pin lists were compared with those of 2.1 by hand (runs r40 and r41), and those of run
-  r43 with those of commit bb8eb94's layout, byte for byte; no check in the build compares them with
-  an earlier release.
+  r43 with those of commit bb8eb94's layout and those of run r46 with r43's, byte for byte; no check
+  in the build compares them with an earlier release.
 
 ## Building and testing
 
@@ -226,7 +243,7 @@ Other targets:
 | `make cases` | regenerates the constants package and the bench cases from the reference model |
 | `make model` | runs the Murphi models of the update ordering (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make clock` | the flow stages, each saved as a database and DEF under `build/smu/` |
-| `make route`, `make eco`, `make slew`, `make final` | routing, the timing ECO on the routed database, the slew ECO on the routed wires, then fill and the merged GDS under `build/smu/final/` |
+| `make route`, `make eco`, `make slew`, `make final` | routing, the timing ECO on the routed database, the slew and hold ECO on the routed wires, then fill and the merged GDS under `build/smu/final/` |
 | `make handoff` | the final layout and every hand-off view under `build/smu/views/` (`make views` writes the views of the latest stage) |
 | `make signoff` | the whole sign-off of the routed block, then `make own-checks`, the views and `make check-views` (`-D build=FOLDER` on `signoff run` judges a layout built in another folder) |
 | `make check-views` | the LEF, the timing models, the scan chain description and the spare cell inventory against the final layout and the shift simulation |
