@@ -1107,9 +1107,9 @@ search.
 Coverage
 --------
 
-The bench's twelve runs reach 99.57% of the RTL's lines (1,602 of 1,609) and
-98.33% of its branches (648 of 659) in sign-off's coverage check, against 90%
-for each (commit 833b6f2). The directed run includes a full store (no free
+The bench's twelve runs reach 99.56% of the RTL's lines (1,600 of 1,607) and
+98.33% of its branches (647 of 658) in sign-off's coverage check, against 90%
+for each (commit f441ea6). The directed run includes a full store (no free
 node for an insert into the empty tree), inserts that meet the allocator
 while it is still searching, and 80 error results in a row, which saturate
 the walk step counter. Eleven branch points stay unreached. No input

@@ -62,7 +62,7 @@ best rebuilt from def0555.
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
 | Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.49 nJ a compression at run r43's power (2.1: 7.12 nJ) | bench, workload run |
 | East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists of run r46 equal r43's, which equal 2.1's | floorplan and view checks |
-| Coverage | 90% of lines and branches | 99.57% and 98.33% | sign-off |
+| Coverage | 90% of lines and branches | 99.56% and 98.33% (commit f441ea6) | sign-off |
 | Mutants | sign-off's bars | 29 of 30 and 20 of 20 | sign-off |
 | Cells | about 50,000 (estimate) | 133,928 placed; 111,629 synthesized (run r46) | target check, synthesis |
 | Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 70 clusters, 1,330 cells; farthest register 22.5 um (run r46) | target check, floorplan and scan check |
