@@ -57,3 +57,4 @@ r43,2026-12-28,sources of commit 833b6f2 (drain register; walk step counter; sca
 r44,2026-12-28,commit 8f44b46 (r43 layout with the slew stage; one BUFx2 made BUFx3),sign-off,1.9,0.0,6.9,0,0,133445,18622,signoff --record: SIGNOFF OPEN with only the goals open (clock skew 60.7 ps; port register spread 35.0 ps; setup +1.9 ps); electrical passes; figures equal to r43; own checks views and view check pass except the hold buffer target (4751)
 r45,2026-12-28,sources of commit 2780dc7 (drain register without its reset term),eco,-88.9,-0.502,3.1,0,0,,,flow only: structure SRAM 0 read nets routed in short pieces (391 vias on 243 um); setup -88.9 ps from u_str0 rd_out[17] to the walker; drain_ready +8.6 ps in the flow
 r46,2026-12-28,sources of commit 9b52313 (r45 with detoured nets routed again and the hold ends of the slew stage),sign-off (clocks slack),10.8,0.0,10.6,0,0,133928,,signoff --only slack: PASS (setup +10.8 ps SS; hold +10.6 ps FF); --only clocks on the layout before the slew stage's one delay cell: PASS with clock skew 72.0 ps and port register spread 44.4 ps shift / 28.1 ps functional (goals not run); 4138 hold buffers; own checks views and view check pass except the hold buffer target; power IR DRC LVS electrical and goals not run on this layout
+r47,2026-12-28,commit 4333681 (layout of commit 9b52313; clean checkout),sign-off,10.8,0.0,10.6,0,0,133928,18664,signoff --record: SIGNOFF OPEN with only two goals open (clock skew 72.0 ps; port register spread 44.4 ps in shift); setup goal passes at +10.8 ps; power 57.94 mW; clock power 4.86 mW; IR 1.11%; DRC and LVS clean; final DEF equals r46s; own checks views and view check pass except the hold buffer target (4138)
