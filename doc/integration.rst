@@ -117,9 +117,9 @@ cfg_clk    483.1 ps     331.1 ps     243.1 ps
 =========  ===========  ===========  ===========
 
 These are the mean latencies from the clock pin to the registers of the
-current layout (sign-off's port register check, run r46), which is not
+current layout (sign-off's port register check, run r47), which is not
 released. The released 2.1 views (run r33) give 462.6, 330.5 and 255.1 ps
-for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r46
+for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r47
 sign-off reads the skew over all ``core_clk`` registers as 72.0 ps, and the
 functional port registers lie within 26.3 ps of the mean at SS, 27.8 ps at
 TT and 28.1 ps at FF.
@@ -354,7 +354,7 @@ Release 2.2 (not yet released)
 ------------------------------
 
 The current layout carries the tree of release 2.2 and two corrections in
-the RTL. It is not released, and its figures (run r46) miss two goals.
+the RTL. It is not released, and its record run (run r47) misses two goals.
 The LEF and pin lists equal 2.1's. The chip would see these changes:
 
 * While ``drain_valid`` is low, ``drain_addr``, ``drain_beat`` and

@@ -69,14 +69,12 @@ What changed and why
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Release 2.1 (run r33) against the current 2.2 layout (run r46), both by
-sign-off unless named. Run r46 ran only sign-off's timing and clock checks,
-so the power and IR drop figures of the 2.2 work are those of run r43, on
-the layout before the drain register lost its reset term. Power is at TT
-with each layout's own workload activity.
+Release 2.1 (run r33) against the current 2.2 layout (record run r47),
+both by sign-off unless named. Power is at TT with each layout's own
+workload activity.
 
 ================================================  ================  ================
-Figure                                            2.1 (r33)         2.2 work (r46)
+Figure                                            2.1 (r33)         2.2 work (r47)
 ================================================  ================  ================
 Skew over core_clk registers, worst corner        97.8 ps (SS)      72.0 ps
 Port register spread, functional, worst corner    37.6 ps (TT)      28.1 ps (FF)
@@ -86,11 +84,10 @@ of which port inputs / functional / between       1,050 / 3,176 /   1,171 / 2,00
 clocks / SRAM inputs / shift and outputs          122 / 541 / 97    167 / 734 / 58
 Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   478.3 / 337.8 /
                                                   255.1 ps          257.9 ps
-Clock power                                       10.39 mW          4.88 mW (r43)
-Power at the workload                             63.26 mW          57.68 mW (r43)
-Energy per compression (power times 112.5 ns)     7.12 nJ           6.49 nJ (r43)
-Static IR drop, VSS / VDD                         2.79 / 2.67%      1.10 / 0.99%
-                                                                    (r43)
+Clock power                                       10.39 mW          4.86 mW
+Power at the workload                             63.26 mW          57.94 mW
+Energy per compression (power times 112.5 ns)     7.12 nJ           6.52 nJ
+Static IR drop, VSS / VDD                         2.79 / 2.67%      1.02 / 1.11%
 Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +10.8 / +141.8 /
                                                   +151.3 ps         +191.8 ps
 Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +10.6 / +15.9 /
@@ -109,12 +106,10 @@ with later and wider trees (runs r43 and r46).
 Open
 ~~~~
 
-* Two goals miss on the current layout (run r46): clock skew 72.0 ps
+* Two goals miss on the current layout (run r47): clock skew 72.0 ps
   against 60, and port register spread 44.4 ps in shift and 28.1 ps in
   functional mode against 25. The hold buffers (4,138) miss the 3,000 of
   the target check. All three stand in ``signoff/pending``.
-* Power, IR drop, DRC, LVS, the electrical check, the goals and the record
-  have not been run on the current layout.
 * The release run has not been made, and cannot pass while those stand.
 
 Release 2.1

@@ -7,7 +7,7 @@ updates in flight, rehashes each changed path with Poseidon2 over the Mersenne-3
 the new root digest after every update. The DMA engine on the east edge fills the working set before a
 batch and drains the changed nodes after it; software drives the batch through AXI4-Lite registers.
 
-![Routed layout of the current 2.2 work (run r46): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
+![Routed layout of the current 2.2 work (run r47): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
 
 The specification is in `doc/` (start with `doc/spec.rst` and `doc/interface.rst`), the review table
 in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
@@ -24,14 +24,12 @@ are those of 2.1. It is not released: `VERSION` stays 2.1, and two goals of the 
 buffer target miss.
 
 The current layout is that of commit 9b52313 (`make final THREADS=8`; later commits change documents
-only). On it, run r46 ran sign-off's timing and clock checks (`signoff run --only slack`, and `--only
-clocks` on the same layout before the slew stage's one delay cell, which touches no clock net), the
-own checks, the views and the view check. The rest of sign-off (power, IR drop, DRC, LVS, the
-electrical check, the goals and the record) was not run on this layout, and the figures below that
-name run r43 or r44 come from the layout before the drain register lost its reset term: run r43,
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` on the sources of commit 833b6f2, and run r44 on commit
-8f44b46, which ended in SIGNOFF OPEN. Records are in `runs/` (the scan_en timing r42, the record
-runs r43 and r44, the detoured nets r45, the current layout r46; the tree's history r35 to r41). The
+only). Run r47, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 4333681,
+built it again (the final DEF equals that of run r46 byte for byte) and ended in SIGNOFF OPEN, with
+only the goals of clock skew and port register spread failing, both listed as pending. Its own checks,
+views and view check passed except the hold buffer target. The figures below are from run r47 unless
+another run is named. Records are in `runs/` (the scan_en timing r42, the record runs r43, r44 and
+r47, the detoured nets r45, the drain timing r46; the tree's history r35 to r41). The
 block is flat, so there is no partition, and no flat timing across a hierarchy to run. Releases 1.0
 (commit a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0 (commit
 b11e67e) and 2.1 (commit 762f015) build from their own checkouts. The 1.3 release commit f09c491 runs
@@ -40,41 +38,40 @@ best rebuilt from def0555.
 
 | Item | Target | Measured | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +10.8 ps functional and +1173.2 ps shift, TNS 0, extracted (run r46; goals check not run, r43: +1.9 ps; 2.1: +7.4 ps) | sign-off slack |
-| Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns (run r43; same constraints in r46) | sign-off goals |
-| Hold, every corner | met | +10.6 ps at FF, +15.9 ps at TT, +32.1 ps at SS, both modes (run r46) | sign-off slack |
-| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 72.0 ps, misses (run r46; r43: 60.7 ps; 47.1 ps on the 2.1 RTL in run r41; 2.1: 97.8 ps) | sign-off clocks |
-| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 44.4 ps at SS in shift, where every scan flop is now a port register, and 28.1 ps at FF in functional mode: misses (run r46; r43: 35.0 and 25.8 ps; 2.1: 37.6 ps) | sign-off clocks |
-| Hold buffers | at most 3,000 | 4,138, misses (run r46; r43: 4,751; 2,886 on the 2.1 RTL in run r41; 2.1: 4,986) | target check, `make hold-buffers` |
+| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +10.8 ps functional and +1173.2 ps shift, TNS 0, extracted; the goal passes (r43: +1.9 ps; 2.1: +7.4 ps) | sign-off slack |
+| Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns | sign-off goals |
+| Hold, every corner | met | +10.6 ps at FF, +15.9 ps at TT, +32.1 ps at SS, both modes | sign-off slack |
+| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 72.0 ps, misses (r43: 60.7 ps; 47.1 ps on the 2.1 RTL in run r41; 2.1: 97.8 ps) | sign-off clocks |
+| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 44.4 ps at SS in shift, where every scan flop is now a port register, and 28.1 ps at FF in functional mode: misses (r43: 35.0 and 25.8 ps; 2.1: 37.6 ps) | sign-off clocks |
+| Hold buffers | at most 3,000 | 4,138, misses (r43: 4,751; 2,886 on the 2.1 RTL in run r41; 2.1: 4,986) | target check, `make hold-buffers` |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
-| Scan ports in shift, `scan_en` included | 2.0 ns | met, `scan_en` with +1.1 ns at SS (run r46) | sign-off slack, `make scan-enable` |
+| Scan ports in shift, `scan_en` included | 2.0 ns | met, `scan_en` with +1.1 ns at SS | sign-off slack, `make scan-enable` |
 | Starting utilization | 46% | 46.1% at the floorplan; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | floorplan check, sign-off goals |
-| SLVT | at most 28% of cells | 17.1% of the placed cells (run r46) | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 70.8% peak, no gcell over capacity in the last global route (run r46) | target check |
-| Slew, capacitance | the library's limits | none over in run r44; not run on the current layout, where the slew stage found no pin over on the flow's extraction (run r46) | sign-off |
-| Static IR drop | 3% per rail; 2.5% (goal) | 1.10% on VSS, 0.99% on VDD (run r43, not run on the current layout; an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
-| Power at the sustained workload | at most 64.0 mW (goal) | 57.68 mW at TT (run r43, not run on the current layout; an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
-| Clock power | reported beside 2.1's | 4.88 mW (run r43, not run on the current layout; 2.1: 10.39 mW) | sign-off |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 142,547 nets open (run r43); not run on the current layout, where the router reports no violation (run r46) | sign-off |
+| SLVT | at most 28% of cells | 17.1% of the placed cells | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 70.8% peak, no gcell over capacity in the last global route | target check |
+| Slew, capacitance | the library's limits | none over at any corner or mode; worst slew 262.4 ps against 320 ps at SS | sign-off |
+| Static IR drop | 3% per rail; 2.5% (goal) | 1.11% on VDD, 1.02% on VSS (an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
+| Power at the sustained workload | at most 64.0 mW (goal) | 57.94 mW at TT (an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
+| Clock power | reported beside 2.1's | 4.86 mW (2.1: 10.39 mW) | sign-off |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 143,188 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
-| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.49 nJ a compression at run r43's power (2.1: 7.12 nJ) | bench, workload run |
-| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists of run r46 equal r43's, which equal 2.1's | floorplan and view checks |
+| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.52 nJ a compression (2.1: 7.12 nJ) | bench, workload run |
+| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists equal r43's, which equal 2.1's | floorplan and view checks |
 | Coverage | 90% of lines and branches | 99.56% and 98.33% (commit f441ea6) | sign-off |
 | Mutants | sign-off's bars | 29 of 30 and 20 of 20 | sign-off |
-| Cells | about 50,000 (estimate) | 133,928 placed; 111,629 synthesized (run r46) | target check, synthesis |
-| Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 70 clusters, 1,330 cells; farthest register 22.5 um (run r46) | target check, floorplan and scan check |
+| Cells | about 50,000 (estimate) | 133,928 placed; 111,621 synthesized | target check, synthesis |
+| Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 70 clusters, 1,330 cells; farthest register 22.5 um | target check, floorplan and scan check |
 
 ## Status
 
 The block is released as 2.1 (commit 762f015, run r34): SIGNOFF PASS with the release bars, the 70.0 mW
 power goal and the goals of the 1.2 GHz grade, and its own checks and view checks passed.
 
-Release 2.2 is in progress and not signed off. Its last whole sign-off, run r44 on the earlier
-layout, ended in SIGNOFF OPEN, and the current layout has had only sign-off's timing and clock checks
-(run r46, both passed). Three items stand in `signoff/pending`: the goals of clock skew and port
+Release 2.2 is in progress and not signed off. The whole sign-off of the current layout, run r47,
+ended in SIGNOFF OPEN. Three items stand in `signoff/pending`: the goals of clock skew and port
 register spread, and the hold buffer target. The release run has not been made, and cannot pass
 while they stand.
 
@@ -90,7 +87,7 @@ Closed for 2.2:
   core reset, and MAX_WALK_STEP, which reads 0 or 4 when CLEAR_STATS meets a walk step, each with a
   unit bench test that failed on the old RTL (`make unit-engine`, which CI runs);
 - the drain register without a reset term, so that `drain_ready` reaches only its load enables and
-  setup at SS is +10.8 ps in sign-off's timing check (run r46);
+  setup at SS is +10.8 ps, which meets the goal (runs r46 and r47);
 - nets that the detailed router takes in short pieces, routed again after each detailed route, and
   hold ends under the ECO stage's margin given a delay cell in the slew stage (runs r45, r46);
 - `scan_en` timed in scan shift, with the tester's settle time in the integration notes (run r42);
@@ -107,8 +104,6 @@ Open for 2.2:
 - the tree of the current layout: skew 72.0 ps against 60, and the port register spread, 44.4 ps in
   shift mode, where `scan_en` makes every scan flop a port register, and 28.1 ps in functional mode;
 - 4,138 hold buffers against 3,000;
-- the whole sign-off of the current layout (power, IR drop, DRC, LVS, the electrical check, the goals
-  and the record were last run in runs r43 and r44 on the earlier layout);
 - the release run and `VERSION` 2.2.
 
 Closed in earlier releases:
@@ -143,17 +138,17 @@ Not taken: a smaller outline with area recovery (review table, AR1 to AR4), and 
 registers that load in every cycle by design, on ``drain_out`` and on the lane network's registers,
 which load often and lie inside the permutation core's fence.
 
-The layout of run r46 carries 4,138 hold buffers (`make hold-buffers`): 1,171 at input ports, 2,008 on
+The current layout carries 4,138 hold buffers (`make hold-buffers`): 1,171 at input ports, 2,008 on
 functional paths in one clock, 167 between the clocks, 734 at SRAM inputs, 55 on scan shift paths and 3
 on mixed paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (31.8 ps in run r46).
+clock check holds the clock pins to 60 ps at TT (31.8 ps in run r47).
 
 Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks,
 the layout trials or by reading the design:
 
-- Setup at SS holds +10.8 ps and hold at FF +10.6 ps (run r46). The flow and sign-off differ by
+- Setup at SS holds +10.8 ps and hold at FF +10.6 ps (runs r46 and r47). The flow and sign-off differ by
   several ps in either direction: sign-off read the worst setup path 5.2 ps worse than the flow in
   run r43 and 7.1 ps better in run r46, so the flow's own slack is not a safe guide below about
   10 ps. A setup margin of 11 ps in the ECO stage's repair made the flow's worst path worse, not
@@ -214,7 +209,7 @@ the layout trials or by reading the design:
   IR figures that rest on them are estimates. The IR figures also rest on the bump array that the
   integration notes require of the chip (43.2 um pitch, 16 um pads).
 - Sign-off's DRC deck ran on 124 of the die's 620 windows, and its comparison of the netlist with the
-  RTL rests 17 of 52,780 compare points on 20,000 random cycles rather than a proof (run r43).
+  RTL rests 19 of 52,780 compare points on 20,000 random cycles rather than a proof (run r47).
 - The wrapper proof holds for the project's simulation models of the macros, which were not checked
   against the macros' own views.
 - The timing models were checked against the block only at the slew and load of the constraints. They
