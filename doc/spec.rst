@@ -497,9 +497,12 @@ The tree is therefore built like this (``flow/smu/clock.tcl`` and
 * In the ECO stage, on the extracted wires, each gate's group is measured at
   SS and FF. A group that comes earlier than the ungated mean gets BUFx2
   cells in front of its gate, as many as keep it no later than that mean at
-  either corner. An SRAM gate is treated the same way, which keeps every
-  macro clock pin within 16 ps of the registers' mean. Ungated leaves a
-  whole cell early get one cell too (below).
+  either corner. An SRAM gate is treated the same way, so no macro clock
+  pin comes early by half a cell or more. Nothing brings a late one
+  earlier: on the layout of runs r46 and r47 the three SRAMs of bank 1 are
+  clocked 39 to 41 ps after the registers' mean at SS (the flow's
+  extraction, ``make clock-latency``), against the 16 ps held since 1.1.
+  Ungated leaves a whole cell early get one cell too (below).
 
 A BUFx2 cell in the cfg_clk loop takes 25.1 ps at SS and 10.9 ps at FF, a
 ratio of 0.43, where the tree's mean latency scales by 0.54. For the one

@@ -104,6 +104,8 @@ Open for 2.2:
 - the tree of the current layout: skew 72.0 ps against 60, and the port register spread, 44.4 ps in
   shift mode, where `scan_en` makes every scan flop a port register, and 28.1 ps in functional mode;
 - 4,138 hold buffers against 3,000;
+- the SRAM clock pins of bank 1, 39 to 41 ps after the registers' mean at SS by the flow's
+  extraction, against the 16 ps that the tree plan keeps;
 - the release run and `VERSION` 2.2.
 
 Closed in earlier releases:
