@@ -59,6 +59,31 @@ foreach inst $held_gates {
 }
 claim_region_cells perm
 
+# Late gated groups
+# The builder hangs some gates a level too deep. On the layout of run r47 the permutation lanes 2
+# and 5 of both contexts, sequencer 1's group 2 and several spare gates came 35 to 45 ps after the
+# ungated mean at SS, which set the skew (run r48). Each such gate moves up a level while that
+# brings its group nearer the ungated mean at SS and at FF. Several groups end within a picosecond
+# or two of the latest, so one move alone seldom lowers the spread, and it may grow by 2 ps a move.
+set raise_spread_allowance 2.0
+estimate_parasitics -placement
+lassign [clock_groups core_clk] ungated groups
+set target [dict create max [mean_arrival $ungated max] min [mean_arrival $ungated min]]
+puts "clock balance: [raise_late_gates $ungated $groups $target $raise_spread_allowance] levels given up by late gates"
+
+# Spare groups
+# A spare gate drives its four flops through one buffer, which made the spare groups on the far
+# leaves the latest registers of all at SS (run r48).
+puts "clock balance: [drop_gate_buffers $groups $target 8] buffers dropped below late gates"
+
+# Leaf sizes
+# Leaves near the root came 20 ps early and leaves at the far corners 25 ps late (run r48). Leaves
+# within the window keep their size. Without the setup check, the lane network's capture leaves,
+# late by 20 ps, were sized to the mean and its worst path went from +2.6 to -14.8 ps.
+set register_pins [concat $ungated {*}[dict values $groups]]
+set resized [size_clock_leaves $register_pins $target $clock_leaf_buffers $clock_leaf_window $clock_setup_margin]
+puts "clock balance: [llength $resized] leaves resized"
+
 # Same insertion delay
 # Paths between core_clk and cfg_clk are single-cycle, but the cfg_clk tree (67 registers) comes out
 # over 200 ps earlier than the core_clk tree. Buffers go in at the cfg_clk port until the mean

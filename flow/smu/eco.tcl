@@ -21,6 +21,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Clock groups
+set block [ord::get_db_block]
+lassign [clock_groups core_clk] ungated groups
+set target [dict create max [mean_arrival $ungated max] min [mean_arrival $ungated min]]
+
+# Leaf sizes
+# The leaves get their sizes again on the extracted wires, where the clock stage's estimate left the
+# spread 20 to 25 ps narrower than it routed (run r48). A new size keeps the wires, so their
+# extraction still holds. A leaf that changes size may move to a legal place nearby.
+set resized [size_clock_leaves [concat $ungated {*}[dict values $groups]] $target $clock_leaf_buffers \
+    $clock_leaf_window $eco_setup_margin]
+foreach leaf $resized {
+    [$block findInst $leaf] setPlacementStatus PLACED
+}
+puts "clock balance: [llength $resized] leaves resized"
+
 # Early gated groups
 # A register group gate whose registers come earlier than the ungated registers' mean, at SS and at
 # FF, gets delay cells on its clock input, above the gate, where they toggle on every edge but stay
@@ -29,52 +45,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # because the estimate missed the early groups (run r35). The cells are the cfg_clk loop's, and
 # their delay is read on that loop. They are faster at FF (0.43 of SS) than the tree (0.54), so the
 # count is taken at both corners.
-proc gate_above {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [output_term [$iterm getNet]]
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set iterm [input_term $inst]
-    }
-    error "no clock source within 64 cells of [[$iterm getInst] getName]"
-}
-
-proc mean_arrival {pins side} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
-    }
-    expr {$sum / [llength $pins]}
-}
-
-set block [ord::get_db_block]
-set ungated {}
-set groups [dict create]
-foreach inst [$block getInsts] {
-    set pin_name [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
-    set clock_pin [$inst findITerm $pin_name]
-    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    if {[clock_source $clock_pin] ne "core_clk"} {
-        continue
-    }
-    set pin [get_pins "[$inst getName]/$pin_name"]
-    set gate [gate_above $clock_pin]
-    if {$gate eq ""} {
-        if {$pin_name eq "clk"} {
-            error "[$inst getName] has no clock gate"
-        }
-        lappend ungated $pin
-    } else {
-        dict lappend groups [$gate getName] $pin
-    }
-}
 set steps {}
 foreach side {max min} {
     set sum 0.0
@@ -86,7 +56,6 @@ foreach side {max min} {
     }
     dict set steps $side [expr {$sum / [llength $cells]}]
 }
-set target [dict create max [mean_arrival $ungated max] min [mean_arrival $ungated min]]
 set delay_cells 0
 dict for {gate pins} $groups {
     set count 1000
@@ -112,15 +81,7 @@ dict for {gate pins} $groups {
 # 29 ps before the mean at SS in run r40, against a port register spread of 25 ps. A leaf that is a
 # whole cell ahead of the ungated mean at SS and at FF gets one cell in front of its buffer. Only
 # whole cells count here, since the cells run on every edge.
-set leaves [dict create]
-foreach pin $ungated {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set leaf [get_cells -of_objects $driver]
-    if {[string match BUFx* [get_property $leaf ref_name]]} {
-        dict lappend leaves [get_full_name $leaf] $pin
-    }
-}
-dict for {leaf pins} $leaves {
+dict for {leaf pins} [pins_by_leaf $ungated] {
     set count 1000
     foreach side {max min} {
         set lead [expr {[dict get $target $side] - [mean_arrival $pins $side]}]

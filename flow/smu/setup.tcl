@@ -10,6 +10,7 @@ source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/reports.tcl
+source flow/lib/clock.tcl
 source flow/lib/routing.tcl
 source flow/lib/threshold.tcl
 source flow/lib/spares.tcl
@@ -108,6 +109,10 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_delay_buffer BUFx2_ASAP7_75t_R
+# Leaf sizes for balancing, with the steps between the tree's own sizes, and the window about the
+# target within which a leaf keeps its size
+set clock_leaf_window 10.0
+set clock_leaf_buffers [lmap size {BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {string cat $size _ASAP7_75t_R}]
 
 # Scan
 set scan_chain_count 16
