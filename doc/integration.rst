@@ -112,17 +112,17 @@ the mean of that latency.
 =========  ===========  ===========  ===========
 Clock      SS           TT           FF
 =========  ===========  ===========  ===========
-core_clk   478.3 ps     337.8 ps     257.9 ps
-cfg_clk    483.1 ps     331.1 ps     243.1 ps
+core_clk   479.5 ps     338.3 ps     258.1 ps
+cfg_clk    484.1 ps     331.8 ps     243.6 ps
 =========  ===========  ===========  ===========
 
 These are the mean latencies from the clock pin to the registers of the
-current layout (sign-off's port register check, run r47), which is not
+current layout (sign-off's port register check, run r48), which is not
 released. The released 2.1 views (run r33) give 462.6, 330.5 and 255.1 ps
-for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r47
-sign-off reads the skew over all ``core_clk`` registers as 72.0 ps, and the
-functional port registers lie within 26.3 ps of the mean at SS, 27.8 ps at
-TT and 28.1 ps at FF.
+for ``core_clk`` and 440.9, 303.5 and 223.7 ps for ``cfg_clk``. In run r48
+sign-off reads the skew over all ``core_clk`` registers as 55.5 ps, and the
+functional port registers lie within 21.3 ps of the mean at SS, 24.9 ps at
+TT and 26.3 ps at FF.
 
 Both clocks must run while their resets are asserted, because every reset in
 the block acts on clock edges.
@@ -223,7 +223,7 @@ every scan port, counted from the mean clock arrival at the registers. It
 must therefore settle within 2.0 ns after a ``core_clk`` edge, which is at
 least 3.0 ns before the next edge, the capture edge included, and it may
 change right at an edge (a minimum delay of 0). Its worst setup path inside
-the block takes 1.69 ns at SS on the layout of run r46 (``make
+the block takes 1.73 ns at SS on the layout of run r48 (``make
 scan-enable``).
 
 =========  ========  =====================  ======================
@@ -354,7 +354,7 @@ Release 2.2 (not yet released)
 ------------------------------
 
 The current layout carries the tree of release 2.2 and two corrections in
-the RTL. It is not released, and its record run (run r47) misses two goals.
+the RTL. It is not released, and its record run (run r48) misses one goal.
 The LEF and pin lists equal 2.1's. The chip would see these changes:
 
 * While ``drain_valid`` is low, ``drain_addr``, ``drain_beat`` and

@@ -59,6 +59,11 @@ What changed and why
 * After each detailed route, nets that the router took in short pieces
   with many vias are ripped up and routed again (run r45: the structure
   SRAM 0's read data at -88.9 ps; run r46: met).
+* After the tree is built, late gates move up a level of the tree, spare
+  gates drive their flops without the one buffer below them, and leaf
+  buffers far from the ungated mean are sized towards it, at the clock
+  stage and again on the extracted wires (run r48: skew 55.5 ps at SS,
+  against 72.0 ps in run r47). The mean latencies move by under 1.3 ps.
 * The interface states what the design already did in eight places: the
   edges that RUN_CYCLES counts, RUN_CYCLES after a CLEAR_STATS that follows
   the last accepted update, FREE_NODES during a commit, DRAIN_DONE after
@@ -69,47 +74,51 @@ What changed and why
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Release 2.1 (run r33) against the current 2.2 layout (record run r47),
+Release 2.1 (run r33) against the current 2.2 layout (record run r48),
 both by sign-off unless named. Power is at TT with each layout's own
 workload activity.
 
 ================================================  ================  ================
-Figure                                            2.1 (r33)         2.2 work (r47)
+Figure                                            2.1 (r33)         2.2 work (r48)
 ================================================  ================  ================
-Skew over core_clk registers, worst corner        97.8 ps (SS)      72.0 ps
-Port register spread, functional, worst corner    37.6 ps (TT)      28.1 ps (FF)
-Port register spread, shift, worst corner         not a port path   44.4 ps (SS)
-Hold buffers, total                               4,986             4,138
-of which port inputs / functional / between       1,050 / 3,176 /   1,171 / 2,008 /
-clocks / SRAM inputs / shift and outputs          122 / 541 / 97    167 / 734 / 58
-Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   478.3 / 337.8 /
-                                                  255.1 ps          257.9 ps
-Clock power                                       10.39 mW          4.86 mW
-Power at the workload                             63.26 mW          57.94 mW
-Energy per compression (power times 112.5 ns)     7.12 nJ           6.52 nJ
-Static IR drop, VSS / VDD                         2.79 / 2.67%      1.02 / 1.11%
-Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +10.8 / +141.8 /
-                                                  +151.3 ps         +191.8 ps
-Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +10.6 / +15.9 /
-                                                  +32.9 ps          +32.1 ps
-Cells placed                                      133,816           133,928
-Lane network peak density                         68.0%             70.8%
-SLVT share                                        16.7%             17.1%
+Skew over core_clk registers, worst corner        97.8 ps (SS)      55.5 ps (SS)
+Port register spread, functional, worst corner    37.6 ps (TT)      26.3 ps (FF)
+Port register spread, shift, worst corner         not a port path   31.7 ps (SS)
+Hold buffers, total                               4,986             4,033
+of which port inputs / functional / between       1,050 / 3,176 /   1,098 / 1,960 /
+clocks / SRAM inputs / shift and outputs          122 / 541 / 97    187 / 750 / 38
+Mean insertion delay core_clk, SS / TT / FF       462.6 / 330.5 /   479.5 / 338.3 /
+                                                  255.1 ps          258.1 ps
+Clock power                                       10.39 mW          4.71 mW
+Power at the workload                             63.26 mW          57.82 mW
+Energy per compression (power times 112.5 ns)     7.12 nJ           6.50 nJ
+Static IR drop, VSS / VDD                         2.79 / 2.67%      1.04 / 1.10%
+Setup WNS at SS / TT / FF                         +7.4 / +129.1 /   +8.1 / +143.4 /
+                                                  +151.3 ps         +204.0 ps
+Hold WNS at FF / TT / SS                          +11.0 / +17.4 /   +5.2 / +12.5 /
+                                                  +32.9 ps          +27.4 ps
+Cells placed                                      133,816           133,555
+Lane network peak density                         68.0%             70.5%
+SLVT share                                        16.7%             16.3%
 ================================================  ================  ================
 
 The tree of release 2.2 was built on the RTL of 2.1 first. On that RTL the
 record run r40 and run r41 gave a skew of 47.1 ps, a port register spread
 of 17.5 ps, setup +9.2 ps at SS and 2,886 hold buffers. The drain and walk
 step corrections changed the netlist, and the layouts that followed came out
-with later and wider trees (runs r43 and r46).
+with later and wider trees (runs r43 and r46), until the gate moves and leaf
+sizes of run r48.
 
 Open
 ~~~~
 
-* Two goals miss on the current layout (run r47): clock skew 72.0 ps
-  against 60, and port register spread 44.4 ps in shift and 28.1 ps in
-  functional mode against 25. The hold buffers (4,138) miss the 3,000 of
-  the target check. All three stand in ``signoff/pending``.
+* One goal misses on the current layout (run r48): port register spread,
+  31.7 ps in shift and 26.3 ps in functional mode against 25. The hold
+  buffers (4,033) miss the 3,000 of the target check. Both stand in
+  ``signoff/pending``.
+* The SRAM clock pins of bank 1 come 40 to 42 ps after the registers' mean
+  at SS by the flow's extraction, against the 16 ps of the tree plan.
+* The clock pins' slew at TT is 59.7 ps against sign-off's 60 ps.
 * The release run has not been made, and cannot pass while those stand.
 
 Release 2.1

@@ -494,36 +494,58 @@ The tree is therefore built like this (``flow/smu/clock.tcl`` and
 * The builder gets no skew bound and no sink cluster diameter. A 30 ps
   bound made a tree of 22 levels and 758 to 803 ps, and 15 um clusters gave
   more buffers and no gain once the gates were held (run r37).
+* After the build, a gate whose group comes later than the ungated mean
+  takes its clock from the input of the buffer above it, a level up in the
+  same branch, while that brings the group nearer the mean at SS and at FF.
+  The new load makes that buffer's other branches later, so a move stays
+  only if the spread of all register arrivals grows by 2 ps at most. On the
+  2.2 layout this lifted lanes 2 and 5 of both contexts, sequencer 1's
+  group 2 and three spare gates (run r48).
+* A spare gate drives its four flops itself, without the one buffer that
+  the builder puts below it, when that brings the group nearer the mean.
+  SRAM gates keep theirs: the estimate does not see the wire to the
+  macro's clock pin, and without the buffer that pin came 110 ps late on
+  the extracted wires (run r48).
+* A leaf buffer whose registers lie more than 10 ps from the ungated mean
+  at SS takes the size, from BUFx3 to BUFx12, that brings them nearest the
+  mean at SS and FF together. This is done on the estimate in the clock
+  stage and again on the extracted wires in the ECO stage, where a new size
+  keeps the wires and their extraction. A size stays only if the setup
+  slack at the leaf's registers stays above the stage's margin, or no worse
+  than before. Without that check the lane network's capture leaves, which
+  come late, were sized to the mean, and its worst path went from +2.6 to
+  -14.8 ps in the flow (run r48).
 * In the ECO stage, on the extracted wires, each gate's group is measured at
   SS and FF. A group that comes earlier than the ungated mean gets BUFx2
   cells in front of its gate, as many as keep it no later than that mean at
   either corner. An SRAM gate is treated the same way, so no macro clock
   pin comes early by half a cell or more. Nothing brings a late one
-  earlier: on the layout of runs r46 and r47 the three SRAMs of bank 1 are
-  clocked 39 to 41 ps after the registers' mean at SS (the flow's
-  extraction, ``make clock-latency``), against the 16 ps held since 1.1.
+  earlier: on the layout of run r48 the three SRAMs of bank 1 are clocked
+  40 to 42 ps after the registers' mean at SS (the flow's extraction,
+  ``make clock-latency``), against the 16 ps held since 1.1.
   Ungated leaves a whole cell early get one cell too (below).
 
 A BUFx2 cell in the cfg_clk loop takes 25.1 ps at SS and 10.9 ps at FF, a
 ratio of 0.43, where the tree's mean latency scales by 0.54. For the one
-cell that a group gets, that is under 3 ps at FF. On the 2.2 layout ten
-gates get one cell each: the bridge, the result counts, the allocator, the
-dirty mask and its group summaries, the valid mask, pending mask 1 and three
-SRAM gates. These groups move later by at most the lead they had (27 ps for
-the bridge at SS), and every gate enable keeps more than +15 ps at SS.
+cell that a group gets, that is under 3 ps at FF. On the layout of run r48
+four gates get one cell each: the free list's stage 1 and three spare gates.
+These groups move later by at most the lead they had, and every gate enable
+keeps more than +15 ps at SS (+34.6 ps at the worst, ``make gate-enables
+GATES_STAGE=eco``).
 
 The earliest registers of all were on five ungated leaves, and east input
 registers among them came 30 ps before the mean at SS, over the 25 ps that
 port registers may lie from it (run r40). So the ECO stage also gives an
 ungated leaf one cell in front of its buffer when the leaf is a whole cell
 ahead of the ungated mean at both corners. This departs from delay on gated
-branches alone, but only those five leaves qualify, and their five cells
-draw about 0.01 mW (run r41).
+branches alone. Five leaves qualified in run r41, where their five cells
+drew about 0.01 mW. Since the leaves are sized first, none qualifies on the
+layout of run r48.
 
 The cfg_clk loop runs in the clock stage after the tree, and the ECO stage
 adds cells at the head of its chain if the core delay has left the cfg_clk
-registers a step or more ahead. On the 2.2 layout they lead by 2.6 ps at
-SS, so none is added.
+registers a step or more ahead. On the layout of run r48 they lead by
+16.3 ps at SS, so one is added.
 
 Hold is repaired with 5 ps in hand at the clock stage and in the ECO stage,
 on the extracted wires. On the global routes in between, the margin is just
@@ -531,11 +553,12 @@ under 0 (-0.5 ps). At exactly 0 the repair also pads every end that meets
 hold narrowly, for coupling that sign-off does not model, which cost 2,211
 buffers in release 2.1.
 
-The registers that set the skew are the ungated registers that come first
-and the late tail of a few groups. The context groups of lanes 3 and 9 hang
-at the leaf level of the tree, like registers, and come out 28 to 34 ps
-late, and the sequencer groups that spread over the block have late leaves.
-Neither can be met by delay without moving the ungated registers too.
+On the layout of run r48 the registers that set the skew (55.5 ps at SS)
+are the walker's ungated registers near the root, 23.7 ps before the mean,
+and the late leaves of intake slot 0, 31.7 ps after it, with the context
+group of lane 4 close behind. Because ``scan_en`` is timed in shift mode,
+every scan flop counts as a port register there, and that 31.7 ps is the
+port register spread of shift mode.
 
 
 Floorplan

@@ -7,7 +7,7 @@ updates in flight, rehashes each changed path with Poseidon2 over the Mersenne-3
 the new root digest after every update. The DMA engine on the east edge fills the working set before a
 batch and drains the changed nodes after it; software drives the batch through AXI4-Lite registers.
 
-![Routed layout of the current 2.2 work (run r47): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
+![Routed layout of the current 2.2 work (run r48): the eight SRAM macros in the west strip, the permutation core and lane network in the centre](runs/layout.png)
 
 The specification is in `doc/` (start with `doc/spec.rst` and `doc/interface.rst`), the review table
 in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
@@ -20,16 +20,18 @@ groups, corrections in the RTL (the drain outputs between beats and after a rese
 register free of a reset term, and MAX_WALK_STEP after CLEAR_STATS), `scan_en` timed in scan shift,
 detoured nets routed again after each detailed route, and a slew and hold stage after the ECO route.
 Register map, clocks (core_clk 833 ps, cfg_clk 1666 ps), modes, outline, pins, pin order and macros
-are those of 2.1. It is not released: `VERSION` stays 2.1, and two goals of the tree and the hold
-buffer target miss.
+are those of 2.1. It is not released: `VERSION` stays 2.1, and the port register spread goal and
+the hold buffer target miss.
 
-The current layout is that of commit 9b52313 (`make final THREADS=8`; later commits change documents
-only). Run r47, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 4333681,
-built it again (the final DEF equals that of run r46 byte for byte) and ended in SIGNOFF OPEN, with
-only the goals of clock skew and port register spread failing, both listed as pending. Its own checks,
-views and view check passed except the hold buffer target. The figures below are from run r47 unless
-another run is named. Records are in `runs/` (the scan_en timing r42, the record runs r43, r44 and
-r47, the detoured nets r45, the drain timing r46; the tree's history r35 to r41). The
+The current layout is that of commit 69255e9, which balances the tree by gate moves and leaf sizes
+(`make final THREADS=8`; later commits change documents only). Run r48, `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean checkout of commit 03d05ab, whose RTL, constraints and scripts are
+those of 69255e9, ended in SIGNOFF FAIL on the goals alone: the port register spread failed under its
+pending row, and the clock skew goal passed, so its pending row had nothing under it and is now
+removed. Every other check passed, and so did the own checks, views and view check, except the hold
+buffer target. The figures below are from run r48 unless another run is named. Records are in `runs/`
+(the scan_en timing r42, the record runs r43, r44 and r47, the detoured nets r45, the drain timing
+r46, the tree balance r48; the tree's history r35 to r41).1). The
 block is flat, so there is no partition, and no flat timing across a hierarchy to run. Releases 1.0
 (commit a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0 (commit
 b11e67e) and 2.1 (commit 762f015) build from their own checkouts. The 1.3 release commit f09c491 runs
@@ -38,31 +40,31 @@ best rebuilt from def0555.
 
 | Item | Target | Measured | From |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +10.8 ps functional and +1173.2 ps shift, TNS 0, extracted; the goal passes (r43: +1.9 ps; 2.1: +7.4 ps) | sign-off slack |
+| core_clk at SS, 0.63 V, 100 C | 833 ps; setup at SS at least +5 ps (goal) | setup WNS +8.1 ps functional and +1154.7 ps shift, TNS 0, extracted; the goal passes (r47: +10.8 ps; 2.1: +7.4 ps) | sign-off slack |
 | Clocks as timed | core_clk at most 833 ps, cfg_clk at most 1666 ps, reset pins bounded by one core period (goals of the grade) | 0.833 ns, 1.666 ns, 0.833 ns | sign-off goals |
-| Hold, every corner | met | +10.6 ps at FF, +15.9 ps at TT, +32.1 ps at SS, both modes | sign-off slack |
-| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 72.0 ps, misses (r43: 60.7 ps; 47.1 ps on the 2.1 RTL in run r41; 2.1: 97.8 ps) | sign-off clocks |
-| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 44.4 ps at SS in shift, where every scan flop is now a port register, and 28.1 ps at FF in functional mode: misses (r43: 35.0 and 25.8 ps; 2.1: 37.6 ps) | sign-off clocks |
-| Hold buffers | at most 3,000 | 4,138, misses (r43: 4,751; 2,886 on the 2.1 RTL in run r41; 2.1: 4,986) | target check, `make hold-buffers` |
+| Hold, every corner | met | +5.2 ps at FF, +12.5 ps at TT, +27.4 ps at SS, both modes (r47: +10.6 ps at FF) | sign-off slack |
+| Clock skew, core_clk registers | at most 60 ps, worst mode and corner (goal) | 55.5 ps at SS, met (r47: 72.0 ps; 47.1 ps on the 2.1 RTL in run r41; 2.1: 97.8 ps) | sign-off clocks |
+| Port register spread | at most 25 ps from the mean, worst mode and corner (goal) | 31.7 ps at SS in shift, where every scan flop is now a port register, and 26.3 ps at FF in functional mode: misses (r47: 44.4 and 28.1 ps; 2.1: 37.6 ps) | sign-off clocks |
+| Hold buffers | at most 3,000 | 4,033, misses (r47: 4,138; 2,886 on the 2.1 RTL in run r41; 2.1: 4,986) | target check, `make hold-buffers` |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints, plus 30 ps of pin skew between the clocks | `constraints/` |
 | East streams, input and output delay | 360 ps | constrained and met at every corner | sign-off |
 | AXI4-Lite, input and output delay | 890 ps on cfg_clk | constrained and met at every corner | sign-off |
 | Scan ports in shift, `scan_en` included | 2.0 ns | met, `scan_en` with +1.1 ns at SS | sign-off slack, `make scan-enable` |
 | Starting utilization | 46% | 46.1% at the floorplan; outline fixed at RTL freeze, die 194.40 x 308.88 um (60,046 um2 against the goal of 60,050) | floorplan check, sign-off goals |
-| SLVT | at most 28% of cells | 17.1% of the placed cells | target check |
-| Lane network region | peak density 75%, no global-routing overflow | 70.8% peak, no gcell over capacity in the last global route | target check |
-| Slew, capacitance | the library's limits | none over at any corner or mode; worst slew 262.4 ps against 320 ps at SS | sign-off |
-| Static IR drop | 3% per rail; 2.5% (goal) | 1.11% on VDD, 1.02% on VSS (an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
-| Power at the sustained workload | at most 64.0 mW (goal) | 57.94 mW at TT (an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
-| Clock power | reported beside 2.1's | 4.86 mW (2.1: 10.39 mW) | sign-off |
-| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 143,188 nets open | sign-off |
+| SLVT | at most 28% of cells | 16.3% of the placed cells | target check |
+| Lane network region | peak density 75%, no global-routing overflow | 70.5% peak, no gcell over capacity in the last global route | target check |
+| Slew, capacitance | the library's limits | none over at any corner or mode; worst slew 260.5 ps against 320 ps at FF | sign-off |
+| Static IR drop | 3% per rail; 2.5% (goal) | 1.10% on VDD, 1.04% on VSS (an estimate: SRAM power from fixed figures; 2.1: 2.79%) | sign-off goals |
+| Power at the sustained workload | at most 64.0 mW (goal) | 57.82 mW at TT (an estimate: typical-only SRAM views; 2.1: 63.26 mW) | sign-off goals |
+| Clock power | reported beside 2.1's | 4.71 mW (r47: 4.86 mW; 2.1: 10.39 mW) | sign-off |
+| DRC and LVS | clean | 0 DRC violations, 0 shorts and 0 of 142,804 nets open | sign-off |
 | Walk step | at most 4 cycles | 4 | bench |
 | Partial round, lane 0 to lane 0 | at most 11 cycles | 9 | bench |
-| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.52 nJ a compression (2.1: 7.12 nJ) | bench, workload run |
-| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists equal r43's, which equal 2.1's | floorplan and view checks |
+| Cycles per node compression | at most 140 | 135.06, which is 112.5 ns at 833 ps; 6.50 nJ a compression (2.1: 7.12 nJ) | bench, workload run |
+| East pins | routed order matches the list | all 871 pins in the listed order in the routed DEF and the LEF; LEF and pin lists equal r47's, which equal 2.1's | floorplan and view checks |
 | Coverage | 90% of lines and branches | 99.56% and 98.33% (commit f441ea6) | sign-off |
 | Mutants | sign-off's bars | 29 of 30 and 20 of 20 | sign-off |
-| Cells | about 50,000 (estimate) | 133,928 placed; 111,621 synthesized | target check, synthesis |
+| Cells | about 50,000 (estimate) | 133,555 placed; 111,621 synthesized | target check, synthesis |
 | Spare cells | a cluster within 25 um of every register, tied off, clocked, on the chains | 70 clusters, 1,330 cells; farthest register 22.5 um | target check, floorplan and scan check |
 
 ## Status
@@ -70,10 +72,10 @@ best rebuilt from def0555.
 The block is released as 2.1 (commit 762f015, run r34): SIGNOFF PASS with the release bars, the 70.0 mW
 power goal and the goals of the 1.2 GHz grade, and its own checks and view checks passed.
 
-Release 2.2 is in progress and not signed off. The whole sign-off of the current layout, run r47,
-ended in SIGNOFF OPEN. Three items stand in `signoff/pending`: the goals of clock skew and port
-register spread, and the hold buffer target. The release run has not been made, and cannot pass
-while they stand.
+Release 2.2 is in progress and not signed off. The whole sign-off of the current layout, run r48,
+failed on the goals alone, as above. Two items stand in `signoff/pending`: the goal of port register
+spread and the hold buffer target. The release run has not been made, and cannot pass while they
+stand.
 
 Closed for 2.2:
 
@@ -88,6 +90,9 @@ Closed for 2.2:
   unit bench test that failed on the old RTL (`make unit-engine`, which CI runs);
 - the drain register without a reset term, so that `drain_ready` reaches only its load enables and
   setup at SS is +10.8 ps, which meets the goal (runs r46 and r47);
+- the whole sign-off of that layout (run r47);
+- the tree balanced by gate moves, spare gates without their single buffer and leaf sizes at the
+  clock stage and on the extracted wires, which meets the skew goal at 55.5 ps (run r48);
 - nets that the detailed router takes in short pieces, routed again after each detailed route, and
   hold ends under the ECO stage's margin given a delay cell in the slew stage (runs r45, r46);
 - `scan_en` timed in scan shift, with the tester's settle time in the integration notes (run r42);
@@ -101,11 +106,12 @@ Closed for 2.2:
 
 Open for 2.2:
 
-- the tree of the current layout: skew 72.0 ps against 60, and the port register spread, 44.4 ps in
-  shift mode, where `scan_en` makes every scan flop a port register, and 28.1 ps in functional mode;
-- 4,138 hold buffers against 3,000;
-- the SRAM clock pins of bank 1, 39 to 41 ps after the registers' mean at SS by the flow's
-  extraction, against the 16 ps that the tree plan keeps;
+- the port register spread of the current layout against 25 ps: 31.7 ps in shift mode, where
+  `scan_en` makes every scan flop a port register, and 26.3 ps at FF in functional mode, where
+  `u_batch.load_copy` is the earliest;
+- 4,033 hold buffers against 3,000;
+- the SRAM clock pins of bank 1, 40 to 42 ps after the registers' mean at SS by the flow's
+  extraction (run r48), against the 16 ps that the tree plan keeps;
 - the release run and `VERSION` 2.2.
 
 Closed in earlier releases:
@@ -140,34 +146,43 @@ Not taken: a smaller outline with area recovery (review table, AR1 to AR4), and 
 registers that load in every cycle by design, on ``drain_out`` and on the lane network's registers,
 which load often and lie inside the permutation core's fence.
 
-The current layout carries 4,138 hold buffers (`make hold-buffers`): 1,171 at input ports, 2,008 on
-functional paths in one clock, 167 between the clocks, 734 at SRAM inputs, 55 on scan shift paths and 3
+The current layout carries 4,033 hold buffers (`make hold-buffers`): 1,098 at input ports, 1,960 on
+functional paths in one clock, 187 between the clocks, 750 at SRAM inputs, 36 on scan shift paths and 2
 on mixed paths.
 
 The SDC sets no clock-path slew limit, so the target check has no clock-pin slew to hold; sign-off's
-clock check holds the clock pins to 60 ps at TT (31.8 ps in run r47).
+clock check holds the clock pins to 60 ps at TT (59.7 ps in run r48).
 
 Known weaknesses, found by the bench, the mutant runs, sign-off's notes, the project's own checks,
 the layout trials or by reading the design:
 
-- Setup at SS holds +10.8 ps and hold at FF +10.6 ps (runs r46 and r47). The flow and sign-off differ by
+- Setup at SS holds +8.1 ps and hold at FF +5.2 ps (run r48). The flow and sign-off differ by
   several ps in either direction: sign-off read the worst setup path 5.2 ps worse than the flow in
-  run r43 and 7.1 ps better in run r46, so the flow's own slack is not a safe guide below about
+  run r43 and 7.1 ps better in runs r46 and r48, so the flow's own slack is not a safe guide below about
   10 ps. A setup margin of 11 ps in the ECO stage's repair made the flow's worst path worse, not
   better (run r43), and one of 8 ps gained 1.1 ps in the flow (run r46, not taken).
 - A small change of the RTL moves the whole layout. The drain and walk step corrections gave a tree
   13.6 ps wider than r41's and 1,865 more hold buffers (run r43), and removing the drain register's
   reset term gave one 11.3 ps wider again (run r46).
 - `make scan-enable` reads hold from `scan_en` at FF on the ECO database at -4.9 ps (at
-  `spare_c7_flop3/SE`), where sign-off's hold check of shift mode reads no miss (run r46). The cause
+  `spare_c7_flop3/SE`; -2.1 ps in run r48), where sign-off's hold check of shift mode reads no miss
+  (run r46). The cause
   of the difference was not traced.
 - In scan shift every scan flop is now a port register, since `scan_en` is timed, so the port register
   spread goal there measures the whole tree about its mean.
-- Five ungated leaves carry a delay cell each, on every edge, although the plan puts delay on gated
-  branches only; without them the port register spread was 29.2 ps against 25 ps (runs r40, r41).
-- The context groups of lanes 3 and 9 hang at the leaf level of the tree and come out 28 to 34 ps
-  late, and some leaves of the sequencer groups that spread over the block are late too. These set
-  the late end of the skew. Moving such gates up a level of the tree made the skew worse (run r39).
+- The ECO stage may still put a delay cell in front of an ungated leaf a whole cell early, on every
+  edge, although the plan puts delay on gated branches only. Five leaves had one in run r41; since
+  the leaves are sized, none has on the current layout (run r48).
+- The clock stage balances on the placement estimate, which can differ from the routed wires by 20
+  ps or more. A gate moved up a level of the tree there made the skew worse once routed in run r39,
+  and the leaf sizes are therefore chosen again in the ECO stage. Gate moves and dropped buffers are
+  not revisited on the extracted wires.
+- The leaf sizing chose BUFx3 for early leaves, and the clock pins' slew at TT rose from 31.8 ps to
+  59.7 ps against sign-off's 60 ps (run r48). The leaf sizes are not bounded by slew, so a later
+  layout can exceed that limit.
+- The late end of the skew is the leaves of intake slot 0 and the context group of lane 4 (run r48).
+  The leaf sizing leaves a late leaf alone where a new size would take setup slack at its registers
+  below the margin. Without that check the lane network's worst path fell to -14.8 ps in the flow.
 - The structure SRAM 0's read data runs 200 um to the walker's read multiplexer, and the detailed
   router often takes some of these nets in short pieces with many vias (runs r37, r43, r45). Routing
   them again after each detailed route brought run r45's -88.9 ps back to a met layout (run r46), but
@@ -175,7 +190,7 @@ the layout trials or by reading the design:
 - The ECO stage's delay cells are BUFx2, which scale by 0.43 from SS to FF where the tree scales by
   0.54, and the `cfg_clk` delay chain is made of them too: the `cfg_clk` registers come 2.5 ps ahead
   of the core mean at SS and 17 ps at FF (flow's extraction, run r39).
-- The lane network's peak (70.8% in run r46) depends on how the cells settle after placement. One trial reached
+- The lane network's peak (70.5% in run r48) depends on how the cells settle after placement. One trial reached
   81.9% in a bin with no spare cell, from repair cells and one lane cell (run r32), and six spare
   clusters (the context unit's, both sequencers' and three fills) still stand in lane bins because
   no other place lies within reach of their registers.
@@ -211,15 +226,15 @@ the layout trials or by reading the design:
   IR figures that rest on them are estimates. The IR figures also rest on the bump array that the
   integration notes require of the chip (43.2 um pitch, 16 um pads).
 - Sign-off's DRC deck ran on 124 of the die's 620 windows, and its comparison of the netlist with the
-  RTL rests 19 of 52,780 compare points on 20,000 random cycles rather than a proof (run r47).
+  RTL rests 26 of 52,780 compare points on 20,000 random cycles rather than a proof (run r48).
 - The wrapper proof holds for the project's simulation models of the macros, which were not checked
   against the macros' own views.
 - The timing models were checked against the block only at the slew and load of the constraints. They
   read up to 9.8 ps less slack than the block on some ports (run r43), and the reset pins' setup
   arcs cannot carry the block's latency-free bound (see the integration notes).
 - The LEF and pin lists were compared with those of 2.1 by hand (runs r40 and r41), and those of run
-  r43 with those of commit bb8eb94's layout and those of run r46 with r43's, byte for byte; no check
-  in the build compares them with an earlier release.
+  r43 with those of commit bb8eb94's layout and those of runs r46, r47 and r48 with r43's, byte for
+  byte; no check in the build compares them with an earlier release.
 
 ## Building and testing
 
