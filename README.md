@@ -31,12 +31,11 @@ pending row, and the clock skew goal passed, so its pending row had nothing unde
 removed. Every other check passed, and so did the own checks, views and view check, except the hold
 buffer target. The figures below are from run r48 unless another run is named. Records are in `runs/`
 (the scan_en timing r42, the record runs r43, r44 and r47, the detoured nets r45, the drain timing
-r46, the tree balance r48; the tree's history r35 to r41).1). The
-block is flat, so there is no partition, and no flat timing across a hierarchy to run. Releases 1.0
-(commit a6dc53b), 1.1 (commit d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0 (commit
-b11e67e) and 2.1 (commit 762f015) build from their own checkouts. The 1.3 release commit f09c491 runs
-its two sign-offs side by side, which ran out of memory on this 47 GB machine in run r25, so 1.3 is
-best rebuilt from def0555.
+r46, the tree balance r48; the tree's history r35 to r41). The block is flat, so there is no
+partition, and no flat timing across a hierarchy to run. Releases 1.0 (commit a6dc53b), 1.1 (commit
+d74975c), 1.2 (commit b4d4fdb), 1.3 (commit def0555), 2.0 (commit b11e67e) and 2.1 (commit 762f015)
+build from their own checkouts. The 1.3 release commit f09c491 runs its two sign-offs side by side,
+which ran out of memory on this 47 GB machine in run r25, so 1.3 is best rebuilt from def0555.
 
 | Item | Target | Measured | From |
 |---|---|---|---|
@@ -158,16 +157,15 @@ the layout trials or by reading the design:
 
 - Setup at SS holds +8.1 ps and hold at FF +5.2 ps (run r48). The flow and sign-off differ by
   several ps in either direction: sign-off read the worst setup path 5.2 ps worse than the flow in
-  run r43 and 7.1 ps better in runs r46 and r48, so the flow's own slack is not a safe guide below about
-  10 ps. A setup margin of 11 ps in the ECO stage's repair made the flow's worst path worse, not
+  run r43 and 7.1 ps better in runs r46 and r48, so the flow's own slack is not a safe guide below
+  about 10 ps. A setup margin of 11 ps in the ECO stage's repair made the flow's worst path worse, not
   better (run r43), and one of 8 ps gained 1.1 ps in the flow (run r46, not taken).
 - A small change of the RTL moves the whole layout. The drain and walk step corrections gave a tree
   13.6 ps wider than r41's and 1,865 more hold buffers (run r43), and removing the drain register's
   reset term gave one 11.3 ps wider again (run r46).
-- `make scan-enable` reads hold from `scan_en` at FF on the ECO database at -4.9 ps (at
-  `spare_c7_flop3/SE`; -2.1 ps in run r48), where sign-off's hold check of shift mode reads no miss
-  (run r46). The cause
-  of the difference was not traced.
+- `make scan-enable` reads hold from `scan_en` at FF on the ECO database at -2.1 ps at
+  `spare_c7_flop3/SE` (run r48; -4.9 ps in run r46), where sign-off's hold check of shift mode reads
+  no miss. The cause of the difference was not traced.
 - In scan shift every scan flop is now a port register, since `scan_en` is timed, so the port register
   spread goal there measures the whole tree about its mean.
 - The ECO stage may still put a delay cell in front of an ungated leaf a whole cell early, on every
