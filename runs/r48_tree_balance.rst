@@ -36,10 +36,11 @@ of them at the clock stage, since several groups end within a picosecond of the 
 alone seldom lowers the spread. It was not taken further. Trial 4 sized the lane network's late
 capture leaves to the mean and took the margin of its worst path. Trial 5's register skew excludes
 the three SRAMs of bank 1, whose gates had lost their buffer and whose clock pins came 110 ps late
-on the extracted wires. Trial 6 is commit 03d05ab.
+on the extracted wires. Trial 6 became commit 69255e9.
 
-The record run, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of 03d05ab,
-rebuilt trial 6 exactly (the same clock and ECO log lines). Sign-off took 115 minutes::
+The record run, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of a commit on
+top of 4333681 with the RTL, constraints and scripts of 69255e9, rebuilt trial 6 exactly (the same
+clock and ECO log lines). Sign-off took 115 minutes::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       16 of 16 items passed

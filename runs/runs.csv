@@ -58,4 +58,4 @@ r44,2026-12-28,commit 8f44b46 (r43 layout with the slew stage; one BUFx2 made BU
 r45,2026-12-28,sources of commit 2780dc7 (drain register without its reset term),eco,-88.9,-0.502,3.1,0,0,,,flow only: structure SRAM 0 read nets routed in short pieces (391 vias on 243 um); setup -88.9 ps from u_str0 rd_out[17] to the walker; drain_ready +8.6 ps in the flow
 r46,2026-12-28,sources of commit 9b52313 (r45 with detoured nets routed again and the hold ends of the slew stage),sign-off (clocks slack),10.8,0.0,10.6,0,0,133928,,signoff --only slack: PASS (setup +10.8 ps SS; hold +10.6 ps FF); --only clocks on the layout before the slew stage's one delay cell: PASS with clock skew 72.0 ps and port register spread 44.4 ps shift / 28.1 ps functional (goals not run); 4138 hold buffers; own checks views and view check pass except the hold buffer target; power IR DRC LVS electrical and goals not run on this layout
 r47,2026-12-28,commit 4333681 (layout of commit 9b52313; clean checkout),sign-off,10.8,0.0,10.6,0,0,133928,18664,signoff --record: SIGNOFF OPEN with only two goals open (clock skew 72.0 ps; port register spread 44.4 ps in shift); setup goal passes at +10.8 ps; power 57.94 mW; clock power 4.86 mW; IR 1.11%; DRC and LVS clean; final DEF equals r46s; own checks views and view check pass except the hold buffer target (4138)
-r48,2026-12-28,commit 03d05ab (the tree balanced by gate moves and leaf sizes; clean checkout),sign-off,8.1,0.0,5.2,0,0,133555,18655,trials 1 to 6 on the flow then signoff --record: SIGNOFF FAIL on the goals alone (port register spread 31.7 ps in shift; the clock skew goal passed at 55.5 ps and its pending row had nothing under it); power 57.82 mW; clock power 4.71 mW; IR 1.10%; clock pin slew 59.7 ps against 60; own checks views and view check pass except the hold buffer target (4033)
+r48,2026-12-28,scripts of commit 69255e9 on 4333681 (the tree balanced by gate moves and leaf sizes; clean checkout),sign-off,8.1,0.0,5.2,0,0,133555,18655,trials 1 to 6 on the flow then signoff --record: SIGNOFF FAIL on the goals alone (port register spread 31.7 ps in shift; the clock skew goal passed at 55.5 ps and its pending row had nothing under it); power 57.82 mW; clock power 4.71 mW; IR 1.10%; clock pin slew 59.7 ps against 60; own checks views and view check pass except the hold buffer target (4033)

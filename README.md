@@ -25,8 +25,8 @@ the hold buffer target miss.
 
 The current layout is that of commit 69255e9, which balances the tree by gate moves and leaf sizes
 (`make final THREADS=8`; later commits change documents only). Run r48, `make signoff THREADS=8
-SIGNOFF_ARGS=--record` on a clean checkout of commit 03d05ab, whose RTL, constraints and scripts are
-those of 69255e9, ended in SIGNOFF FAIL on the goals alone: the port register spread failed under its
+SIGNOFF_ARGS=--record` on a clean checkout of a commit on top of 4333681 whose RTL, constraints and
+scripts are those of 69255e9, ended in SIGNOFF FAIL on the goals alone: the port register spread failed under its
 pending row, and the clock skew goal passed, so its pending row had nothing under it and is now
 removed. Every other check passed, and so did the own checks, views and view check, except the hold
 buffer target. The figures below are from run r48 unless another run is named. Records are in `runs/`
