@@ -69,8 +69,10 @@ random-start:
 	$(foreach test,$(RANDOM_START_TESTS),$(foreach seed,$(RANDOM_START_SEEDS),@echo "test $(test), random start $(seed)"$(newline)$(call \
 	    run_bench,$(CHECK_BUILD)/random-start,smu_tb,BENCH,--two-state=random:$(seed) --two-state-module smu +test=$(test) +seed=$(seed),$(test)_$(seed))$(newline)))
 
-# The same bench on the synthesized netlist, without timing
+# The same bench on the synthesized netlist, without timing. A netlist with stitched chains takes
+# XCHECK_PLUSARGS=+stitched, which leaves scan_out unchecked.
 XCHECK_NETLIST ?= $(BUILD)/synth/smu.v
+XCHECK_PLUSARGS ?=
 
 xcheck-netlist:
 	test -f $(XCHECK_NETLIST) || { echo "XCHECK FAIL: no netlist $(XCHECK_NETLIST)"; exit 1; }
@@ -78,7 +80,7 @@ xcheck-netlist:
 	$(call rvt_copy,$(XCHECK_NETLIST),$(CHECK_BUILD)/xcheck-netlist/smu.v)
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_BUILD)/xcheck-netlist/smu.v tests/xcheck/smu_xcheck_tb.sv \
 	    > $(CHECK_BUILD)/xcheck-netlist/files.f
-	$(call run_bench,$(CHECK_BUILD)/xcheck-netlist,smu_xcheck_tb,XCHECK,-nospecify,sim)
+	$(call run_bench,$(CHECK_BUILD)/xcheck-netlist,smu_xcheck_tb,XCHECK,-nospecify $(XCHECK_PLUSARGS),sim)
 
 # Scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(BUILD)/place.v
