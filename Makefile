@@ -69,7 +69,7 @@ own-checks: final
 	$(MAKE) xcheck
 	$(MAKE) random-start
 	$(MAKE) gate-check
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/smu.v
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/smu.v XCHECK_PLUSARGS=+stitched
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/smu.v
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/smu.def
 	$(MAKE) hold-buffers

@@ -64,6 +64,11 @@ What changed and why
   buffers far from the ungated mean are sized towards it, at the clock
   stage and again on the extracted wires (run r48: skew 55.5 ps at SS,
   against 72.0 ps in run r47). The mean latencies move by under 1.3 ps.
+* The four-state reset check holds ``scan_out`` low in every cycle on the
+  RTL and on the synthesized netlist, where it is tied low, and leaves it
+  to the scan shift test on the routed netlist, where the chains are
+  stitched. An undriven ``scan_out`` reads low in the two-state benches, so
+  only the four-state simulation shows it.
 * The interface states what the design already did in eight places: the
   edges that RUN_CYCLES counts, RUN_CYCLES after a CLEAR_STATS that follows
   the last accepted update, FREE_NODES during a commit, DRAIN_DONE after

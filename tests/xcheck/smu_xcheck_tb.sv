@@ -127,9 +127,7 @@ module smu_xcheck_tb;
   always @(posedge cfg_clk) cfg_edges++;
 
   // Control outputs
-  // Each domain's outputs are checked from the release of its own reset pin. scan_out is left out:
-  // once the chains are stitched it shows the last flop of each chain, which in functional mode
-  // holds datapath state that has no reset.
+  // Each domain's outputs are checked from the release of its own reset pin.
   localparam int CORE_HANDSHAKES = 4;
   localparam int CFG_HANDSHAKES = 5;
   localparam int CORE_CONTROLS = CORE_HANDSHAKES + 1;
@@ -162,6 +160,15 @@ module smu_xcheck_tb;
   // Values while the inputs are idle after reset, from the first cycle after the synchronizer releases
   localparam logic [CORE_CONTROLS+CFG_CONTROLS-1:0] IDLE_VALUES = {1'b0, 5'b01011, 1'b1, 4'b0100};
 
+  // scan_out is tied low in the RTL and in the synthesized netlist (Interface, section Ports), and is
+  // checked in every cycle from the start. Once the chains are stitched it shows the last flop of each
+  // chain, which in functional mode holds datapath state that has no reset: +stitched leaves it out
+  // there, and the scan shift test checks it.
+  bit stitched;
+  int scan_out_cycles = 0;
+
+  initial stitched = $test$plusargs("stitched");
+
   bit idle = 1'b1;
   int problems = 0;
   int unknown_cycles [CONTROL_COUNT];
@@ -193,6 +200,11 @@ module smu_xcheck_tb;
           report($sformatf("%s is %b in reset", control_names[CORE_CONTROLS + index], cfg_handshakes[index]));
         end
       end
+    end
+
+    if (!stitched && scan_out !== 16'h0000) begin
+      scan_out_cycles++;
+      report($sformatf("scan_out is %b, where it is tied low", scan_out));
     end
 
     core_released = core_edges > RESET_EDGES;
@@ -325,8 +337,12 @@ module smu_xcheck_tb;
     repeat (TAIL_CYCLES) @(negedge core_clk);
 
     if (problems == 0) begin
-      $display("XCHECK PASS: control outputs known and at their reset values, %0d reads as expected", READ_COUNT);
+      $display("XCHECK PASS: control outputs known and at their reset values, %0d reads as expected, %s",
+               READ_COUNT, stitched ? "scan_out not checked (stitched chains)" : "scan_out low throughout");
       $finish;
+    end
+    if (scan_out_cycles != 0) begin
+      $display("  scan_out not low in %0d cycles", scan_out_cycles);
     end
     foreach (unknown_cycles[index]) begin
       if (unknown_cycles[index] != 0) begin

@@ -135,7 +135,8 @@ Closed in earlier releases:
   metal-only change on them will carry (specification, sections Spare cells and Metal-only changes);
 - the whole sign-off of the routed block in both modes at SS, TT and FF (`make signoff`);
 - the project's own checks on the routed layout (`make own-checks`): the four-state reset check on
-  the RTL and the routed netlist, the random-start runs, the clock gate check, the scan shift through
+  the RTL and the routed netlist (`scan_out` held low on the RTL; the routed netlist's chains are
+  stitched, so there it is left to the scan shift), the random-start runs, the clock gate check, the scan shift through
   all 16 chains, the floorplan, pin-order and scan check, and the target check (SLVT share, lane
   network density and global-routing overflow, and the spare cells' count, reach, tie-off and wiring);
 - the hand-off views (`make handoff`), among them the spare cell inventory, and their check against
@@ -269,7 +270,7 @@ Other targets:
 | `make check-targets` | the SLVT, lane network density and overflow targets, the hold buffer count and the spare cells on the routed layout |
 | `make wrapper-equiv` | proves each SRAM wrapper against its release 1.0 wrapper with the macro model built in |
 | `make picture` | draws the routed layout into `runs/layout.png` |
-| `make xcheck` | four-state check that no control output is unknown after reset |
+| `make xcheck` | four-state check that no control output is unknown after reset, and that `scan_out` stays tied low |
 | `make random-start` | the bench's register, crossing and core reset tests on the RTL from random starts |
 | `make gate-check` | the S-box, context and sequencer clock gates closed once the core is quiet, each SRAM clock gate closed in cycles without a read or write, and each register group gate passing an edge only with its group's load, the reset or `scan_en` |
 | `make scan-shift` | shift simulation through every scan chain of the placed netlist |
